@@ -1,0 +1,250 @@
+Beamformer interface
+====================
+
+The block is seen from outside through two packet ports on ``clk_audio``, two
+clocks, two resets and the scan pins. Everything the host does goes through
+packets: it sends hop samples, writes and reads registers and memories, and
+gets back output samples and read responses. This page gives what a testbench
+needs to check the block from its pins.
+
+Ports
+-----
+
+===============  =========  ======  =============  ==================================================
+Port             Direction  Width   Clock          Function
+===============  =========  ======  =============  ==================================================
+``clk_core``     in         1       (clock)        core clock, 100 MHz
+``clk_audio``    in         1       (clock)        packet clock, 12.288 MHz, asynchronous to the core
+``rst_core_n``   in         1       asynchronous   core reset, active low
+``rst_audio_n``  in         1       asynchronous   audio reset, active low
+``rx_valid``     in         1       ``clk_audio``  host has a word on ``rx_data``
+``rx_ready``     out        1       ``clk_audio``  block takes the word
+``rx_data``      in         32      ``clk_audio``  packet word to the block
+``tx_valid``     out        1       ``clk_audio``  block has a word on ``tx_data``
+``tx_ready``     in         1       ``clk_audio``  host takes the word
+``tx_data``      out        32      ``clk_audio``  packet word from the block
+``test_mode``    in         1       static         0 in function, 1 in scan shift and capture
+``scan_en``      in         1       test clocks    1 in scan shift
+``scan_in``      in         16      test clocks    scan chain inputs
+``scan_out``     out        16      test clocks    scan chain outputs (low in the RTL)
+===============  =========  ======  =============  ==================================================
+
+A word moves on a rising edge of ``clk_audio`` at which both ``valid`` and
+``ready`` are high. ``rx_ready`` and ``tx_valid`` are registered. Once
+``tx_valid`` is high it stays high, with ``tx_data`` unchanged, until the word
+is taken. The host may raise and drop ``rx_valid`` at any time, and the block
+may drop ``rx_ready`` at any time. ``test_mode`` and ``scan_en`` are held low
+in function.
+
+Packets
+-------
+
+Every packet starts with a header word. Its length field always gives the
+number of payload words that follow the header, except in a read request,
+which has no payload. Both ends track packet boundaries from this field alone.
+
+==========  =======  ==============================================================
+Bits        Field    Meaning
+==========  =======  ==============================================================
+[31:28]     kind     packet kind, table below
+[27:24]     space    register space or memory, table under Address spaces
+[23:15]     address  first word address in the space
+[14:8]      (none)   ignored on receive, 0 on transmit
+[7:0]       length   payload words (a read request: words to read)
+==========  =======  ==============================================================
+
+====  ==========  =========  ======================================================
+Kind  Name        Direction  Payload
+====  ==========  =========  ======================================================
+1     hop         rx         64 samples, sample-major: word 4s+m is microphone m, sample s
+2     write       rx         ``length`` words, written to ``address``, ``address`` + 1, ...
+3     read        rx         none; asks for ``length`` words from ``address``
+8     output      tx         32 samples, sample-major: word 2s+e is ear e (0 left, 1 right)
+9     response    tx         ``length`` words read from ``space``, ``address``
+====  ==========  =========  ======================================================
+
+Samples are 24-bit two's complement in bits [23:0]. On receive bits [31:24]
+are ignored; on transmit they repeat bit 23. Microphones 0 and 1 are the near
+ear (0 front, 1 rear) and 2 and 3 come over the ear-to-ear link. An output
+header has space 0, the hop number modulo 512 in its address field (the value
+of ``HOP_COUNT`` before the hop completes) and length 32. A response header
+repeats the request's space, address and length.
+
+A packet is rejected when its kind is not 1, 2 or 3, when a hop has a length
+other than 64, or when a write or read names an unused space or runs past
+the end of its space (``address + length`` above the space's size). A
+rejected packet's payload, ``length`` words, is read and dropped, a rejected
+read gets no response, and ``PACKET_ERRORS`` counts one. A write of length 0
+does nothing and a read of length 0 gets a response header of length 0;
+neither is an error.
+
+Order
+~~~~~
+
+Packets are executed one at a time in arrival order, and ``tx`` carries
+output and response packets in the same order. The block takes no word of a
+packet out of its receive FIFO while a hop is being processed, so a write or a
+read that arrives during a hop takes effect after that hop's output packet is
+complete, and before the next hop starts. A write therefore never changes a
+value that the current hop uses, and a read after a write to the same address
+returns the written value. Two writes to one address in one packet, or in two
+packets, leave the later value. A read of ``u_hist*``, ``u_spec`` or a lane
+bank returns what the last hop left there.
+
+While a hop is processed, the receive FIFO (16 words) fills and then holds
+``rx_ready`` low. A hop's last sample is therefore accepted at most 16 words
+before its processing starts.
+
+Latency
+~~~~~~~
+
+The first output sample of a hop (word 1 of its output packet) is accepted on
+``tx`` within 3,500 ``clk_core`` cycles of the hop's last sample being accepted
+on ``rx``, provided ``tx_ready`` is high while the block holds that packet.
+This holds for hops sent back to back.
+
+Address spaces
+--------------
+
+=======  =====================  =====  ==============================================
+Space    Target                 Words  Notes
+=======  =====================  =====  ==============================================
+0        registers              16     table under Registers
+1        ``u_hist0``            512    microphones 0 (0-255) and 2 (256-511)
+2        ``u_hist1``            512    microphones 1 (0-255) and 3 (256-511)
+3        ``u_coef``             512    windows and twiddles
+4        ``u_spec``             512    analysis spectra
+5        ``u_fbw``              512    fixed-beam weights
+6        ``u_ola``              512    overlap-add buffer and steering vectors
+7        (unused)               -      rejected
+8-15     lane banks             512    bank number n = space - 8, see Lane banks
+=======  =====================  =====  ==============================================
+
+Memories hold whole 32-bit words, and a read returns the word last written.
+Fields that the datapath reads narrower than 32 bits are listed below; the
+other bits are kept but not used. After a core reset every memory word is 0,
+except the noise-power words of the lane banks, which hold 1.
+
+Registers
+~~~~~~~~~
+
+=======  ======================  ======  =========  ==============================================
+Address  Name                    Bits    Reset      Function
+=======  ======================  ======  =========  ==============================================
+0x0      ``ID``                  [31:0]  see note   read only: 0x4246_0001 with LANES in bits [11:8]
+0x1      ``CONTROL``             [0]     1          adaptation enable
+0x2      ``STEP_SIZE``           [13:0]  0x1000     NLMS step, unsigned, 14 fraction bits
+0x3      ``REGULARIZATION``      [31:0]  0x10000    added to the reference power; 0 acts as 1
+0x4      ``PRESENCE_RATIO``      [7:0]   0x40       speech threshold on band power over noise, 4 fraction bits
+0x5      ``PRESENCE_FREEZE``     [7:0]   0x80       adaptation stops at this presence probability (/256)
+0x6      ``PRESENCE_SMOOTHING``  [2:0]   2          smoothing shift of the probability; 0 acts as 1
+0x7      ``NOISE_SMOOTHING``     [3:0]   3          smoothing shift of the noise power
+0x8      ``NOISE_FLOOR``         [31:0]  1          least noise power; 0 acts as 1
+0x9      ``NOISE_PMAX``          [7:0]   0xC0       cap on the probability in the noise update (/256)
+0xA      ``HOP_COUNT``           [31:0]  0          read only: hops completed since the core reset
+0xB      ``HOP_CYCLES``          [15:0]  0          read only: core cycles of the last hop, analysis start to overlap-add end
+0xC      ``PACKET_ERRORS``       [15:0]  0          rejected packets; a write of any value clears it
+0xD      ``FRAMING_ERRORS``      [15:0]  0          packets cut by a reset (see Resets); a write clears it
+0xE-0xF  (none)                  -       0          read 0, writes ignored
+=======  ======================  ======  =========  ==============================================
+
+Unused bits read 0 and writes to them are ignored. Writes to read-only
+registers are ignored. The counters stop at 0xFFFF. All registers are in the
+core domain and return to their reset values on a core reset only.
+
+Memory maps
+~~~~~~~~~~~
+
+Complex 16-bit values are packed with the real part in [15:0] and the
+imaginary part in [31:16]. Q1.15 coefficients are signed with 15 fraction
+bits. Band k runs from 0 to 63; band k covers frequency k x 250 Hz.
+
+``u_hist0`` and ``u_hist1`` hold 256 samples of each microphone as a ring.
+Sample s (0-15) of hop h of microphone m is at base + ((16h + s) mod 256),
+with base 0 for microphones 0 and 1 and 256 for microphones 2 and 3, in
+``u_hist0`` for microphones 0 and 2 and in ``u_hist1`` for 1 and 3. Bits
+[23:0] hold the sample and [31:24] repeat bit 23.
+
+``u_coef``:
+
+=========  ======================================================================
+Address    Contents
+=========  ======================================================================
+0-127      analysis window: word n holds wa[n] in [15:0] and wa[n+128] in [31:16]
+128-191    synthesis window: word 128+n holds ws[n] in [15:0] and ws[n+64] in [31:16]
+192-255    twiddles: word 192+k holds W^k, cos(2 pi k/128) in [15:0], -sin(2 pi k/128) in [31:16]
+256-511    not used
+=========  ======================================================================
+
+Windows and twiddles are Q1.15. The host loads them after every core reset.
+
+``u_spec``: word 64m + k holds the spectrum X_m[k] of microphone m (0-3), as
+complex 16-bit. Words 256-511 are not used.
+
+``u_fbw``: word 256e + 64m + k holds the fixed-beam weight W_e,m[k] of ear e
+(0 left, 1 right) and microphone m, as complex Q1.15.
+
+``u_ola``:
+
+=========  ======================================================================
+Address    Contents
+=========  ======================================================================
+0-255      overlap-add buffer: word 128e + ((16h + n) mod 128) holds O_e[n] (24-bit, sign repeated)
+256-447    steering vectors: word 256 + 64j + k holds A_j[k] (complex Q1.15), j = 0-2
+448-511    not used
+=========  ======================================================================
+
+Lane banks
+~~~~~~~~~~
+
+Band b is served by lane b mod LANES as its local band q = b div LANES. Each
+lane has 64/LANES bands and (64/LANES)/16 pairs of banks, so the eight lane
+banks are spaces 8-15 at either value of LANES. With LANES = 4, bank number n
+is lane n div 2, and its real bank (``u_bank_re``) if n is even, else its
+imaginary bank (``u_bank_im``). With LANES = 2, bank number n is lane n div 4,
+pair (n div 2) mod 2 (bands q = 16 x pair to 16 x pair + 15), real bank if n
+is even. Inside a pair, r = q mod 16:
+
+=========  =================================================================================
+Address    Contents (real bank / imaginary bank)
+=========  =================================================================================
+0-383      weight H_e[j][t] at 24r + 12e + 4j + t: its real / imaginary part, 24-bit, sign repeated
+384-479    reference history at 384 + 6r + 2j + (slot mod 2): slots 0 and 1 / slots 2 and 3, complex 16-bit
+480-511    state at 480 + 2r: noise power N (32-bit) / reference power P[31:0]
+           and at 481 + 2r: presence probability p (9-bit) / P[37:32]
+=========  =================================================================================
+
+Here e is the ear, j the reference (0-2) and t the tap (0 newest). The
+history of reference j for hop h is written to slot h mod 4, so tap t of hop h
+is in slot (h - t) mod 4.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_audio_n`` are asserted asynchronously and released
+at any time. Each must stay low for at least 8 ``clk_audio`` cycles (651 ns)
+with both clocks running. Each reset alone has this effect:
+
+==================================  ====================================================  ====================================================
+                                    core reset alone                                      audio reset alone
+==================================  ====================================================  ====================================================
+registers, memories                 to reset values; a 512-cycle sweep clears memories    kept
+weights, history, hop counter       cleared                                               kept
+hop in progress                     abandoned                                             finished; its output packet is dropped from the cut on
+rx packet in progress               its remaining words are taken and dropped             framing restarts: the next word is a header
+tx packet in progress               padded to its length with zero words                  framing restarts: the next word sent is a header
+``FRAMING_ERRORS``                  cleared, then counts the drop or the padding          kept, counts nothing
+``rx_ready``                        low until both sides are out of reset and the         low until both sides are out of reset
+                                    sweep has ended
+``tx_valid``                        low while the audio side of the link is in reset      low until the audio side is out of reset
+==================================  ====================================================  ====================================================
+
+Both together act as a core reset, except that framing restarts at both ends.
+A packet whose words were partly dropped by an audio reset is never resumed:
+the next header starts a new packet. After a core reset the host must load
+windows, twiddles, fixed-beam weights and steering vectors again.
+
+The first word may be offered in the first ``clk_audio`` cycle after a reset
+is released; it is taken once ``rx_ready`` rises, at most 20 ``clk_audio``
+cycles after an audio reset and 660 ``clk_core`` cycles plus 20 ``clk_audio``
+cycles after a core reset.

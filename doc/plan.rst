@@ -1,0 +1,298 @@
+Beamformer block: specification
+===============================
+
+The block is the binaural adaptive beamformer of the hearing-aid DSP, in
+sky130_fd_sc_hd at 100 MHz. It takes four microphones (24-bit, 32 kHz) in
+hops of 16 samples, splits each into 64 bands with a low-delay filterbank,
+forms two fixed beams per band, cancels noise with two complex NLMS cancellers
+driven by three blocking-matrix references, and returns one output stream per
+ear. One packet port in each direction carries samples, configuration and read
+responses on ``clk_audio``. The core runs on ``clk_core`` and gates its own
+clock off between hops.
+
+The same RTL, with other memory and clock-gate wrappers, is synthesized for
+IHP SG13G2 at 110 MHz as the reference of the port. Ports, packets, registers
+and memory maps are in the interface description (Beamformer interface); this
+page gives the function, the arithmetic, the schedule and the implementation.
+
+Function
+--------
+
+All arithmetic is integer and exactly defined, so that the reference model,
+the RTL and both netlists agree bit for bit. The notation below is used
+throughout.
+
+* ``rnd(v, n)`` is ``(v + 2^(n-1)) >> n`` with an arithmetic shift, and ``v``
+  when n is 0.
+* ``satN(v)`` clamps v to the N-bit two's-complement range.
+* A complex product ``a * b`` is ``(a.re b.re - a.im b.im, a.re b.im + a.im b.re)``
+  in full precision; ``conj(a)`` negates the imaginary part. Operations on
+  complex values act on each part.
+* ``bitlen(v)`` is the position of the highest set bit plus one.
+
+Analysis
+~~~~~~~~
+
+Hop h writes its 16 samples per microphone into the history rings (see the
+memory maps). The analysis frame of microphone m is then its 256 latest
+samples, oldest first: ``x_m[n] = hist_m[(16(h+1) + n) mod 256]``, n = 0 to 255.
+
+The microphones are taken in pairs p = 0 (microphones 0, 1) and p = 1
+(microphones 2, 3), the first as real part and the second as imaginary part of
+one complex frame. The 256-tap analysis window is folded onto 128 points:
+
+    a[n] = sat24(rnd(wa[n] x_2p[n] + wa[n+128] x_2p[n+128], 15))
+
+    b[n] = sat24(rnd(wa[n] x_2p+1[n] + wa[n+128] x_2p+1[n+128], 15))
+
+    z[n] = (a[n], b[n]), n = 0 to 127
+
+The transform is a 128-point radix-2 decimation-in-time FFT, in place on a
+frame buffer F of 128 complex 24-bit words. F[bitrev7(n)] = z[n] is loaded
+first. Stage s runs from 0 to 6, with half = 2^s. For every group start g (a
+multiple of 2 half) and every j below half, with i0 = g + j, i1 = i0 + half and
+twiddle W = W^(j 2^(6-s)) from ``u_coef``:
+
+    t = (rnd(W.re Y.re - W.im Y.im, 15), rnd(W.re Y.im + W.im Y.re, 15)), Y = F[i1]
+
+    forward: F[i0] = sat24(rnd(X + t, 1)), F[i1] = sat24(rnd(X - t, 1)), X = F[i0]
+
+    inverse: W.im is negated, F[i0] = sat24(X + t), F[i1] = sat24(X - t)
+
+The butterflies of one stage are independent, so their order is free; every
+butterfly of stage s must read the results of stage s - 1. After stage 6, Z[k]
+= F[k] in natural order.
+
+The pair is unpacked into two spectra, k = 0 to 63, with Zn = Z[(128 - k) mod 128]:
+
+    X_2p[k] = sat16(rnd(Z[k].re + Zn.re, 9)), sat16(rnd(Z[k].im - Zn.im, 9))
+
+    X_2p+1[k] = sat16(rnd(Z[k].im + Zn.im, 9)), sat16(rnd(Zn.re - Z[k].re, 9))
+
+X_m[k] is written to ``u_spec`` word 64m + k.
+
+Lanes
+~~~~~
+
+Each band b = 0 to 63 is processed alone by lane b mod LANES, from its
+spectra X_m, its fixed-beam weights W_e,m and its steering vectors A_j. Hop h
+uses history slot s = h mod 4.
+
+Fixed beams, e = 0 (left) and 1 (right):
+
+    D_e = sat24(rnd(sum over m of W_e,m X_m, 7))
+
+Blocking-matrix references, j = 0 to 2:
+
+    U_j = sat16(X_j+1 - rnd(A_j X_0, 15))
+
+The reference history of each j holds four taps. The new U_j replaces the
+oldest tap, in slot s. For this hop, u_j[0] = U_j and u_j[t] is the value in
+slot (h - t) mod 4 for t = 1 to 3. The reference power is kept as a running
+sum, exact in integers:
+
+    P = (P + sum over j of |U_j|^2 - sum over j of |old slot s|^2) mod 2^38, |v|^2 = v.re^2 + v.im^2
+
+Cancellers, with 24-bit weights H_e[j][t] from the lane banks:
+
+    E_e = sat24(D_e - rnd(sum over j, t of H_e[j][t] u_j[t], 12))
+
+Speech presence, from the band power of microphone 0 and the noise power N
+of the band, with the registers' effective values (0 read as 1 where the
+register table says so):
+
+    S = X_0.re^2 + X_0.im^2
+
+    I = 1 if 16 S > N x PRESENCE_RATIO, else 0
+
+    p = p + ((I ? 256 - p : -p) >>> PRESENCE_SMOOTHING)
+
+    c = min(p, NOISE_PMAX), d = S - N
+
+    inc = ((256 - c) d) >>> (8 + NOISE_SMOOTHING), then inc = 1 if d > 0 and inc = 0
+
+    N = max(N + inc, NOISE_FLOOR)
+
+Here ``>>>`` is an arithmetic shift (rounding toward minus infinity), I and S
+use the old N, and the noise update uses the new p. Because the smoothing
+shift is at least 1, p stays between 0 and 255. The cap c keeps the weight of
+the noise update at 256 - NOISE_PMAX or more, so a noise estimate at its floor
+climbs to a steady band power in a few tens of hops instead of sticking there,
+and the forced step of one LSB keeps it moving while S is above N.
+
+Weight update, only when ``CONTROL`` bit 0 is set and the new p is below
+``PRESENCE_FREEZE``:
+
+    Q = P + REGULARIZATION, l = bitlen(Q), Qn = Q normalized to 24 bits (Q >> (l - 24), or Q << (24 - l))
+
+    g = floor((STEP_SIZE << 24) / Qn), a 15-bit quotient
+
+    F_e = rnd(g E_e, 15)
+
+    sh = max(l - 13, 0)
+
+    H_e[j][t] = sat24(H_e[j][t] + rnd(conj(u_j[t]) F_e, sh))
+
+The quotient is the step size over the normalized power, and the shift sh
+applies the power's exponent. Because Qn lies between 2^23 and 2^24, g is
+below 2 x STEP_SIZE. With a regularization below 4,096 and no reference power,
+sh is held at 0, which limits the step. The filter uses the weights from
+before the update. Weights, history slot s, N, p and P are written back.
+
+The lane's outputs are E_L = E_0 and E_R = E_1.
+
+Synthesis
+~~~~~~~~~
+
+The two ear spectra share one inverse transform. For k = 1 to 63:
+
+    F[bitrev7(k)] = sat24((E_L.re - E_R.im, E_L.im + E_R.re))
+
+    F[bitrev7(128 - k)] = sat24((E_L.re + E_R.im, E_R.re - E_L.im))
+
+and F[0] = (E_L[0].re, E_R[0].re), F[bitrev7(64)] = 0. After the inverse
+transform, y_L[n] = F[n].re and y_R[n] = F[n].im, n = 0 to 127, and with the
+128-tap synthesis window:
+
+    v_e[n] = rnd(ws[n] y_e[n], 15)
+
+With the overlap-add buffer O_e of hop h (see the memory maps):
+
+    out_e[n] = sat24(O_e[n] + v_e[n]), n = 0 to 15, then O_e[n] = 0
+
+    O_e[n] = sat24(O_e[n] + v_e[n]), n = 16 to 127
+
+The 32 output samples out_e[n] are sent in the output packet, in the order
+out_0[0], out_1[0], out_0[1], and so on. Slot n of hop h is word
+128e + ((16h + n) mod 128), so the zeroed words become the tail of the next
+hop's buffer.
+
+Hop schedule
+------------
+
+A hop runs its phases in order on one engine, with two overlaps. The lanes
+start on band b as soon as the second pair's unpack has written X_2[b] and
+X_3[b], and the lanes' outputs are packed into the frame buffer as they
+arrive, so the inverse transform can start as soon as the last band is in.
+
+A new hop starts only when the previous one is complete: its overlap-add has
+finished and each of its output words is in the transmit FIFO or was dropped by
+a link reset. The command unit takes no packet out of the receive FIFO before
+that.
+
+Clocks and clock gating
+-----------------------
+
+========== ========== ============================ =============================================
+Clock      Port       Period                       Logic
+========== ========== ============================ =============================================
+clk_core   clk_core   10.0 ns (40 ns in test)      engine, lanes, command unit, FIFO core sides
+clk_audio  clk_audio  81.38 ns (40 ns in test)     packet port, FIFO audio sides
+========== ========== ============================ =============================================
+
+The two clocks are asynchronous. One root clock gate stops the core between
+hops; below it, one gate each serves the filterbank engine, each lane and the
+command unit. The root gate's enable, the reset synchronizers and the read side
+of the receive FIFO run on the free clock, so that a word arriving in the FIFO
+starts the core. The root gate opens while the FIFO holds a word, a hop or
+packet is in progress, the sweep runs or output is pending. Clock gates are the
+only cells instantiated by hand, through the ``clock_gate`` wrapper.
+
+Resets and the link
+-------------------
+
+Each domain has two reset synchronizers (asynchronous assertion, release on
+the domain's own clock after two flip-flops). The own reset follows the
+domain's pin and resets its datapath. The link reset of a domain is asserted
+while its own reset is asserted or while the other domain's reset, brought
+through a two-stage synchronizer on this domain's clock, is asserted. So the
+other domain's reset reaches this domain only on this domain's clock edges,
+in assertion as well as release. The audio side takes the core's own reset;
+the core side takes the audio side's link reset, so the core side is always
+released last.
+
+The link reset clears that domain's side of both FIFOs, the port qualifiers
+and, in the core, the command unit's parser and packet builder. ``rx_ready``
+rises only when the audio link reset is released and a synchronized flag from
+the core says that its link reset is released and the sweep has ended.
+
+``packet_port`` tracks packet boundaries with word counters that only the
+audio own reset clears. When the audio link reset is asserted by the core's
+reset alone, and an rx or tx packet was cut, the port drops the rest of the
+rx packet when the link is released, and pads the cut tx packet with zero
+words to its stated length. Each such packet counts once in
+``FRAMING_ERRORS``, through a synchronizer into the core.
+
+While the core link reset is asserted, the core drops every word it would
+write to the transmit FIFO, so a hop completes normally. An output or
+response packet that lost a word this way is dropped from that word to its
+end.
+
+The minimum reset length of 8 ``clk_audio`` cycles covers one cycle of
+asynchrony, two synchronizer stages into the other domain, two back, and the
+release of both own synchronizers.
+
+Modes
+-----
+
+====== ========= ======= ====================================================
+Mode   test_mode scan_en Use
+====== ========= ======= ====================================================
+func   0         0       function
+shift  1         1       scan shift at 25 MHz on both clock ports
+capture 1        0       scan capture at 25 MHz
+====== ========= ======= ====================================================
+
+``test_mode`` bypasses the reset synchronizers (the pins reset directly) and
+``scan_en`` drives every clock gate's test enable. Sixteen chains are inserted
+after the floorplan: chain 15 holds the audio domain and chains 0 to 14 the
+core domain.
+
+Units
+-----
+
+============== ================================================================== ==========================
+Module         Job                                                                Clock
+============== ================================================================== ==========================
+beamformer     top: resets, clock gates, macros and their port selection          both
+packet_port    rx and tx handshakes, packet framing, cut-packet drop and padding   clk_audio
+async_fifo     16-word FIFO between the clocks, Gray pointers                     both
+sync_cell      two-stage synchronizer                                             receiving clock
+reset_sync     asynchronous assertion, synchronous release                        own clock
+command_unit   parser, sample writes, register and memory access, sweep, builder  core (gated)
+config_regs    registers and counters                                             core (root)
+hop_control    hop phases, completion, hop counter, clock-gate enables            core (root)
+filterbank     windows, forward and inverse FFT, unpack, pack, overlap-add        core (engine gate)
+lane_dispatch  band fetch from u_spec, u_fbw, u_ola; lane outputs to the pack     core (root)
+lane           beams, references, cancellers, presence, divider, weight update   core (lane gate)
+divider        restoring digit-recurrence divider, RADIX 2 or 4                   in lane
+cmac           24x16 complex multiply-accumulate, 3 stages                         in users
+sram_512x32    kit wrapper of the 512x32 1RW+1R macro                             in users
+clock_gate     kit wrapper of the clock-gate cell                                 -
+============== ================================================================== ==========================
+
+Memory ports
+~~~~~~~~~~~~
+
+``sram_512x32`` has one clock and two ports. Port 0 reads or writes
+(``p0_en``, ``p0_we``, ``p0_addr[8:0]``, ``p0_wdata[31:0]``, ``p0_rdata[31:0]``),
+port 1 reads (``p1_en``, ``p1_addr[8:0]``, ``p1_rdata[31:0]``). Read data is
+valid exactly in the cycle after the request and must not be used in any
+other cycle. No cycle may read an address on one port that the other port
+writes, because the two kits' macros resolve that differently.
+
+Every macro port has one user at a time. While no hop runs, the command unit
+drives port 0 of every macro (sample writes, register-space packets and the
+sweep); during a hop the units below drive them, and the top selects the unit
+whose enable is high.
+
+========== ============================== ======================================
+Macro      Port 0 during a hop            Port 1 during a hop
+========== ============================== ======================================
+u_hist0/1  filterbank (reads)             filterbank (reads)
+u_coef     filterbank (reads)             filterbank (reads)
+u_spec     filterbank (unpack writes)     lane_dispatch (reads)
+u_fbw      lane_dispatch (reads)          lane_dispatch (reads)
+u_ola      filterbank (overlap-add)       filterbank, or lane_dispatch (steering)
+lane banks lane                           lane
+========== ============================== ======================================

@@ -1,0 +1,60 @@
+# Beamformer block, sky130_fd_sc_hd: the specification's limits
+kind = "block"
+kit = "sky130hd"
+
+# Planned size, as a ceiling: twice the estimate of 90,000 cells
+cells = 180000
+
+[limits]
+ir_drop_pct = 3
+
+# Functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = "clk_audio"
+modes = ["func"]
+period_ns = 81.38
+uncertainty_ns = [0.05, 2.441]
+
+# Test clocks, both ports driven at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+
+# Packet ports, audio clock, to the audio hub
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 36.6]
+output_ns = [0.0, 32.6]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 36.6]
+output_ns = [0.0, 32.6]
+
+# Signals on met1 to met4, supply grid up to met5
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+# IR analysis at the slow corner, counting 3 mW for each SRAM
+[power]
+corner = "ss_100C_1v60"
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
+
+# Hop latency, from the workload run
+[[goal]]
+figure = "bench_hop_latency_cycles"
+max = 3500
+
+[[goal]]
+figure = "bench_hop_cycles"
