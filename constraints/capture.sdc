@@ -1,0 +1,15 @@
+# Scan capture: both clock ports at 25 MHz from the tester, asynchronous to each other
+
+set constraints [file dirname [info script]]
+source $constraints/test_clocks.sdc
+
+# Mode pins
+# Capture clocks the functional paths with the reset pins acting directly and
+# the clock gates under their functional enables.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/electrical.sdc
+source /opt/signoff/sdc.tcl
+source $constraints/test_ports.sdc
+source $constraints/crossings.sdc
