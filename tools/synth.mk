@@ -1,0 +1,76 @@
+# Synthesis (sky130 and the IHP reference) and the equivalence proof
+#
+# Each step reruns when the sha256 of its inputs changes, not their dates.
+
+SYNTH_LANES ?= 4
+SYNTH_DIR := build/synth
+SYNTH_IHP_DIR := build/synth_ihp
+SYNTH_LANES2_DIR := build/synth_lanes2
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+SRAM_LIB_NAME := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL_IHP := $(subst rtl/sky130/,rtl/ihp/,$(SYNTH_RTL))
+SYNTH_COMMON := design.json tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
+
+.PHONY: synth synth-ihp synth-lanes2 equiv
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_DIR)/beamformer.v
+synth-ihp: $(SYNTH_IHP_DIR)/beamformer.v
+synth-lanes2: $(SYNTH_LANES2_DIR)/beamformer.v
+equiv: $(EQUIV_DIR)/passed
+
+# Content stamps
+# The stamp is rewritten only when the hashes differ, so its date moves with
+# the content of the inputs alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
+
+$(SYNTH_LANES2_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 2)
+
+$(SYNTH_IHP_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL_IHP),lanes $(SYNTH_LANES))
+
+FORCE:
+
+# sky130
+$(SYNTH_DIR)/beamformer.v: $(SYNTH_DIR)/inputs.sha256
+	scripts/sram_liberty.sh $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_DIR) $(SYNTH_LANES) beamformer $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -q sky130_fd_sc_hd__ $@ && ! grep -q 'sg13g2_\|RM_IHPSG13' $@
+	@cat $(SYNTH_DIR)/results.txt
+
+# sky130 at two lanes, for the cell count that decides LANES
+$(SYNTH_LANES2_DIR)/beamformer.v: $(SYNTH_LANES2_DIR)/inputs.sha256
+	scripts/sram_liberty.sh $(SYNTH_LANES2_DIR)/kit/$(SRAM_LIB_NAME)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_LANES2_DIR) 2 beamformer $(SYNTH_RTL) > $(SYNTH_LANES2_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_LANES2_DIR)/synth.log; exit 1)
+	@cat $(SYNTH_LANES2_DIR)/results.txt
+
+# IHP reference at 110 MHz
+$(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
+	gatesyn tools/synth.tcl ihp $(SYNTH_IHP_DIR) $(SYNTH_LANES) beamformer $(SYNTH_RTL_IHP) > $(SYNTH_IHP_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_IHP_DIR)/synth.log; exit 1)
+	@grep -q sg13g2_ $@ && ! grep -q 'sky130_' $@
+	@cat $(SYNTH_IHP_DIR)/results.txt
+
+# Equivalence of the sky130 netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level down. Only its exit
+# code 0 is a proof.
+$(EQUIV_DIR)/passed: $(SYNTH_DIR)/beamformer.v tools/equiv.yaml
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/beamformer.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	cp $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; test $$status -eq 0
+	touch $@
