@@ -70,13 +70,13 @@ header has space 0, the hop number modulo 512 in its address field (the value
 of ``HOP_COUNT`` before the hop completes) and length 32. A response header
 repeats the request's space, address and length.
 
-A packet is rejected when its kind is not 1, 2 or 3, when a hop has a length
+The reject checks come first. A packet is rejected when its kind is not 1, 2 or 3, when a hop has a length
 other than 64, or when a write or read names an unused space or runs past
 the end of its space (``address + length`` above the space's size). A
 rejected packet's payload, ``length`` words, is read and dropped, a rejected
 read gets no response, and ``PACKET_ERRORS`` counts one. A write of length 0
-does nothing and a read of length 0 gets a response header of length 0;
-neither is an error.
+that passes these checks does nothing, and such a read of length 0 gets a
+response header of length 0; neither is an error.
 
 Order
 ~~~~~
@@ -101,7 +101,9 @@ Latency
 The first output sample of a hop (word 1 of its output packet) is accepted on
 ``tx`` within 3,500 ``clk_core`` cycles of the hop's last sample being accepted
 on ``rx``, provided ``tx_ready`` is high while the block holds that packet.
-This holds for hops sent back to back.
+This holds for hops sent back to back. The host must take tx words without
+waiting for ``rx_ready``, because an output packet (33 words) does not fit the
+16-word transmit FIFO.
 
 Address spaces
 --------------
@@ -176,7 +178,8 @@ Address    Contents
 256-511    not used
 =========  ======================================================================
 
-Windows and twiddles are Q1.15. The host loads them after every core reset.
+Windows and twiddles are Q1.15, each round(32767 x value), so W^0 is
+0x0000_7FFF. The host loads them after every core reset.
 
 ``u_spec``: word 64m + k holds the spectrum X_m[k] of microphone m (0-3), as
 complex 16-bit. Words 256-511 are not used.
@@ -236,10 +239,16 @@ tx packet in progress               padded to its length with zero words        
 ``FRAMING_ERRORS``                  cleared, then counts the drop or the padding          kept, counts nothing
 ``rx_ready``                        low until both sides are out of reset and the         low until both sides are out of reset
                                     sweep has ended
-``tx_valid``                        low while the audio side of the link is in reset      low until the audio side is out of reset
+``tx_valid``                        no new word while the audio link is in reset; a word  low until the audio side is out of reset
+                                    already offered stays until taken
 ==================================  ====================================================  ====================================================
 
 Both together act as a core reset, except that framing restarts at both ends.
+A reset of either side discards every word in both FIFOs. Packets that were
+wholly in a FIFO are neither executed nor counted, and the words of a write
+packet already written before the reset stay written. After ``rst_core_n``
+falls, ``rx`` can take up to three more words before the reset reaches the
+audio side; they belong to the cut packet and are dropped with it.
 A packet whose words were partly dropped by an audio reset is never resumed:
 the next header starts a new packet. After a core reset the host must load
 windows, twiddles, fixed-beam weights and steering vectors again.

@@ -53,11 +53,16 @@ first. Stage s runs from 0 to 6, with half = 2^s. For every group start g (a
 multiple of 2 half) and every j below half, with i0 = g + j, i1 = i0 + half and
 twiddle W = W^(j 2^(6-s)) from ``u_coef``:
 
-    t = (rnd(W.re Y.re - W.im Y.im, 15), rnd(W.re Y.im + W.im Y.re, 15)), Y = F[i1]
+    forward: t = (rnd(W.re Y.re - W.im Y.im, 15), rnd(W.re Y.im + W.im Y.re, 15)), Y = F[i1]
 
     forward: F[i0] = sat24(rnd(X + t, 1)), F[i1] = sat24(rnd(X - t, 1)), X = F[i0]
 
-    inverse: W.im is negated, F[i0] = sat24(X + t), F[i1] = sat24(X - t)
+    inverse: t = (rnd(W.re Y.re + W.im Y.im, 15), rnd(W.re Y.im - W.im Y.re, 15))
+
+    inverse: F[i0] = sat24(X + t), F[i1] = sat24(X - t)
+
+The inverse uses conj(W) by changing the signs of the product terms, not by
+negating W.im, so a twiddle word of 0x8000 is still multiplied correctly.
 
 The butterflies of one stage are independent, so their order is free; every
 butterfly of stage s must read the results of stage s - 1. After stage 6, Z[k]
@@ -174,6 +179,41 @@ A hop runs its phases in order on one engine, with two overlaps. The lanes
 start on band b as soon as the second pair's unpack has written X_2[b] and
 X_3[b], and the lanes' outputs are packed into the frame buffer as they
 arrive, so the inverse transform can start as soon as the last band is in.
+The pack writes F[bitrev7(k)] and F[bitrev7(128 - k)], which the second
+pair's unpack may still have to read (band 2 writes F[32] and F[63], read at
+k = 32 and k = 63). So the filterbank refuses pack writes until that unpack
+has finished, and the bands that finish earlier wait in the lanes' output
+registers and the dispatcher.
+
+=================================  =========  =========  ===================================
+Phase                              LANES = 4  LANES = 2  Note
+=================================  =========  =========  ===================================
+last sample to the history         30         30         FIFO synchronizer and sample write
+analysis window, two pairs         260        260        4 MACs a cycle, 256 points
+forward transforms, two pairs      980        980        448 butterflies each, stage hazards
+first pair's unpack                130        130        one spectrum word a cycle
+lanes (second unpack overlapped)   680        1,320      16 or 32 bands a lane, about 40 cycles a band
+last pack                          10         10         the last band into the frame
+inverse transform                  490        490        448 butterflies
+first 16 samples per ear           40         40         window and overlap-add
+output word to ``tx``              40         40         header, FIFO synchronizer, handshake
+total                              2,660      3,300
+margin to 3,500                    840 (24%)  200 (6%)
+=================================  =========  =========  ===================================
+
+The figures are the plan's budgets; the workload run measures the real
+latency (``hop_latency_cycles``) and ``HOP_CYCLES``. The lanes' phase starts
+about 10 cycles into the second unpack, so the second unpack's 130 cycles lie
+inside it.
+
+With hops sent back to back, the next hop's header and first 15 samples wait
+in the receive FIFO while a hop runs. Once the hop completes, the other 49
+words arrive at one word per ``clk_audio`` cycle (8.14 core cycles), so the
+next hop's last sample is accepted about 415 cycles later and the FIFO is
+then nearly empty. Its latency is therefore the sum above, and a hop takes
+about 2,660 + 415 cycles at LANES = 4. The host must not hold ``tx_ready``
+low until it can send the next hop: the 33-word output packet does not fit
+the 16-word transmit FIFO, so that hop would never complete.
 
 A new hop starts only when the previous one is complete: its overlap-add has
 finished and each of its output words is in the transmit FIFO or was dropped by
@@ -211,8 +251,14 @@ in assertion as well as release. The audio side takes the core's own reset;
 the core side takes the audio side's link reset, so the core side is always
 released last.
 
-The link reset clears that domain's side of both FIFOs, the port qualifiers
-and, in the core, the command unit's parser and packet builder. ``rx_ready``
+The link reset clears the port qualifiers and, in the core, the command
+unit's parser and packet builder. A FIFO side clears its pointers only while
+its own link reset is asserted and the other side's link reset, brought back
+through a synchronizer, is asserted too. Otherwise one side could see the
+other's pointer jump to 0 a cycle before it sees the reset, and pop a stale
+word (an rx word written into a memory that an audio reset must keep, or a tx
+word sent as a header). The pointer registers therefore have no asynchronous
+reset, and the minimum reset length covers the round trip. ``rx_ready``
 rises only when the audio link reset is released and a synchronized flag from
 the core says that its link reset is released and the sweep has ended.
 
@@ -220,8 +266,11 @@ the core says that its link reset is released and the sweep has ended.
 audio own reset clears. When the audio link reset is asserted by the core's
 reset alone, and an rx or tx packet was cut, the port drops the rest of the
 rx packet when the link is released, and pads the cut tx packet with zero
-words to its stated length. Each such packet counts once in
-``FRAMING_ERRORS``, through a synchronizer into the core.
+words to its stated length. A tx word already offered when the reset arrives
+stays on ``tx`` until it is taken, and the padding starts after it. Each cut
+packet counts once in ``FRAMING_ERRORS``. The count is passed at the link's
+release, through a synchronizer on the free core clock, while the sweep keeps
+the core clocked, so a read of ``FRAMING_ERRORS`` after the reset sees it.
 
 While the core link reset is asserted, the core drops every word it would
 write to the transmit FIFO, so a hop completes normally. An output or
