@@ -17,36 +17,54 @@ set flag_bound $core_period
 # two-stage synchronizer. Its bits must arrive within one core period of each
 # other, the shortest period on either side, so that a sample never mixes two
 # steps.
-set gray_pointers [get_cells {*.wr_gray[* *.rd_gray[*}]
-set gray_first_stages [get_pins {*_gray_sync.stage_1[*/D}]
+set gray_pointers [get_cells {u_rx_fifo?wr_gray* u_rx_fifo?rd_gray* u_tx_fifo?wr_gray* u_tx_fifo?rd_gray*}]
+set gray_first_stages [get_pins {u_rx_fifo?u_*_gray_sync?stage_1*/D u_tx_fifo?u_*_gray_sync?stage_1*/D}]
 set_max_delay $pointer_bound -ignore_clock_latency -from $gray_pointers -to $gray_first_stages
 set_false_path -hold -from $gray_pointers -to $gray_first_stages
 
 # FIFO words
-# A word is written one edge before its pointer moves, and the read side uses
-# it only after the pointer has passed two of its own edges. Bounding the word
-# to 0.8 core periods keeps it ahead of the pointer with room for setup.
-set rx_words [get_cells *u_rx_fifo.words*]
+# A word and its pointer step leave on the same write edge, and the read side
+# uses the word only after the pointer has passed its two synchronizer stages
+# and the empty flag, three read edges later. Bounding the word to 0.8 core
+# periods keeps it well ahead of that.
+set rx_words [get_cells u_rx_fifo?words*]
 set_max_delay $word_bound -ignore_clock_latency -from $rx_words -to [get_clocks clk_core]
 set_false_path -hold -from $rx_words -to [get_clocks clk_core]
 
-set tx_words [get_cells *u_tx_fifo.words*]
+# The tx FIFO's words go to the packet port's output register on clk_audio,
+# under the same rule.
+set tx_words [get_cells u_tx_fifo?words*]
 set_max_delay $word_bound -ignore_clock_latency -from $tx_words -to [get_clocks clk_audio]
 set_false_path -hold -from $tx_words -to [get_clocks clk_audio]
 
 # Reset of the other domain
-# Each link reset takes the other domain's own reset through a two-stage
-# synchronizer, in assertion and in release.
-set other_reset_stages [get_pins {*u_other_sync.stage_1*/D}]
-set_max_delay $flag_bound -ignore_clock_latency -to $other_reset_stages
-set_false_path -hold -to $other_reset_stages
+# Each link reset takes the other domain's reset through a two-stage
+# synchronizer on its own clock, in assertion and in release. The audio side
+# takes the core's own reset, and the core side the audio link reset.
+set core_reset_out [get_cells u_core_reset?stage_2*]
+set audio_link_out [get_cells u_audio_link?u_link_sync?stage_2*]
+set audio_other_stage [get_pins u_audio_link?u_other_sync?stage_1*/D]
+set core_other_stage [get_pins u_core_link?u_other_sync?stage_1*/D]
+set_max_delay $flag_bound -ignore_clock_latency -from $core_reset_out -to $audio_other_stage
+set_false_path -hold -from $core_reset_out -to $audio_other_stage
+set_max_delay $flag_bound -ignore_clock_latency -from $audio_link_out -to $core_other_stage
+set_false_path -hold -from $audio_link_out -to $core_other_stage
 
 # Link status into the packet port
-# The core's flag that its link reset is released and the sweep has ended
-# qualifies rx_ready through a two-stage synchronizer on clk_audio.
-set ready_stages [get_pins {*u_ready_sync.stage_1*/D}]
-set_max_delay $flag_bound -ignore_clock_latency -to $ready_stages
-set_false_path -hold -to $ready_stages
+# Hop control's flag that the core link is out of reset and the sweep has
+# ended qualifies rx_ready through a two-stage synchronizer on clk_audio.
+set link_ready [get_cells u_hop?link_ready*]
+set ready_stage [get_pins u_packet?u_ready_sync?stage_1*/D]
+set_max_delay $flag_bound -ignore_clock_latency -from $link_ready -to $ready_stage
+set_false_path -hold -from $link_ready -to $ready_stage
+
+# Framing events into the core
+# A cut rx or tx packet flips a toggle in the packet port, which the core
+# takes through a two-stage synchronizer and turns into one count.
+set cut_toggles [get_cells {u_packet?rx_cut_toggle* u_packet?tx_cut_toggle*}]
+set event_stages [get_pins {u_rx_event?u_toggle_sync?stage_1*/D u_tx_event?u_toggle_sync?stage_1*/D}]
+set_max_delay $flag_bound -ignore_clock_latency -from $cut_toggles -to $event_stages
+set_false_path -hold -from $cut_toggles -to $event_stages
 
 # Reset pins
 # Both pins are asserted asynchronously. In function they reach only the reset
