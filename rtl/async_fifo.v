@@ -9,7 +9,6 @@ module async_fifo #(
     input  wire             wr_rst_n,
     input  wire             wr_en,
     input  wire [WIDTH-1:0] wr_data,
-    output wire             wr_full,
     output wire [4:0]       wr_count,
 
     input  wire             rd_clk,
@@ -45,9 +44,8 @@ module async_fifo #(
     assign rd_binary_seen[0] = rd_binary_seen[1] ^ rd_gray_sync[0];
 
     assign wr_count = wr_binary - rd_binary_seen;
-    assign wr_full = wr_count[4];
 
-    wire       wr_take = wr_en & ~wr_full;
+    wire       wr_take = wr_en & ~wr_count[4];
     wire [4:0] wr_binary_next = wr_binary + {4'd0, wr_take};
 
     always @(posedge wr_clk or negedge wr_rst_n) begin

@@ -14,6 +14,7 @@ module infra_fifo_tb;
     logic wr_en;
     logic [31:0] wr_data;
     logic wr_full;
+    assign wr_full = wr_count[4];
     logic [4:0] wr_count;
     logic rd_en;
     logic [31:0] rd_data;
@@ -24,7 +25,6 @@ module infra_fifo_tb;
         .wr_rst_n (wr_rst_n),
         .wr_en    (wr_en),
         .wr_data  (wr_data),
-        .wr_full  (wr_full),
         .wr_count (wr_count),
         .rd_clk   (rd_clk),
         .rd_rst_n (rd_rst_n),
