@@ -1,0 +1,81 @@
+# Beamformer build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD      ?= build
+SYNTH_DIR  ?= $(BUILD)/synth
+NETLIST    ?= $(SYNTH_DIR)/beamformer.v
+SDC_FILE   ?= constraints/func.sdc
+LAYOUT_DIR ?= $(BUILD)/layout
+FLOW_DIR   ?= flow
+
+export NETLIST SDC_FILE LAYOUT_DIR FLOW_DIR
+
+include flow/settings.mk
+-include $(sort $(wildcard tools/*.mk))
+
+.PHONY: all layout floorplan scan pdn global stitch place picture check-floorplan check-floorplan-bad clean-layout
+
+all: layout
+
+# Layout stages, each saving a database and a DEF
+layout: $(LAYOUT_DIR)/6_placed.odb
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan: $(LAYOUT_DIR)/2_scan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+global: $(LAYOUT_DIR)/4_global.odb
+stitch: $(LAYOUT_DIR)/5_stitch.odb
+place: $(LAYOUT_DIR)/6_placed.odb
+
+# The SRAM's Liberty limits its address and mask slews to 0.04 ns, which no
+# cell meets, so the layout reads a copy without those limits and the
+# constraints bound the pins instead.
+export MACRO_LIB := $(LAYOUT_DIR)/kit/$(MACRO_MASTER)_tt.lib
+
+$(MACRO_LIB): $(MACRO_LIB_TT)
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(MACRO_LIB)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_scan.odb: $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
+	$(call layout_stage,scan_swap.tcl,2_scan)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_COMMON)
+	$(call layout_stage,pdn.tcl,3_pdn)
+
+$(LAYOUT_DIR)/4_global.odb: $(FLOW_DIR)/global_place.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_COMMON)
+	$(call layout_stage,global_place.tcl,4_global)
+
+$(LAYOUT_DIR)/5_stitch.odb: $(FLOW_DIR)/scan_stitch.tcl $(LAYOUT_DIR)/4_global.odb $(LAYOUT_COMMON)
+	$(call layout_stage,scan_stitch.tcl,5_stitch)
+
+$(LAYOUT_DIR)/6_placed.odb: $(FLOW_DIR)/place.tcl $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_COMMON)
+	$(call layout_stage,place.tcl,6_placed)
+
+# Picture of the placed design, by the open layout viewer
+picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/6_placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_placed.def PICTURE=$@ \
+	  openroad -no_splash -gui -exit $< > $(LAYOUT_DIR)/picture.log 2>&1
+
+# Floorplan and scan targets held against the placed design
+CHECK_DEF ?= $(LAYOUT_DIR)/6_placed.def
+BAD_DEF   ?= tests/cases/bad_floorplan.def
+
+check-floorplan: $(MACRO_LIB)
+	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(MACRO_LIB)
+	@if CHECK_DEF=$(BAD_DEF) CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan rejected $(BAD_DEF), as it must"; fi
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

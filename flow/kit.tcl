@@ -1,0 +1,25 @@
+# Kit views and corner, read by every stage
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+
+# Placement times the slow corner alone. The SRAMs have a typical view only,
+# which the constraints derate.
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(MACRO_LIB)
+
+proc open_stage {database} {
+  read_db $database
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $::env(DONT_USE)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
+  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+}
+
+proc save_stage {name} {
+  write_db $::env(LAYOUT_DIR)/$name.odb
+  write_def $::env(LAYOUT_DIR)/$name.def
+}

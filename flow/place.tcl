@@ -1,0 +1,33 @@
+# Placement: port buffers, repair at the slow corner, legal placement
+
+source $::env(FLOW_DIR)/kit.tcl
+open_stage $::env(LAYOUT_DIR)/5_stitch.odb
+
+set_placement_padding -masters $::env(CELL_PAD_MASTERS) -left 1 -right 1
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+
+# Ports and electrical limits
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup at the slow corner, on estimated wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/6_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+
+save_stage 6_placed

@@ -1,0 +1,69 @@
+# Layout settings of the beamformer, by stage
+
+# Kit
+export PDK_REF       ?= $(PDK_ROOT)/sky130A/libs.ref
+export TECH_LEF      ?= $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF      ?= $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export MACRO_LEF     ?= $(PDK_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export SLOW_LIB      ?= $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export MACRO_LIB_TT  ?= $(PDK_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export MACRO_MASTER  ?= sky130_sram_2kbyte_1rw1r_32x512_8
+export SITE          ?= unithd
+export TAP_CELL      ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIE_CELL      ?= sky130_fd_sc_hd__conb_1
+export DONT_USE      ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+
+# Floorplan
+export CORE_UTILIZATION ?= 58
+export ASPECT_MIN       ?= 1.0
+export ASPECT_MAX       ?= 1.4
+export CORE_MARGIN      ?= 10.12
+export EDGE_MARGIN      ?= 60
+export MACRO_GAP        ?= 60
+export SPINE_WIDTH      ?= 200
+export MACRO_HALO       ?= 5
+export MACRO_ROW_PITCH  ?= 6.9
+export MACRO_TOP_OFFSET ?= 0.8
+# Slots as name pattern, column and row, counted from the south-west corner
+export MACRO_SLOTS      ?= *u_hist0.* 0 3  *u_hist1.* 0 0  *u_coef.* 1 2  *u_ola.* 1 1  *u_spec.* 1 3  *u_fbw.* 1 0
+export LANE_PATTERN     ?= *u_lane*
+export LANE_COLUMNS     ?= 2 3
+export ROW_ORIENTS      ?= MX R0 MX R0
+export WEST_PINS        ?= rx_* tx_* rst_*
+export CLOCK_PINS       ?= clk_core clk_audio
+export CLOCK_PIN_SPAN   ?= 40
+export SOUTH_PINS       ?= scan_* test_mode
+export HOR_PIN_LAYER    ?= met3
+export VER_PIN_LAYER    ?= met2
+export TAP_DISTANCE     ?= 14
+
+# Routing layers, read by every stage from here on
+export MIN_ROUTING_LAYER ?= met1
+export MAX_ROUTING_LAYER ?= met4
+export MIN_CLOCK_LAYER   ?= met3
+export SIGNAL_RC_LAYER   ?= met2
+export CLOCK_RC_LAYER    ?= met3
+
+# Power grid
+export POWER_NET        ?= vccd1
+export GROUND_NET       ?= vssd1
+export RAIL_WIDTH       ?= 0.48
+export STRAP4_WIDTH     ?= 1.6
+export STRAP4_PITCH     ?= 27.6
+export STRAP5_WIDTH     ?= 3.2
+export STRAP5_PITCH     ?= 100.0
+export SUPPLY_PIN_DEPTH ?= 3.2
+
+# Scan
+export SCAN_CHAINS      ?= 16
+export SCAN_AUDIO_CLOCK ?= clk_audio
+export SCAN_CORE_CLOCK  ?= clk_core
+export LOCKUP_CELL      ?= sky130_fd_sc_hd__dlxtn_1
+export SCAN_SYNC_FIRST  ?= *stage_1*
+export SCAN_BAND        ?= 50
+
+# Placement
+export PLACE_DENSITY    ?= 0.55
+export PLACE_PADDING    ?= 0
+export CELL_PAD_MASTERS ?= sky130_fd_sc_hd__conb_1
+export SETUP_MARGIN     ?= 0.0
