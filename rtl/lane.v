@@ -553,9 +553,15 @@ module lane #(
     wire signed [27:0] weight_sum_re = {correction_re[26], correction_re} + {{3{cached_re[23]}}, cached_re, 1'b1};
     wire signed [27:0] weight_sum_im = {correction_im[26], correction_im} + {{3{cached_im[23]}}, cached_im, 1'b1};
 
+    // a frozen band writes its weights back unchanged
     always @(posedge clk) begin
-        correction_re <= saturate27({{6{correction_shift_re[41]}}, correction_shift_re});
-        correction_im <= saturate27({{6{correction_shift_im[41]}}, correction_shift_im});
+        if (adapt_back) begin
+            correction_re <= saturate27({{6{correction_shift_re[41]}}, correction_shift_re});
+            correction_im <= saturate27({{6{correction_shift_im[41]}}, correction_shift_im});
+        end else begin
+            correction_re <= 27'sd0;
+            correction_im <= 27'sd0;
+        end
     end
 
     // port 1 requests, reads of the front band
@@ -604,8 +610,8 @@ module lane #(
             write_re <= 1'b0;
             write_im <= 1'b0;
         end else begin
-            write_re <= back_valid && (write_state || (write_history && !slot[1]) || (write_weights && adapt_back));
-            write_im <= back_valid && (write_state || (write_history && slot[1]) || (write_weights && adapt_back));
+            write_re <= back_valid && (write_state || (write_history && !slot[1]) || write_weights);
+            write_im <= back_valid && (write_state || (write_history && slot[1]) || write_weights);
         end
     end
 
