@@ -107,6 +107,20 @@ module filterbank (
         end
     endfunction
 
+    // Frame word that window step i writes. The order follows the unpack's
+    // reads (0, 1, 127, 2, 126, and so on), so the window of pair 1 can run
+    // beside the unpack of pair 0 and write each word just after it is read.
+    function [6:0] window_position;
+        input [6:0] i;
+        begin
+            if (i[0]) begin
+                window_position = {1'b0, i[6:1]} + 7'd1;
+            end else begin
+                window_position = 7'd0 - {1'b0, i[6:1]};
+            end
+        end
+    endfunction
+
     // Unpack step that reads frame word q. Word 64 is never read, so a pack
     // may write it at once.
     function [6:0] unpack_step;
@@ -177,7 +191,7 @@ module filterbank (
                         if (pair) begin
                             state <= PACK;
                         end else begin
-                            state <= WINDOW;
+                            state <= FORWARD;
                             pair <= 1'b1;
                         end
                     end else begin
@@ -223,14 +237,15 @@ module filterbank (
     assign busy = (state != IDLE);
     assign done = done_pulse;
 
-    wire issue_window = (state == WINDOW);
-    wire issue_butterfly = (state == FORWARD) || (state == INVERSE);
     wire issue_unpack = (state == UNPACK) && (hold == 3'd0);
+    wire issue_window = (state == WINDOW) || (issue_unpack && !pair);
+    wire issue_butterfly = (state == FORWARD) || (state == INVERSE);
+    wire window_pair = pair || (state == UNPACK);
     wire issue_overlap = (state == OVERLAP) && (hold == 3'd0);
     wire hop_start = (state == IDLE) && start;
 
     // issue decode
-    wire [6:0] window_n = step[6:0];
+    wire [6:0] window_n = bitrev7(window_position(step[6:0]));
     wire [7:0] window_offset = hist_base + {1'b0, window_n};
 
     wire [2:0] fft_stage = step[8:6];
@@ -270,8 +285,8 @@ module filterbank (
     end
 
     always @(posedge clk) begin
-        hist_addr_low <= {pair, window_offset};
-        hist_addr_high <= {pair, window_offset ^ 8'h80};
+        hist_addr_low <= {window_pair, window_offset};
+        hist_addr_high <= {window_pair, window_offset ^ 8'h80};
         if (issue_window) begin
             coef_addr <= {2'b00, window_n};
         end else if (issue_butterfly) begin
@@ -465,29 +480,42 @@ module filterbank (
         .acc_im    (mac1_acc_im)
     );
 
-    // rounded products
+    // window fold result
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [41:0] mac0_re_rounded = {mac0_re[40], mac0_re} + 42'sd16384;
-    wire signed [41:0] mac0_im_rounded = {mac0_im[40], mac0_im} + 42'sd16384;
     wire signed [41:0] mac1_re_rounded = {mac1_re[40], mac1_re} + 42'sd16384;
     /* verilator lint_on UNUSEDSIGNAL */
-
-    // window fold result
-    reg  [6:0]  window_write_n;
-    wire [6:0]  window_index = bitrev7(window_write_n);
+    reg  [6:0]  window_write_step;
+    wire [6:0]  window_index = window_position(window_write_step);
     wire [23:0] window_a = sat24({mac0_re_rounded[41], mac0_re_rounded[41:15]});
     wire [23:0] window_b = sat24({mac1_re_rounded[41], mac1_re_rounded[41:15]});
 
     // butterfly
-    reg signed [26:0] twiddled_re;
-    reg signed [26:0] twiddled_im;
+    // The forward butterfly's rounding step is folded into the twiddled
+    // term, t + 1 for the sum and t - 1 for the difference, so that the last
+    // stage has one carry chain. Both follow from one rounded product.
+    wire signed [41:0] rounding_plus = inverse_mode ? 42'sd16384 : 42'sd49152;
+    wire signed [41:0] rounding_minus = inverse_mode ? 42'sd16384 : -42'sd16384;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [41:0] product_re_plus = {mac0_re[40], mac0_re} + rounding_plus;
+    wire signed [41:0] product_im_plus = {mac0_im[40], mac0_im} + rounding_plus;
+    wire signed [41:0] product_re_minus = {mac0_re[40], mac0_re} + rounding_minus;
+    wire signed [41:0] product_im_minus = {mac0_im[40], mac0_im} + rounding_minus;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg signed [26:0] twiddled_re_plus;
+    reg signed [26:0] twiddled_im_plus;
+    reg signed [26:0] twiddled_re_minus;
+    reg signed [26:0] twiddled_im_minus;
     reg        [47:0] frame_x_2;
     reg        [47:0] frame_x_3;
     reg        [47:0] frame_x_4;
 
     always @(posedge clk) begin
-        twiddled_re <= mac0_re_rounded[41:15];
-        twiddled_im <= mac0_im_rounded[41:15];
+        twiddled_re_plus <= product_re_plus[41:15];
+        twiddled_im_plus <= product_im_plus[41:15];
+        twiddled_re_minus <= product_re_minus[41:15];
+        twiddled_im_minus <= product_im_minus[41:15];
         frame_x_2 <= frame_x;
         frame_x_3 <= frame_x_2;
         frame_x_4 <= frame_x_3;
@@ -495,14 +523,14 @@ module filterbank (
 
     wire signed [27:0] x_re = {{4{frame_x_4[23]}}, frame_x_4[23:0]};
     wire signed [27:0] x_im = {{4{frame_x_4[47]}}, frame_x_4[47:24]};
-    wire signed [27:0] sum_re = x_re + twiddled_re;
-    wire signed [27:0] sum_im = x_im + twiddled_im;
-    wire signed [27:0] difference_re = x_re - twiddled_re;
-    wire signed [27:0] difference_im = x_im - twiddled_im;
-    wire signed [27:0] sum_re_half = (sum_re + 28'sd1) >>> 1;
-    wire signed [27:0] sum_im_half = (sum_im + 28'sd1) >>> 1;
-    wire signed [27:0] difference_re_half = (difference_re + 28'sd1) >>> 1;
-    wire signed [27:0] difference_im_half = (difference_im + 28'sd1) >>> 1;
+    wire signed [27:0] sum_re = x_re + twiddled_re_plus;
+    wire signed [27:0] sum_im = x_im + twiddled_im_plus;
+    wire signed [27:0] difference_re = x_re - twiddled_re_minus;
+    wire signed [27:0] difference_im = x_im - twiddled_im_minus;
+    wire signed [27:0] sum_re_half = sum_re >>> 1;
+    wire signed [27:0] sum_im_half = sum_im >>> 1;
+    wire signed [27:0] difference_re_half = difference_re >>> 1;
+    wire signed [27:0] difference_im_half = difference_im >>> 1;
 
     wire [47:0] butterfly_top = inverse_mode ? {sat24(sum_im), sat24(sum_re)}
                                              : {sat24(sum_im_half), sat24(sum_re_half)};
@@ -768,15 +796,15 @@ module filterbank (
     // write-side step counters
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_write_n <= 7'd0;
+            window_write_step <= 7'd0;
             butterfly_write_step <= 9'd0;
             overlap_write_n <= 7'd0;
             overlap_written <= 5'd0;
         end else begin
             if (hop_start) begin
-                window_write_n <= 7'd0;
+                window_write_step <= 7'd0;
             end else if (window_write) begin
-                window_write_n <= window_write_n + 7'd1;
+                window_write_step <= window_write_step + 7'd1;
             end
             if (hop_start || (butterfly_write && butterfly_write_step == 9'd447)) begin
                 butterfly_write_step <= 9'd0;
