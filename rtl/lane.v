@@ -272,15 +272,35 @@ module lane #(
         end
     end
 
+    // operands are registered so that the selection does not add to the
+    // multiplier stage; they hold with the multiplier while the lane waits
+    reg signed [23:0] filter_operand_a_re;
+    reg signed [23:0] filter_operand_a_im;
+    reg signed [15:0] filter_operand_b_re;
+    reg signed [15:0] filter_operand_b_im;
+    reg               filter_operand_conj;
+    reg               filter_operand_clear;
+
+    always @(posedge clk) begin
+        if (advance) begin
+            filter_operand_a_re <= filter_a_re;
+            filter_operand_a_im <= filter_a_im;
+            filter_operand_b_re <= filter_b_re;
+            filter_operand_b_im <= filter_b_im;
+            filter_operand_conj <= filter_conj;
+            filter_operand_clear <= filter_clear;
+        end
+    end
+
     cmac u_filter (
         .clk       (clk),
         .enable    (advance),
-        .a_re      (filter_a_re),
-        .a_im      (filter_a_im),
-        .b_re      (filter_b_re),
-        .b_im      (filter_b_im),
-        .conj_b    (filter_conj),
-        .acc_clear (filter_clear),
+        .a_re      (filter_operand_a_re),
+        .a_im      (filter_operand_a_im),
+        .b_re      (filter_operand_b_re),
+        .b_im      (filter_operand_b_im),
+        .conj_b    (filter_operand_conj),
+        .acc_clear (filter_operand_clear),
         .prod_re   (filter_prod_re),
         .prod_im   (filter_prod_im),
         .acc_re    (filter_acc_re),
@@ -294,9 +314,9 @@ module lane #(
     wire signed [40:0] fixed_round_im = filter_acc_im[47:7] + {40'd0, filter_acc_im[6]};
 
     always @(posedge clk) begin
-        if (phase == 6'd6 || phase == 6'd10) begin
-            fixed_re[phase == 6'd10] <= saturate24({{7{fixed_round_re[40]}}, fixed_round_re});
-            fixed_im[phase == 6'd10] <= saturate24({{7{fixed_round_im[40]}}, fixed_round_im});
+        if (phase == 6'd7 || phase == 6'd11) begin
+            fixed_re[phase == 6'd11] <= saturate24({{7{fixed_round_re[40]}}, fixed_round_re});
+            fixed_im[phase == 6'd11] <= saturate24({{7{fixed_round_im[40]}}, fixed_round_im});
         end
     end
 
@@ -304,12 +324,12 @@ module lane #(
     // one in the first cycles of the next
     reg signed [23:0] error_re [0:1];
     reg signed [23:0] error_im [0:1];
-    wire              error_ear = (phase != 6'd29);
+    wire              error_ear = (phase != 6'd30);
     wire signed [36:0] error_sum_re = {{13{fixed_re[error_ear][23]}}, fixed_re[error_ear]} + {~filter_acc_re[47], ~filter_acc_re[47:12]} + {36'd0, ~filter_acc_re[11]};
     wire signed [36:0] error_sum_im = {{13{fixed_im[error_ear][23]}}, fixed_im[error_ear]} + {~filter_acc_im[47], ~filter_acc_im[47:12]} + {36'd0, ~filter_acc_im[11]};
 
     always @(posedge clk) begin
-        if (phase == 6'd29 || phase == 6'd1) begin
+        if (phase == 6'd30 || phase == 6'd2) begin
             error_re[error_ear] <= saturate24({{11{error_sum_re[36]}}, error_sum_re});
             error_im[error_ear] <= saturate24({{11{error_sum_im[36]}}, error_sum_im});
         end
@@ -321,13 +341,13 @@ module lane #(
             out_valid <= 1'b0;
         end else if (out_valid && out_ready) begin
             out_valid <= 1'b0;
-        end else if (phase == 6'd2 && back_valid) begin
+        end else if (phase == 6'd3 && back_valid) begin
             out_valid <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
-        if (phase == 6'd2 && back_valid) begin
+        if (phase == 6'd3 && back_valid) begin
             out_band <= back_band;
             out_left <= {error_im[0], error_re[0]};
             out_right <= {error_im[1], error_re[1]};
@@ -340,7 +360,7 @@ module lane #(
     reg signed [15:0] update_b_re;
     reg signed [15:0] update_b_im;
     reg               update_conj;
-    wire [5:0]        update_tap = phase - 6'd12;
+    wire [5:0]        update_tap = phase - 6'd11;
     wire [4:0]        update_index = (update_tap >= 6'd12) ? update_tap[4:0] - 5'd12 : update_tap[4:0];
     wire [1:0]        reference_index = phase[1:0];
     wire [14:0]       gain;
@@ -362,7 +382,7 @@ module lane #(
             update_a_im = error_im[phase[0] ? 1'b0 : 1'b1];
             update_b_re = {1'b0, gain};
             update_b_im = 16'sd0;
-        end else if (phase >= 6'd12 && phase <= 6'd35) begin
+        end else if (phase >= 6'd11 && phase <= 6'd34) begin
             update_a_re = step_error_re[update_tap >= 6'd12];
             update_a_im = step_error_im[update_tap >= 6'd12];
             update_b_re = back_re[update_index[3:0]];
@@ -371,14 +391,30 @@ module lane #(
         end
     end
 
+    reg signed [23:0] update_operand_a_re;
+    reg signed [23:0] update_operand_a_im;
+    reg signed [15:0] update_operand_b_re;
+    reg signed [15:0] update_operand_b_im;
+    reg               update_operand_conj;
+
+    always @(posedge clk) begin
+        if (advance) begin
+            update_operand_a_re <= update_a_re;
+            update_operand_a_im <= update_a_im;
+            update_operand_b_re <= update_b_re;
+            update_operand_b_im <= update_b_im;
+            update_operand_conj <= update_conj;
+        end
+    end
+
     cmac u_update (
         .clk       (clk),
         .enable    (advance),
-        .a_re      (update_a_re),
-        .a_im      (update_a_im),
-        .b_re      (update_b_re),
-        .b_im      (update_b_im),
-        .conj_b    (update_conj),
+        .a_re      (update_operand_a_re),
+        .a_im      (update_operand_a_im),
+        .b_re      (update_operand_b_re),
+        .b_im      (update_operand_b_im),
+        .conj_b    (update_operand_conj),
         .acc_clear (1'b1),
         .prod_re   (update_prod_re),
         .prod_im   (update_prod_im),
@@ -387,12 +423,12 @@ module lane #(
     );
 
     // blocking-matrix references, X_j+1 - rnd(A_j X_0, 15) in one adder
-    wire [1:0]         reference_new = phase[1:0] - 2'd2;
+    wire [1:0]         reference_new = phase[1:0] - 2'd3;
     wire signed [26:0] reference_sum_re = {{11{spec_re[reference_new + 2'd1][15]}}, spec_re[reference_new + 2'd1]} + {~update_prod_re[40], ~update_prod_re[40:15]} + {26'd0, ~update_prod_re[14]};
     wire signed [26:0] reference_sum_im = {{11{spec_im[reference_new + 2'd1][15]}}, spec_im[reference_new + 2'd1]} + {~update_prod_im[40], ~update_prod_im[40:15]} + {26'd0, ~update_prod_im[14]};
 
     always @(posedge clk) begin
-        if (phase >= 6'd2 && phase <= 6'd4) begin
+        if (phase >= 6'd3 && phase <= 6'd5) begin
             reference_re[reference_new] <= saturate16({{21{reference_sum_re[26]}}, reference_sum_re});
             reference_im[reference_new] <= saturate16({{21{reference_sum_im[26]}}, reference_sum_im});
         end
@@ -403,9 +439,9 @@ module lane #(
     wire signed [25:0] step_round_im = update_prod_im[40:15] + {25'd0, update_prod_im[14]};
 
     always @(posedge clk) begin
-        if (phase == 6'd5 || phase == 6'd6) begin
-            step_error_re[phase == 6'd6] <= step_round_re[23:0];
-            step_error_im[phase == 6'd6] <= step_round_im[23:0];
+        if (phase == 6'd6 || phase == 6'd7) begin
+            step_error_re[phase == 6'd7] <= step_round_re[23:0];
+            step_error_im[phase == 6'd7] <= step_round_im[23:0];
         end
     end
 
@@ -415,9 +451,9 @@ module lane #(
             power[31:0] <= data_im;
         end else if (phase == 6'd9) begin
             power[37:32] <= data_im[5:0];
-        end else if (phase >= 6'd11 && phase <= 6'd13) begin
+        end else if (phase >= 6'd12 && phase <= 6'd14) begin
             power <= power - filter_prod_re[37:0];
-        end else if (phase >= 6'd14 && phase <= 6'd16) begin
+        end else if (phase >= 6'd15 && phase <= 6'd17) begin
             power <= power + filter_prod_re[37:0];
         end
     end
@@ -442,13 +478,13 @@ module lane #(
     end
 
     always @(posedge clk) begin
-        if (phase == 6'd17) begin
+        if (phase == 6'd18) begin
             divisor_sum <= {1'b0, power} + {7'd0, cfg_regularization};
         end
-        if (phase == 6'd18) begin
+        if (phase == 6'd19) begin
             divisor_length <= length_next;
         end
-        if (phase == 6'd19) begin
+        if (phase == 6'd20) begin
             divisor_normal <= divisor_aligned[38:15];
             shift_front <= (divisor_length > 6'd13) ? divisor_length[4:0] - 5'd13 : 5'd0;
         end
@@ -459,7 +495,7 @@ module lane #(
     ) u_divider (
         .clk      (clk),
         .rst_n    (rst_n),
-        .start    (phase == 6'd20 && front_valid),
+        .start    (phase == 6'd21 && front_valid),
         .step     (cfg_step),
         .divisor  (divisor_normal),
         .quotient (gain),
@@ -492,32 +528,32 @@ module lane #(
         if (phase == 6'd9) begin
             presence_old <= data_re[8:0];
         end
-        if (phase == 6'd10) begin
+        if (phase == 6'd11) begin
             signal_power <= filter_prod_re[31:0];
             noise_scaled <= noise_old * cfg_ratio;
             noise_difference <= $signed({2'b0, filter_prod_re[31:0]}) - $signed({2'b0, noise_old});
         end
-        if (phase == 6'd11) begin
+        if (phase == 6'd12) begin
             presence <= ({signal_power, 4'd0} > noise_scaled);
         end
-        if (phase == 6'd12) begin
+        if (phase == 6'd13) begin
             presence_new <= presence_old + presence_change[8:0];
         end
-        if (phase == 6'd13) begin
+        if (phase == 6'd14) begin
             noise_weight <= 9'd256 - presence_capped;
             adapt_front <= cfg_adapt && (presence_new < {1'b0, cfg_freeze});
         end
-        if (phase == 6'd14) begin
+        if (phase == 6'd15) begin
             noise_product <= $signed({1'b0, noise_weight}) * noise_difference;
             noise_rising <= (noise_difference > 34'sd0);
         end
-        if (phase == 6'd15) begin
+        if (phase == 6'd16) begin
             noise_step <= noise_product >>> noise_shift;
         end
-        if (phase == 6'd16) begin
+        if (phase == 6'd17) begin
             noise_sum <= $signed({2'b0, noise_old}) + noise_step[33:0] + {33'd0, noise_rising && noise_step == 43'sd0};
         end
-        if (phase == 6'd17) begin
+        if (phase == 6'd18) begin
             noise_new <= (noise_sum < $signed({2'b0, cfg_floor})) ? cfg_floor : noise_sum[31:0];
         end
         if (boundary) begin
