@@ -144,7 +144,7 @@ module beamformer_tb;
         "workload": limit = 2500.0;
         "real_rate": limit = 3000.0;
         "config": limit = 6000.0;
-        "reset_core", "reset_audio", "reset_both": limit = 20000.0;
+        "reset_core", "reset_audio", "reset_both", "reset_mixed": limit = 20000.0;
         default: limit = 3000.0;
       endcase
     end
@@ -641,7 +641,10 @@ module beamformer_tb;
     end
   endtask
 
+  real assert_time;
+
   task automatic assert_resets(bit core, bit audio);
+    assert_time = $realtime;
     tx_exempt = 1'b1;
     if (core)
       rst_core_n = 1'b0;
@@ -656,8 +659,10 @@ module beamformer_tb;
 
   real release_time;
 
+  // The length counts from the assertion.
   task automatic release_resets(bit core, bit audio, real length);
-    #(length);
+    if (assert_time + length > $realtime)
+      #(assert_time + length - $realtime);
     random_phase(0.0);
     if (core && audio && $urandom_range(1, 0)) begin
       rst_audio_n = 1'b1;
@@ -733,7 +738,7 @@ module beamformer_tb;
       int length;
       length = 1 + payload_words(case_rx[index]);
       if (spacing > 0 && case_rx[index][31:28] == 4'd1) begin
-        while (last_hop >= 0 && core_cycles < last_hop + spacing)
+        while (rx_queue.size() > 0 || (last_hop >= 0 && core_cycles < last_hop + spacing))
           @(posedge clk_core);
         last_hop = core_cycles;
       end
@@ -840,6 +845,7 @@ module beamformer_tb;
   // between the clocks.
 
   int cut_hop = 0;
+  bit early_resume = 1'b0;
 
   function automatic int cut_delay(int iteration);
     return (iteration * 7 + seed * 3) % 32;
@@ -876,10 +882,13 @@ module beamformer_tb;
     bit tx_cut;
     int outputs;
     int framing;
+    int rx_held;
+    int tx_held;
     what = $sformatf("%s reset at %s word %0d", audio_too ? "both" : "core", on_rx ? "rx" : "tx", position);
     rx_start = rx_hop_start(cut_hop);
     tx_start = tx_output_start(cut_hop);
 
+    next_out_hop = -1;
     expect_case(case_tx_count);
     resume_host();
     begin
@@ -889,13 +898,18 @@ module beamformer_tb;
       place_cut(on_rx, position, iteration, rx_base, tx_base, what);
     end
 
-    assert_resets(1'b1, audio_too);
-    resume_host();
-    rx_flush = audio_too ? FLUSH_ALL : FLUSH_KEEP_PACKET;
+    rx_held = rx_in_packet ? rx_word_in_packet : 0;
+    tx_held = tx_in_packet ? tx_word_in_packet : 0;
 
-    // The port may still take words for a few cycles after rst_core_n
-    // falls, so the read goes in only once the link reset has acted.
+    // The port may still move words for a few cycles after rst_core_n
+    // falls. The host normally waits that out, so that the cut lands on the
+    // chosen word, and the read goes in only once the link reset has acted.
+    assert_resets(1'b1, audio_too);
+    if (early_resume)
+      resume_host();
+    rx_flush = audio_too ? FLUSH_ALL : FLUSH_KEEP_PACKET;
     wait_audio(5);
+    resume_host();
     if (rx_flush != FLUSH_NONE)
       fail("the rx flush was not applied");
     queue_read(0, 0, REGISTER_WORDS);
@@ -906,8 +920,8 @@ module beamformer_tb;
     tx_cut = tx_in_packet;
     tx_mode = tx_cut ? TX_PAD : TX_LOOSE;
     outputs = out_count;
-    $display("%s: cut rx %0d, tx %0d, delay %0d", what, rx_cut ? rx_word_in_packet : 0, tx_cut ? tx_word_in_packet : 0,
-             cut_delay(iteration));
+    $display("%s: held at rx %0d, tx %0d, cut rx %0d, tx %0d, delay %0d", what, rx_held, tx_held,
+             rx_cut ? rx_word_in_packet : 0, tx_cut ? tx_word_in_packet : 0, cut_delay(iteration));
 
     finish_read(0, 0, REGISTER_WORDS, what);
     if (out_count != outputs)
@@ -936,6 +950,8 @@ module beamformer_tb;
     for (int word = 0; word < 65; word++)
       rx_queue.push_back(case_rx[rx_hop_start(0) + word]);
     place_cut(on_rx, position, iteration, rx_base, tx_base, what);
+    $display("%s: cut rx %0d, tx %0d, delay %0d", what, rx_in_packet ? rx_word_in_packet : 0,
+             tx_in_packet ? tx_word_in_packet : 0, cut_delay(iteration));
 
     assert_resets(1'b0, 1'b1);
     resume_host();
@@ -945,7 +961,6 @@ module beamformer_tb;
     release_resets(1'b0, 1'b1, reset_length(iteration));
     expect_access(1'b0);
     outputs = out_count;
-    $display("%s: delay %0d", what, cut_delay(iteration));
 
     finish_read(0, 0, REGISTER_WORDS, what);
     if (out_count != outputs)
@@ -1015,6 +1030,45 @@ module beamformer_tb;
     end
   endtask
 
+  // Random reset kinds, positions and lengths, with the host offering words
+  // through the synchronizer window and both ports stalling at random
+  task automatic run_mixed();
+    int count = 24;
+    int hops = 0;
+    bit fresh = 1'b1;
+    void'($value$plusargs("count=%d", count));
+    early_resume = 1'b1;
+    rx_gap_percent = 20;
+    tx_stall_percent = 20;
+    load_case("restart");
+    for (int iteration = 0; iteration < count; iteration++) begin
+      int kind;
+      bit on_rx;
+      int position;
+      kind = $urandom_range(2, 0);
+      on_rx = 1'($urandom);
+      position = on_rx ? $urandom_range(64, 0) : $urandom_range(32, 0);
+      cut_hop = $urandom_range(1, 0);
+      if (kind == 1) begin
+        if (fresh) begin
+          run_case("restart", 2);
+          hops = int'(registers[REG_HOP_COUNT]);
+          fresh = 1'b0;
+        end
+        audio_reset_iteration(on_rx, position, iteration, hops);
+      end else begin
+        if (!fresh)
+          fresh_reset();
+        core_reset_iteration(kind == 2, on_rx, position, iteration);
+        fresh = 1'b1;
+      end
+    end
+    if (!fresh)
+      fresh_reset();
+    next_out_hop = -1;
+    run_case("restart", 2);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1032,6 +1086,7 @@ module beamformer_tb;
       "reset_core": run_resets(1'b1, 1'b0);
       "reset_audio": run_resets(1'b0, 1'b1);
       "reset_both": run_resets(1'b1, 1'b1);
+      "reset_mixed": run_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_audio(50);
