@@ -44,7 +44,7 @@ module divider #(
     reg [23:0] remainder;
     reg [QUOTIENT_BITS-1:0] digits;
 
-    wire [26:0] shifted = {remainder, {DIGIT_BITS{1'b0}}};
+    wire [26:0] shifted = {{(3-DIGIT_BITS){1'b0}}, remainder, {DIGIT_BITS{1'b0}}};
     wire [27:0] trial_one = {1'b0, shifted} - {4'd0, divisor_held};
     wire [27:0] trial_two = {1'b0, shifted} - {3'd0, divisor_held, 1'b0};
     wire [27:0] trial_three = {1'b0, shifted} - {2'd0, divisor_triple};

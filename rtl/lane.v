@@ -42,6 +42,7 @@ module lane #(
 );
 
     localparam PAIRS = (LANES == 2) ? 2 : 1;
+    localparam LANE_SHIFT = (LANES == 2) ? 1 : 2;
     localparam [5:0] LAST = 6'd39;
 
     // saturation
@@ -120,8 +121,8 @@ module lane #(
     end
 
     // band position in the banks
-    wire [5:0] front_local = front_band / LANES;
-    wire [5:0] back_local = back_band / LANES;
+    wire [5:0] front_local = front_band >> LANE_SHIFT;
+    wire [5:0] back_local = back_band >> LANE_SHIFT;
     wire [3:0] front_row = front_local[3:0];
     wire [3:0] back_row = back_local[3:0];
     wire       front_pair = (PAIRS == 2) ? front_local[4] : 1'b0;
@@ -534,7 +535,7 @@ module lane #(
             noise_difference <= $signed({2'b0, filter_prod_re[31:0]}) - $signed({2'b0, noise_old});
         end
         if (phase == 6'd12) begin
-            presence <= ({signal_power, 4'd0} > noise_scaled);
+            presence <= ({4'd0, signal_power, 4'd0} > noise_scaled);
         end
         if (phase == 6'd13) begin
             presence_new <= presence_old + presence_change[8:0];
