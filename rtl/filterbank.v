@@ -121,21 +121,6 @@ module filterbank (
         end
     endfunction
 
-    // Unpack step that reads frame word q. Word 64 is never read, so a pack
-    // may write it at once.
-    function [6:0] unpack_step;
-        input [6:0] q;
-        begin
-            if (q == 7'd64) begin
-                unpack_step = 7'd0;
-            end else if (q[6]) begin
-                unpack_step = 7'd0 - q;
-            end else begin
-                unpack_step = q;
-            end
-        end
-    endfunction
-
     // sequencer
     reg [2:0] state;
     reg       pair;
@@ -604,7 +589,6 @@ module filterbank (
     reg  [47:0] unpack_zk;
     reg  [31:0] unpack_held;
     reg  [6:0]  unpack_write_count;
-    reg  [7:0]  unpack_reads;
     reg         spec_write;
     reg  [8:0]  spec_addr;
     reg  [31:0] spec_data;
@@ -642,7 +626,6 @@ module filterbank (
             spec_pending <= 1'b0;
             spec_last <= 1'b0;
             unpack_write_count <= 7'd0;
-            unpack_reads <= 8'd0;
             bands_ready <= 7'd0;
         end else begin
             spec_write <= unpack_first_ready || spec_pending;
@@ -652,11 +635,6 @@ module filterbank (
                 unpack_write_count <= 7'd0;
             end else if (spec_pending) begin
                 unpack_write_count <= unpack_write_count + 7'd1;
-            end
-            if (hop_start) begin
-                unpack_reads <= 8'd0;
-            end else if (unpack_valid[1] && unpack_second[1]) begin
-                unpack_reads <= unpack_reads + 8'd1;
             end
             if (hop_start) begin
                 bands_ready <= 7'd0;
@@ -687,23 +665,18 @@ module filterbank (
     reg [5:0]  pack_band_held;
     reg [47:0] pack_left_held;
     reg [47:0] pack_right_held;
-    reg [6:0]  pack_need;
-
-    wire [6:0] accept_index_a = bitrev7({1'b0, pack_band});
-    wire [6:0] accept_index_b = (pack_band == 6'd0) ? 7'd1 : bitrev7(7'd0 - {1'b0, pack_band});
-    wire [6:0] accept_step_a = unpack_step(accept_index_a);
-    wire [6:0] accept_step_b = unpack_step(accept_index_b);
 
     wire [6:0] pack_index_a = bitrev7({1'b0, pack_band_held});
     wire [6:0] pack_index_b = (pack_band_held == 6'd0) ? 7'd1 : bitrev7(7'd0 - {1'b0, pack_band_held});
     wire       pack_conflict = (^pack_index_a) == (^pack_index_b);
-    wire       pack_allowed = unpack_reads[7] || (unpack_reads > {1'b0, pack_need} + 8'd64);
-    wire       pack_window = (state == PACK) || ((state == UNPACK) && pair);
-    wire       pack_finish = pack_held && pack_allowed && (pack_second || !pack_conflict);
-    wire       pack_write_a = pack_held && pack_allowed && !pack_second;
-    wire       pack_write_b = pack_held && pack_allowed && (pack_second || !pack_conflict);
+    wire       pack_finish = pack_held && (pack_second || !pack_conflict);
+    wire       pack_write_a = pack_held && !pack_second;
+    wire       pack_write_b = pack_finish;
 
-    assign pack_ready = pack_window && (!pack_held || pack_finish);
+    // The pack writes words that the second unpack reads, so bands are taken
+    // only once that unpack has issued its last read. The last two reads are
+    // still in the pipeline then, but they happen before the first pack write.
+    assign pack_ready = (state == PACK) && (!pack_held || pack_finish);
 
     wire signed [24:0] left_re = {pack_left_held[23], pack_left_held[23:0]};
     wire signed [24:0] left_im = {pack_left_held[47], pack_left_held[47:24]};
@@ -746,7 +719,6 @@ module filterbank (
             pack_band_held <= pack_band;
             pack_left_held <= pack_left;
             pack_right_held <= pack_right;
-            pack_need <= (accept_step_a > accept_step_b) ? accept_step_a : accept_step_b;
         end
     end
 
