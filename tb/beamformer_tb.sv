@@ -851,7 +851,7 @@ module beamformer_tb;
     return (iteration * 7 + seed * 3) % 32;
   endfunction
 
-  task automatic place_cut(bit on_rx, int position, int iteration, longint rx_base, longint tx_base, string what);
+  task automatic place_cut(bit on_rx, int position, int delay, longint rx_base, longint tx_base, string what);
     if (on_rx) begin
       rx_hold_hit = 1'b0;
       rx_hold_at = rx_base + position;
@@ -863,7 +863,7 @@ module beamformer_tb;
       if (position == 0)
         wait_tx_offered(case_limit(case_rx_count, 2), what);
     end
-    wait_core(cut_delay(iteration));
+    wait_core(delay);
     random_phase(core_period);
   endtask
 
@@ -874,7 +874,7 @@ module beamformer_tb;
     tx_hold_hit = 1'b0;
   endtask
 
-  task automatic core_reset_iteration(bit audio_too, bit on_rx, int position, int iteration);
+  task automatic core_reset_iteration(bit audio_too, bit on_rx, int position, int delay, int iteration);
     string what;
     int rx_start;
     int tx_start;
@@ -895,7 +895,7 @@ module beamformer_tb;
       longint rx_base = rx_taken + rx_start;
       longint tx_base = tx_taken + tx_start;
       feed_case(case_rx_count, 0);
-      place_cut(on_rx, position, iteration, rx_base, tx_base, what);
+      place_cut(on_rx, position, delay, rx_base, tx_base, what);
     end
 
     rx_held = rx_in_packet ? rx_word_in_packet : 0;
@@ -921,7 +921,7 @@ module beamformer_tb;
     tx_mode = tx_cut ? TX_PAD : TX_LOOSE;
     outputs = out_count;
     $display("%s: held at rx %0d, tx %0d, cut rx %0d, tx %0d, delay %0d", what, rx_held, tx_held,
-             rx_cut ? rx_word_in_packet : 0, tx_cut ? tx_word_in_packet : 0, cut_delay(iteration));
+             rx_cut ? rx_word_in_packet : 0, tx_cut ? tx_word_in_packet : 0, delay);
 
     finish_read(0, 0, REGISTER_WORDS, what);
     if (out_count != outputs)
@@ -936,9 +936,10 @@ module beamformer_tb;
       fail($sformatf("%s: ID reads %h", what, resp_data[REG_ID]));
   endtask
 
-  task automatic audio_reset_iteration(bit on_rx, int position, int iteration, inout int hops);
+  task automatic audio_reset_iteration(bit on_rx, int position, int delay, int iteration, inout int hops);
     string what;
     int outputs;
+    int answered;
     longint rx_base;
     longint tx_base;
     int expected;
@@ -949,10 +950,11 @@ module beamformer_tb;
     next_out_hop = hops;
     for (int word = 0; word < 65; word++)
       rx_queue.push_back(case_rx[rx_hop_start(0) + word]);
-    place_cut(on_rx, position, iteration, rx_base, tx_base, what);
+    place_cut(on_rx, position, delay, rx_base, tx_base, what);
     $display("%s: cut rx %0d, tx %0d, delay %0d", what, rx_in_packet ? rx_word_in_packet : 0,
-             tx_in_packet ? tx_word_in_packet : 0, cut_delay(iteration));
+             tx_in_packet ? tx_word_in_packet : 0, delay);
 
+    outputs = out_count;
     assert_resets(1'b0, 1'b1);
     resume_host();
     rx_flush = FLUSH_ALL;
@@ -960,14 +962,27 @@ module beamformer_tb;
     queue_read(0, 0, REGISTER_WORDS);
     release_resets(1'b0, 1'b1, reset_length(iteration));
     expect_access(1'b0);
-    outputs = out_count;
-
     finish_read(0, 0, REGISTER_WORDS, what);
-    if (out_count != outputs)
-      fail($sformatf("%s: an output packet came after the cut", what));
-    expected = on_rx ? hops : hops + 1;
+    answered = out_count - outputs;
+
+    // A hop that was whole in the core completes. Its output packet then
+    // comes whole, if it started after the link was up again, or not at all.
+    // Within 40 core cycles of the last sample, the reset may also meet that
+    // sample in the FIFO, and the hop is then lost.
+    if (on_rx && position < 65)
+      expected = hops;
+    else if (on_rx && delay < 40)
+      expected = int'(resp_data[REG_HOP_COUNT]) == hops ? hops : hops + 1;
+    else
+      expected = hops + 1;
     if (resp_data[REG_HOP_COUNT] !== 32'(expected))
       fail($sformatf("%s: HOP_COUNT %0d, expected %0d", what, resp_data[REG_HOP_COUNT], expected));
+    if (on_rx && position == 65) begin
+      if (answered > expected - hops)
+        fail($sformatf("%s: %0d output packets for a hop that was cut", what, answered));
+      $display("%s: %0d hop completed, %0d output packet", what, expected - hops, answered);
+    end else if (answered != 0)
+      fail($sformatf("%s: an output packet came after the cut", what));
     for (int index = 0; index < REGISTER_WORDS; index++)
       if (index != REG_HOP_COUNT && index != REG_HOP_CYCLES && resp_data[index] !== registers[index])
         fail($sformatf("%s: register %0d changed from %h to %h", what, index, registers[index], resp_data[index]));
@@ -979,7 +994,7 @@ module beamformer_tb;
   task automatic run_resets(bit core, bit audio);
     int first = 0;
     int step = 1;
-    int count = 98;
+    int count = 107;
     int hops;
     void'($value$plusargs("first=%d", first));
     void'($value$plusargs("step=%d", step));
@@ -996,21 +1011,29 @@ module beamformer_tb;
       hops = int'(registers[REG_HOP_COUNT]);
     end
 
-    // Positions interleave rx and tx: rx 0, tx 0, rx 1, tx 1, and so on.
-    for (int iteration = first; iteration < 98 && iteration < first + count * step; iteration += step) begin
+    // Positions interleave rx and tx (rx 0, tx 0, rx 1, tx 1, and so on)
+    // up to rx 65, a hop packet taken whole. Eight later cuts meet the hop
+    // while the core processes it.
+    for (int iteration = first; iteration < 107 && iteration < first + count * step; iteration += step) begin
       bit on_rx;
       int position;
+      int delay;
+      delay = cut_delay(iteration);
       if (iteration < 66) begin
         on_rx = iteration % 2 == 0;
         position = iteration / 2;
-      end else begin
+      end else if (iteration < 99) begin
         on_rx = 1'b1;
         position = iteration - 33;
+      end else begin
+        on_rx = 1'b1;
+        position = 65;
+        delay = 40 + (iteration - 99) * 260;
       end
       if (core)
-        core_reset_iteration(audio, on_rx, position, iteration);
+        core_reset_iteration(audio, on_rx, position, delay, iteration);
       else
-        audio_reset_iteration(on_rx, position, iteration, hops);
+        audio_reset_iteration(on_rx, position, delay, iteration, hops);
     end
 
     // The block must work normally once the resets are over.
@@ -1045,9 +1068,11 @@ module beamformer_tb;
       int kind;
       bit on_rx;
       int position;
+      int delay;
       kind = $urandom_range(2, 0);
       on_rx = 1'($urandom);
-      position = on_rx ? $urandom_range(64, 0) : $urandom_range(32, 0);
+      position = on_rx ? $urandom_range(65, 0) : $urandom_range(32, 0);
+      delay = on_rx && position == 65 ? $urandom_range(2000, 0) : $urandom_range(31, 0);
       cut_hop = $urandom_range(1, 0);
       if (kind == 1) begin
         if (fresh) begin
@@ -1055,11 +1080,11 @@ module beamformer_tb;
           hops = int'(registers[REG_HOP_COUNT]);
           fresh = 1'b0;
         end
-        audio_reset_iteration(on_rx, position, iteration, hops);
+        audio_reset_iteration(on_rx, position, delay, iteration, hops);
       end else begin
         if (!fresh)
           fresh_reset();
-        core_reset_iteration(kind == 2, on_rx, position, iteration);
+        core_reset_iteration(kind == 2, on_rx, position, delay, iteration);
         fresh = 1'b1;
       end
     end
