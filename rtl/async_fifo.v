@@ -2,17 +2,22 @@
 // one bit wider than the address, and sees the other side's Gray pointer
 // through a two-stage synchronizer, so its full or empty view is late but
 // never wrong. A word is read only after its write has reached the read side.
+// The pointers have no asynchronous reset. Each side clears them on its own
+// clock only once both sides are known to be in reset, so neither side ever
+// sees the other's pointer jump while it is still running.
 module async_fifo #(
     parameter WIDTH = 32
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
+    input  wire             wr_clear,
     input  wire             wr_en,
     input  wire [WIDTH-1:0] wr_data,
     output wire [4:0]       wr_count,
 
     input  wire             rd_clk,
     input  wire             rd_rst_n,
+    input  wire             rd_clear,
     input  wire             rd_en,
     output wire [WIDTH-1:0] rd_data,
     output reg              rd_empty
@@ -48,8 +53,8 @@ module async_fifo #(
     wire       wr_take = wr_en & ~wr_count[4];
     wire [4:0] wr_binary_next = wr_binary + {4'd0, wr_take};
 
-    always @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
+    always @(posedge wr_clk) begin
+        if (wr_clear) begin
             wr_binary <= 5'd0;
             wr_gray <= 5'd0;
         end else begin
@@ -79,14 +84,20 @@ module async_fifo #(
     wire [4:0] rd_binary_next = rd_binary + {4'd0, rd_take};
     wire [4:0] rd_gray_next = rd_binary_next ^ (rd_binary_next >> 1);
 
-    always @(posedge rd_clk or negedge rd_rst_n) begin
-        if (!rd_rst_n) begin
+    always @(posedge rd_clk) begin
+        if (rd_clear) begin
             rd_binary <= 5'd0;
             rd_gray <= 5'd0;
-            rd_empty <= 1'b1;
         end else begin
             rd_binary <= rd_binary_next;
             rd_gray <= rd_gray_next;
+        end
+    end
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_empty <= 1'b1;
+        end else begin
             rd_empty <= (rd_gray_next == wr_gray_sync);
         end
     end

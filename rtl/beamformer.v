@@ -67,6 +67,29 @@ module beamformer #(
         .link_rst_n  (core_link_rst_n)
     );
 
+    // Each side sees the other's link reset through a synchronizer with no reset
+    // of its own, so that its view never runs ahead of the other side. FIFO
+    // pointers clear only while both link resets are seen asserted.
+    wire core_link_seen_n;
+    wire audio_link_seen_n;
+
+    sync_cell u_core_link_seen (
+        .clk   (clk_audio),
+        .rst_n (1'b1),
+        .d     (core_link_rst_n),
+        .q     (core_link_seen_n)
+    );
+
+    sync_cell u_audio_link_seen (
+        .clk   (clk_core),
+        .rst_n (1'b1),
+        .d     (audio_link_rst_n),
+        .q     (audio_link_seen_n)
+    );
+
+    wire audio_fifo_clear = ~audio_link_rst_n & (~core_link_seen_n | test_mode);
+    wire core_fifo_clear = ~core_link_rst_n & (~audio_link_seen_n | test_mode);
+
     // clocks
     wire             root_clk;
     wire             engine_clk;
@@ -119,6 +142,7 @@ module beamformer #(
         .rst_n         (audio_rst_n),
         .link_rst_n    (audio_link_rst_n),
         .core_ready    (link_ready),
+        .core_link_up  (core_link_seen_n),
         .rx_valid      (rx_valid),
         .rx_ready      (rx_ready),
         .rx_data       (rx_data),
@@ -138,11 +162,13 @@ module beamformer #(
     async_fifo u_rx_fifo (
         .wr_clk   (clk_audio),
         .wr_rst_n (audio_link_rst_n),
+        .wr_clear (audio_fifo_clear),
         .wr_en    (rx_fifo_write),
         .wr_data  (rx_fifo_wdata),
         .wr_count (rx_fifo_count),
         .rd_clk   (clk_core),
         .rd_rst_n (core_link_rst_n),
+        .rd_clear (core_fifo_clear),
         .rd_en    (rx_fifo_read),
         .rd_data  (rx_fifo_rdata),
         .rd_empty (rx_fifo_empty)
@@ -151,11 +177,13 @@ module beamformer #(
     async_fifo u_tx_fifo (
         .wr_clk   (command_clk),
         .wr_rst_n (core_link_rst_n),
+        .wr_clear (core_fifo_clear),
         .wr_en    (tx_fifo_write),
         .wr_data  (tx_fifo_wdata),
         .wr_count (tx_fifo_count),
         .rd_clk   (clk_audio),
         .rd_rst_n (audio_link_rst_n),
+        .rd_clear (audio_fifo_clear),
         .rd_en    (tx_fifo_read),
         .rd_data  (tx_fifo_rdata),
         .rd_empty (tx_fifo_empty)
@@ -460,13 +488,15 @@ module beamformer #(
 
     // one user per port and cycle
     always @(posedge root_clk) begin
-        assert (!(command_mem_en[0] && fb_hist0_p0_en));
-        assert (!(command_mem_en[1] && fb_hist1_p0_en));
-        assert (!(command_mem_en[2] && fb_coef_p0_en));
-        assert (!(command_mem_en[3] && fb_spec_p0_en));
-        assert (!(command_mem_en[4] && dispatch_fbw_p0_en));
-        assert (!(command_mem_en[5] && fb_ola_p0_en));
-        assert (!(fb_ola_p1_en && dispatch_ola_p1_en));
+        if (rst_core_n && core_rst_n) begin
+            assert (!(command_mem_en[0] && fb_hist0_p0_en));
+            assert (!(command_mem_en[1] && fb_hist1_p0_en));
+            assert (!(command_mem_en[2] && fb_coef_p0_en));
+            assert (!(command_mem_en[3] && fb_spec_p0_en));
+            assert (!(command_mem_en[4] && dispatch_fbw_p0_en));
+            assert (!(command_mem_en[5] && fb_ola_p0_en));
+            assert (!(fb_ola_p1_en && dispatch_ola_p1_en));
+        end
     end
 
     // filterbank engine

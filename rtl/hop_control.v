@@ -122,10 +122,14 @@ module hop_control #(
         end
     end
 
-    // clock-gate enables
-    assign engine_enable = hop_running | fb_busy;
-    assign command_enable = command_busy | sweep_active | (rx_not_empty & hop_idle) | fb_out_valid;
-    assign lane_enable = {LANES{hop_running | sweep_active | command_sweep}} | command_lane_access | ~lanes_idle;
+    // Clock-gate enables. Every gate is open during the own reset, so that
+    // registers cleared on a clock edge, such as the FIFO pointers, see one.
+    // The link reset also keeps the command clock running for the tx FIFO.
+    wire in_reset = ~rst_n;
+
+    assign engine_enable = in_reset | hop_running | fb_busy;
+    assign command_enable = in_reset | command_busy | sweep_active | (rx_not_empty & hop_idle) | fb_out_valid | ~link_ready;
+    assign lane_enable = {LANES{in_reset | hop_running | sweep_active | command_sweep}} | command_lane_access | ~lanes_idle;
     assign root_enable = command_enable | hop_running | hop_request | ~link_ready | cut_event | (|lane_enable) | rx_not_empty;
 
 endmodule

@@ -3,12 +3,14 @@
 // audio own reset clears. When a core reset cuts a packet, the link reset
 // holds the port while the FIFOs clear, and afterwards the port takes and
 // drops the rest of the rx packet and pads the tx packet with zero words, so
-// the hub's framing stays intact. Each such packet toggles an event line.
+// the hub's framing stays intact. A tx word already offered stays until it
+// is taken. Each cut packet toggles an event line once the core link is up.
 module packet_port (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        link_rst_n,
     input  wire        core_ready,
+    input  wire        core_link_up,
 
     input  wire        rx_valid,
     output reg         rx_ready,
@@ -78,6 +80,9 @@ module packet_port (
         end
     end
 
+    // rx_ready is low through the link reset, so no word is taken during a cut
+    wire rx_cut_start = core_cut & rx_in_packet & ~rx_drop;
+
     assign rx_fifo_write = rx_take & ~rx_drop;
     assign rx_fifo_data = rx_data;
 
@@ -107,44 +112,60 @@ module packet_port (
     wire       tx_has_payload = (tx_kind != KIND_READ) & (tx_length != 8'd0);
     wire       tx_last = tx_in_packet & (tx_remaining == 8'd1);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tx_in_packet <= 1'b0;
-            tx_remaining <= 8'd0;
-        end else if (tx_take) begin
+    reg       tx_in_packet_next;
+    reg [7:0] tx_remaining_next;
+
+    always @(*) begin
+        tx_in_packet_next = tx_in_packet;
+        tx_remaining_next = tx_remaining;
+        if (tx_take) begin
             if (!tx_in_packet) begin
-                tx_in_packet <= tx_has_payload;
-                tx_remaining <= tx_length;
+                tx_in_packet_next = tx_has_payload;
+                tx_remaining_next = tx_length;
             end else begin
-                tx_in_packet <= ~tx_last;
-                tx_remaining <= tx_remaining - 8'd1;
+                tx_in_packet_next = ~tx_last;
+                tx_remaining_next = tx_remaining - 8'd1;
             end
         end
     end
 
-    wire tx_pad_next = tx_pad & ~(tx_take & tx_last);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_in_packet <= 1'b0;
+            tx_remaining <= 8'd0;
+        end else begin
+            tx_in_packet <= tx_in_packet_next;
+            tx_remaining <= tx_remaining_next;
+        end
+    end
+
+    // The word on tx may still be taken during the cut, so padding follows the
+    // framing after that word: it covers a packet that the word opens and ends
+    // with one that the word closes.
+    wire tx_pad_next = (tx_pad | core_cut) & tx_in_packet_next;
+    wire tx_cut_start = core_cut & tx_in_packet_next & ~tx_pad;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tx_pad <= 1'b0;
-        end else if (core_cut && tx_in_packet) begin
-            tx_pad <= 1'b1;
         end else begin
             tx_pad <= tx_pad_next;
         end
     end
 
-    // tx output register
+    // tx output register, cleared only by the own reset
     wire tx_load = ~tx_valid | tx_ready;
 
     assign tx_fifo_read = link_rst_n & tx_load & ~tx_pad_next & ~tx_fifo_empty;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             tx_valid <= 1'b0;
             tx_data <= 32'd0;
         end else if (tx_load) begin
-            if (tx_pad_next) begin
+            if (!link_rst_n) begin
+                tx_valid <= 1'b0;
+            end else if (tx_pad_next) begin
                 tx_valid <= 1'b1;
                 tx_data <= 32'd0;
             end else if (!tx_fifo_empty) begin
@@ -156,7 +177,10 @@ module packet_port (
         end
     end
 
-    // cut events, sent only once the core can count them
+    // Cut events are sent once both link resets are released. The core then
+    // counts them during its sweep, ahead of any packet that could read them.
+    wire event_send = link_rst_n & core_link_up;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_cut_pending <= 1'b0;
@@ -164,15 +188,15 @@ module packet_port (
             rx_cut_toggle <= 1'b0;
             tx_cut_toggle <= 1'b0;
         end else begin
-            if (core_cut && rx_in_packet) begin
+            if (rx_cut_start) begin
                 rx_cut_pending <= 1'b1;
-            end else if (rx_cut_pending && core_ready_sync) begin
+            end else if (rx_cut_pending && event_send) begin
                 rx_cut_pending <= 1'b0;
                 rx_cut_toggle <= ~rx_cut_toggle;
             end
-            if (core_cut && tx_in_packet) begin
+            if (tx_cut_start) begin
                 tx_cut_pending <= 1'b1;
-            end else if (tx_cut_pending && core_ready_sync) begin
+            end else if (tx_cut_pending && event_send) begin
                 tx_cut_pending <= 1'b0;
                 tx_cut_toggle <= ~tx_cut_toggle;
             end

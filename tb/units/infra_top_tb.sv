@@ -123,7 +123,7 @@ module infra_top_tb;
     logic [31:0] held_data;
 
     always @(posedge clk_audio) begin
-        if (held_valid && rst_audio_n && rst_core_n && dut.audio_link_rst_n) begin
+        if (held_valid && dut.audio_rst_n) begin
             if (!tx_valid || tx_data !== held_data) begin
                 $error("tx word %h dropped before it was taken", held_data);
             end
@@ -367,6 +367,7 @@ module infra_top_tb;
         end
         push_word(header(3, 4, 0, 30), 1);
         send_hop(hops + 1);
+        cut_count = 0;
         delay_ns = $urandom % 16000;
         #(delay_ns);
         packets_before = packets.size();
