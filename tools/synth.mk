@@ -6,20 +6,24 @@ SYNTH_LANES ?= 4
 SYNTH_DIR := build/synth
 SYNTH_IHP_DIR := build/synth_ihp
 SYNTH_LANES2_DIR := build/synth_lanes2
+SYNTH_UNITS_DIR := build/synth_units
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 SRAM_LIB_NAME := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+ifndef SYNTH_RTL
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
 SYNTH_RTL_IHP := $(subst rtl/sky130/,rtl/ihp/,$(SYNTH_RTL))
 SYNTH_COMMON := design.json tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-ihp synth-lanes2 equiv
+.PHONY: synth synth-ihp synth-lanes2 synth-units equiv
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/beamformer.v
 synth-ihp: $(SYNTH_IHP_DIR)/beamformer.v
 synth-lanes2: $(SYNTH_LANES2_DIR)/beamformer.v
+synth-units: $(SYNTH_UNITS_DIR)/beamformer.v
 equiv: $(EQUIV_DIR)/passed
 
 # Content stamps
@@ -38,6 +42,9 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_LANES2_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 2)
 
+$(SYNTH_UNITS_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
+
 $(SYNTH_IHP_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL_IHP),lanes $(SYNTH_LANES))
 
@@ -46,19 +53,25 @@ FORCE:
 # sky130
 $(SYNTH_DIR)/beamformer.v: $(SYNTH_DIR)/inputs.sha256
 	scripts/sram_liberty.sh $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME)
-	gatesyn tools/synth.tcl sky130 $(SYNTH_DIR) $(SYNTH_LANES) beamformer $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_DIR) $(SYNTH_LANES) beamformer flat $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -q sky130_fd_sc_hd__ $@ && ! grep -q 'sg13g2_\|RM_IHPSG13' $@
 	@cat $(SYNTH_DIR)/results.txt
 
 # sky130 at two lanes, for the cell count that decides LANES
 $(SYNTH_LANES2_DIR)/beamformer.v: $(SYNTH_LANES2_DIR)/inputs.sha256
 	scripts/sram_liberty.sh $(SYNTH_LANES2_DIR)/kit/$(SRAM_LIB_NAME)
-	gatesyn tools/synth.tcl sky130 $(SYNTH_LANES2_DIR) 2 beamformer $(SYNTH_RTL) > $(SYNTH_LANES2_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_LANES2_DIR)/synth.log; exit 1)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_LANES2_DIR) 2 beamformer flat $(SYNTH_RTL) > $(SYNTH_LANES2_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_LANES2_DIR)/synth.log; exit 1)
 	@cat $(SYNTH_LANES2_DIR)/results.txt
+
+# sky130 with every unit kept as a module, for counts and paths by unit
+$(SYNTH_UNITS_DIR)/beamformer.v: $(SYNTH_UNITS_DIR)/inputs.sha256
+	scripts/sram_liberty.sh $(SYNTH_UNITS_DIR)/kit/$(SRAM_LIB_NAME)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_UNITS_DIR) $(SYNTH_LANES) beamformer units $(SYNTH_RTL) > $(SYNTH_UNITS_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_UNITS_DIR)/synth.log; exit 1)
+	@cat $(SYNTH_UNITS_DIR)/results.txt
 
 # IHP reference at 110 MHz
 $(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
-	gatesyn tools/synth.tcl ihp $(SYNTH_IHP_DIR) $(SYNTH_LANES) beamformer $(SYNTH_RTL_IHP) > $(SYNTH_IHP_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_IHP_DIR)/synth.log; exit 1)
+	gatesyn tools/synth.tcl ihp $(SYNTH_IHP_DIR) $(SYNTH_LANES) beamformer flat $(SYNTH_RTL_IHP) > $(SYNTH_IHP_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_IHP_DIR)/synth.log; exit 1)
 	@grep -q sg13g2_ $@ && ! grep -q 'sky130_' $@
 	@cat $(SYNTH_IHP_DIR)/results.txt
 

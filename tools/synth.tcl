@@ -1,12 +1,14 @@
 # Synthesis of the beamformer, or of one unit of it, at the slow corner
 #
-#   gatesyn tools/synth.tcl KIT OUT LANES TOP FILES..
+#   gatesyn tools/synth.tcl KIT OUT LANES TOP LEVELS FILES..
 #
 # KIT is sky130 or ihp. TOP is beamformer for the block; any other module is
 # built alone against a 10 ns clock on its port clk, to find long paths early.
+# LEVELS is flat for the netlist of the flow, or units to keep every unit as a
+# module of its own, for cell counts and paths by unit.
 
-lassign $argv kit out lanes top
-set files [lrange $argv 4 end]
+lassign $argv kit out lanes top levels
+set files [lrange $argv 5 end]
 file mkdir $out
 set_thread_count 4
 
@@ -41,6 +43,9 @@ if {$top eq "beamformer"} {
     read_rtl -top beamformer -parameter LANES=$lanes {*}$files
 } else {
     read_rtl -top $top {*}$files
+}
+if {$levels eq "units"} {
+    set_keep_hierarchy {packet_port async_fifo command_unit config_regs hop_control filterbank filterbank_frame lane_dispatch lane cmac divider}
 }
 link_design
 
