@@ -322,6 +322,7 @@ module beamformer #(
     );
 
     // hop control
+    wire             fb_busy;
     wire             hop_start;
     wire [1:0]       slot;
     wire [7:0]       hist_base;
@@ -501,7 +502,6 @@ module beamformer #(
 
     // filterbank engine
     wire [6:0]  bands_ready;
-    wire        fb_busy;
     wire        pack_valid;
     wire        pack_ready;
     wire [5:0]  pack_band;

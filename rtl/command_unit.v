@@ -277,6 +277,17 @@ module command_unit #(
     reg        builder_header;
 
     wire [2:0] capture_lane = capture_space[2:0] >> BANK_SHIFT;
+    reg [31:0] lane_word;
+    integer    read_lane;
+
+    always @(*) begin
+        lane_word = 32'd0;
+        for (read_lane = 0; read_lane < LANES; read_lane = read_lane + 1) begin
+            if (capture_lane == read_lane[2:0]) begin
+                lane_word = host_rdata[32*read_lane +: 32];
+            end
+        end
+    end
 
     always @(*) begin
         case (capture_space)
@@ -287,7 +298,7 @@ module command_unit #(
             4'd4: read_word = mem_rdata[127:96];
             4'd5: read_word = mem_rdata[159:128];
             4'd6: read_word = mem_rdata[191:160];
-            default: read_word = host_rdata[32*capture_lane +: 32];
+            default: read_word = lane_word;
         endcase
     end
 

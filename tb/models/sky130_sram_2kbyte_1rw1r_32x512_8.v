@@ -30,6 +30,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     reg [31:0] dout0;
     reg [31:0] dout1;
 
+    // Collisions count only once both ports have been idle, as they are in
+    // reset, so that a random power-up state is not reported.
+    reg armed = 1'b0;
+
+    always @(posedge clk0) begin
+        if (csb0 === 1'b1 && csb1 === 1'b1) begin
+            armed <= 1'b1;
+        end
+    end
+
     // port 0
     always @(posedge clk0) begin
         dout0 <= 32'bx;
@@ -50,7 +60,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         if (!csb1) begin
             dout1 <= mem[addr1];
         end
-        if (!csb1 && !csb0 && !web0 && addr0 == addr1) begin
+        if (armed && !csb1 && !csb0 && !web0 && addr0 == addr1) begin
             $error("%m: port 1 reads address %0d while port 0 writes it", addr1);
         end
     end

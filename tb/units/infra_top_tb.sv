@@ -8,6 +8,8 @@ module infra_top_tb;
     int hops = 2;
     int tx_busy_percent = 70;
     int rx_busy_percent = 80;
+    int reset_at_ns = -1;
+    bit minimum_length = 0;
 
     logic clk_core = 0;
     logic clk_audio = 0;
@@ -44,6 +46,8 @@ module infra_top_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset=%d", reset_mode));
         void'($value$plusargs("hops=%d", hops));
+        void'($value$plusargs("reset_at=%d", reset_at_ns));
+        minimum_length = $test$plusargs("minimum");
         void'($urandom(seed));
         audio_phase = ($urandom % 8000) / 100.0;
     end
@@ -227,11 +231,10 @@ module infra_top_tb;
 
     // reset pulse of at least 8 audio cycles, on a random phase of both clocks
     task automatic pulse_reset(input bit core, input bit audio);
-        int length = 8 + $urandom % 3;
-        #($urandom % 8138 / 100.0);
+        int length = minimum_length ? 8 : 8 + $urandom % 3;
         if (core) rst_core_n = 0;
         if (audio) rst_audio_n = 0;
-        #(length * 81.38 + ($urandom % 1000) / 100.0);
+        #(length * 81.38 + (minimum_length ? 0.0 : ($urandom % 1000) / 100.0));
         if (core) rst_core_n = 1;
         if (audio) rst_audio_n = 1;
     endtask
@@ -368,8 +371,8 @@ module infra_top_tb;
         push_word(header(3, 4, 0, 30), 1);
         send_hop(hops + 1);
         cut_count = 0;
-        delay_ns = $urandom % 16000;
-        #(delay_ns);
+        delay_ns = (reset_at_ns >= 0) ? reset_at_ns : $urandom % 16000;
+        #(delay_ns + ($urandom % 8138) / 100.0);
         packets_before = packets.size();
         pulse_reset(core, audio);
         $display("reset core %0d audio %0d after %0d ns, %0d words left to send", core, audio, delay_ns, rx_queue.size());
