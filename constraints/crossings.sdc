@@ -9,7 +9,7 @@
 # so that the layout meets one target in every mode.
 
 set pointer_bound $core_period
-set word_bound [expr {0.8 * $core_period}]
+set word_bound $core_period
 set flag_bound $core_period
 
 # FIFO Gray pointers
@@ -25,8 +25,8 @@ set_false_path -hold -from $gray_pointers -to $gray_first_stages
 # FIFO words
 # A word and its pointer step leave on the same write edge, and the read side
 # uses the word only after the pointer has passed its two synchronizer stages
-# and the empty flag, three read edges later. Bounding the word to 0.8 core
-# periods keeps it well ahead of that.
+# and the empty flag, three read edges later. The word therefore gets the same
+# one-period bound as the read pointer's own path through the output mux.
 set rx_words [get_cells u_rx_fifo?words*]
 set_max_delay $word_bound -ignore_clock_latency -from $rx_words -to [get_clocks clk_core]
 set_false_path -hold -from $rx_words -to [get_clocks clk_core]
@@ -49,6 +49,17 @@ set_max_delay $flag_bound -ignore_clock_latency -from $core_reset_out -to $audio
 set_false_path -hold -from $core_reset_out -to $audio_other_stage
 set_max_delay $flag_bound -ignore_clock_latency -from $audio_link_out -to $core_other_stage
 set_false_path -hold -from $audio_link_out -to $core_other_stage
+
+# Link resets seen by the other side
+# Each FIFO side clears its pointers only while it also sees the other side's
+# link reset, which it takes through a two-stage synchronizer on its own clock.
+set core_link_out [get_cells u_core_link?u_link_sync?stage_2*]
+set core_link_seen [get_pins u_core_link_seen?stage_1*/D]
+set audio_link_seen [get_pins u_audio_link_seen?stage_1*/D]
+set_max_delay $flag_bound -ignore_clock_latency -from $core_link_out -to $core_link_seen
+set_false_path -hold -from $core_link_out -to $core_link_seen
+set_max_delay $flag_bound -ignore_clock_latency -from $audio_link_out -to $audio_link_seen
+set_false_path -hold -from $audio_link_out -to $audio_link_seen
 
 # Link status into the packet port
 # Hop control's flag that the core link is out of reset and the sweep has
