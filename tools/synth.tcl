@@ -44,6 +44,9 @@ if {$top eq "beamformer"} {
 } else {
     read_rtl -top $top {*}$files
 }
+# The reset synchronizers stay whole. Flattened, their bypass mux is folded
+# into the logic behind it, which then reads the raw reset pin in function.
+set_keep_hierarchy {reset_sync}
 if {$levels eq "units"} {
     set_keep_hierarchy {packet_port async_fifo command_unit config_regs hop_control filterbank filterbank_frame lane_dispatch lane cmac divider}
 }
@@ -65,7 +68,7 @@ if {$top eq "beamformer"} {
 synthesize -stages $out/stages
 
 # Netlist and reports
-write_netlist $out/$top.v
+write_netlist -flat $out/$top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
