@@ -261,6 +261,7 @@ module beamformer_tb;
   bit tx_hold_hit = 1'b0;
   int tx_stall_percent = 0;
   int tx_mode = TX_LOOSE;
+  bit pad_pending = 1'b0;
   bit tx_in_packet = 1'b0;
   int tx_left = 0;
   logic [31:0] tx_header;
@@ -385,6 +386,12 @@ module beamformer_tb;
         fail($sformatf("case %s tx word %0d is %h, expected %h", case_name, exp_pointer, word, case_tx[exp_pointer]));
       exp_pointer++;
     end
+
+    // The word kept through a core reset is real, and padding follows it.
+    if (pad_pending) begin
+      pad_pending = 1'b0;
+      tx_mode = tx_in_packet ? TX_PAD : TX_LOOSE;
+    end
   endtask
 
   task automatic note_latency(real span);
@@ -404,10 +411,13 @@ module beamformer_tb;
       assert (!tx_valid) else fail("tx_valid is high while rst_audio_n is low");
     end
 
-    // The core reset reaches the audio side through a two-stage synchronizer.
+    // The core reset reaches the audio side through a two-stage
+    // synchronizer. A tx word offered before it stays until taken, but no
+    // new word may follow.
     if (core_low_edges >= 4) begin
       assert (!rx_ready) else fail("rx_ready is high while rst_core_n is low");
-      assert (!tx_valid) else fail("tx_valid is high while rst_core_n is low");
+      assert (!tx_valid || (tx_prev_valid && !tx_prev_ready && tx_data === tx_prev_data))
+        else fail($sformatf("new tx word %h while rst_core_n is low", tx_data));
     end
 
     if (moment < sweep_until)
@@ -645,7 +655,8 @@ module beamformer_tb;
 
   task automatic assert_resets(bit core, bit audio);
     assert_time = $realtime;
-    tx_exempt = 1'b1;
+    if (audio)
+      tx_exempt = 1'b1;
     if (core)
       rst_core_n = 1'b0;
     if (audio) begin
@@ -792,6 +803,8 @@ module beamformer_tb;
     if (latency_hops != hops)
       fail($sformatf("latency measured on %0d of %0d hops", latency_hops, hops));
     check_hop_count(hops, "after the workload");
+    if (registers[REG_HOP_CYCLES][15:0] == 16'd0 || registers[REG_HOP_CYCLES][31:16] != 16'd0)
+      fail($sformatf("HOP_CYCLES reads %h after %0d hops", registers[REG_HOP_CYCLES], hops));
     $display("FIGURE hop_latency_cycles %0d", worst_latency);
     $display("FIGURE hop_cycles %0d", registers[REG_HOP_CYCLES][15:0]);
   endtask
@@ -827,6 +840,8 @@ module beamformer_tb;
     rx_gap_percent = 35;
     tx_stall_percent = 45;
     run_case("every_band", 4);
+    fresh_reset();
+    run_case("malformed", 4);
     rx_gap_percent = 0;
     tx_stall_percent = 0;
   endtask
@@ -884,6 +899,8 @@ module beamformer_tb;
     int framing;
     int rx_held;
     int tx_held;
+    bit tx_cut_held;
+    int framing_other;
     what = $sformatf("%s reset at %s word %0d", audio_too ? "both" : "core", on_rx ? "rx" : "tx", position);
     rx_start = rx_hop_start(cut_hop);
     tx_start = tx_output_start(cut_hop);
@@ -900,26 +917,48 @@ module beamformer_tb;
 
     rx_held = rx_in_packet ? rx_word_in_packet : 0;
     tx_held = tx_in_packet ? tx_word_in_packet : 0;
+    tx_cut_held = tx_in_packet || tx_valid;
 
     // The port may still move words for a few cycles after rst_core_n
     // falls. The host normally waits that out, so that the cut lands on the
     // chosen word, and the read goes in only once the link reset has acted.
+    // Every fourth iteration the host also holds tx_ready low until after
+    // the release, so that an offered word must outlast the reset.
     assert_resets(1'b1, audio_too);
     if (early_resume)
       resume_host();
     rx_flush = audio_too ? FLUSH_ALL : FLUSH_KEEP_PACKET;
     wait_audio(5);
-    resume_host();
+    rx_hold_at = -1;
+    rx_hold_hit = 1'b0;
+    if (iteration % 4 != 3)
+      resume_host();
     if (rx_flush != FLUSH_NONE)
       fail("the rx flush was not applied");
     queue_read(0, 0, REGISTER_WORDS);
 
     release_resets(1'b1, audio_too, reset_length(iteration));
     expect_access(1'b1);
+
+    // A tx packet counts as cut when the reset arrives before all of its
+    // words are taken, even where the word kept through the reset is its
+    // last. With the host held, that is the state at the assertion. A host
+    // that resumes at once may finish the packet while the reset is still on
+    // its way, so either count is then accepted.
     rx_cut = rx_in_packet;
-    tx_cut = tx_in_packet;
-    tx_mode = tx_cut ? TX_PAD : TX_LOOSE;
+    if (tx_valid) begin
+      tx_cut = tx_in_packet ? tx_left > 1 : tx_data[7:0] != 8'd0;
+      pad_pending = 1'b1;
+    end else begin
+      tx_cut = tx_in_packet;
+      tx_mode = tx_cut ? TX_PAD : TX_LOOSE;
+    end
+    framing_other = int'(rx_cut) + int'(tx_cut);
+    if (!early_resume)
+      tx_cut = tx_cut_held;
     outputs = out_count;
+    wait_audio(3);
+    resume_host();
     $display("%s: held at rx %0d, tx %0d, cut rx %0d, tx %0d, delay %0d", what, rx_held, tx_held,
              rx_cut ? rx_word_in_packet : 0, tx_cut ? tx_word_in_packet : 0, delay);
 
@@ -930,7 +969,7 @@ module beamformer_tb;
     if (resp_data[REG_HOP_COUNT] !== 32'd0 || resp_data[REG_HOP_CYCLES] !== 32'd0 || resp_data[REG_PACKET_ERRORS] !== 32'd0)
       fail($sformatf("%s: HOP_COUNT %0d, HOP_CYCLES %0d, PACKET_ERRORS %0d after the reset", what,
                      resp_data[REG_HOP_COUNT], resp_data[REG_HOP_CYCLES], resp_data[REG_PACKET_ERRORS]));
-    if (resp_data[REG_FRAMING_ERRORS] !== 32'(framing))
+    if (resp_data[REG_FRAMING_ERRORS] !== 32'(framing) && !(early_resume && !audio_too && resp_data[REG_FRAMING_ERRORS] == 32'(framing_other)))
       fail($sformatf("%s: FRAMING_ERRORS %0d, expected %0d", what, resp_data[REG_FRAMING_ERRORS], framing));
     if (resp_data[REG_ID][11:8] != 4'(lanes))
       fail($sformatf("%s: ID reads %h", what, resp_data[REG_ID]));
