@@ -32,11 +32,10 @@ place: $(LAYOUT_DIR)/6_placed.odb
 # The SRAM's Liberty limits its address and mask slews to 0.04 ns, which no
 # cell meets, so the layout reads a copy without those limits and the
 # constraints bound the pins instead.
-export MACRO_LIB := $(LAYOUT_DIR)/kit/$(MACRO_MASTER)_tt.lib
+export MACRO_LIB := $(LAYOUT_DIR)/kit/$(MACRO_MASTER)_TT_1p8V_25C.lib
 
-$(MACRO_LIB): $(MACRO_LIB_TT)
-	mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+$(MACRO_LIB): scripts/sram_liberty.sh
+	scripts/sram_liberty.sh $@
 
 LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(MACRO_LIB)
 
@@ -69,10 +68,10 @@ $(LAYOUT_DIR)/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/6_placed.odb
 CHECK_DEF ?= $(LAYOUT_DIR)/6_placed.def
 BAD_DEF   ?= tests/cases/bad_floorplan.def
 
-check-floorplan: $(MACRO_LIB)
+check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(MACRO_LIB)
+check-floorplan-bad:
 	@if CHECK_DEF=$(BAD_DEF) CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan rejected $(BAD_DEF), as it must"; fi

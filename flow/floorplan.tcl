@@ -117,11 +117,13 @@ lappend channels [format %.1f [expr {$core_y1 - $previous}]]
 puts "floorplan: channel heights from south to north $channels um"
 
 # Macro columns: two west, the spine, two east
-set column_x [list [expr {$core_x0 + $margin}]]
-lappend column_x [expr {[lindex $column_x 0] + $macro_width + $gap}]
-lappend column_x [expr {[lindex $column_x 1] + $macro_width + $spine}]
-lappend column_x [expr {[lindex $column_x 2] + $macro_width + $gap}]
-set column_x [lmap x $column_x {expr {round($x / $site_width) * $site_width}}]
+set column_x {}
+set x [expr {$core_x0 + $margin}]
+foreach space [list $gap $spine $gap 0] {
+  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  lappend column_x $x
+  set x [expr {$x + $macro_width + $space}]
+}
 set east_margin [expr {$core_x1 - [lindex $column_x 3] - $macro_width}]
 puts [format "floorplan: columns at %s um, spine %.1f um, east margin %.1f um" $column_x $spine $east_margin]
 

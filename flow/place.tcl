@@ -8,9 +8,13 @@ set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
 # Ports and electrical limits
+# In function scan_en is held at 0, which keeps its net out of repair. The
+# case is lifted while the repair builds the net's buffer tree.
 estimate_parasitics -placement
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup at the slow corner, on estimated wires
 estimate_parasitics -placement

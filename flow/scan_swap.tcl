@@ -1,20 +1,20 @@
 # Scan flops in place of plain flops, before the power grid
 
 source $::env(FLOW_DIR)/kit.tcl
-open_stage $::env(LAYOUT_DIR)/1_floorplan.odb
+read_db $::env(LAYOUT_DIR)/1_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Each plain flop becomes the scan flop of the same function and drive, the
-# name with an s before df. The scan input stays open until the chains are
-# stitched after global placement.
+# Each plain flop becomes the scan flop of the same function and drive, whose
+# name has an s in front (dfrtp_1 to sdfrtp_1, edfxtp_1 to sedfxtp_1). The
+# scan input stays open until the chains are stitched after global placement.
 set swapped 0
 set kept [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^(.*__)(df[a-z]+_\d+)$} [$master getName] -> library cell]} { continue }
+  if {![regexp {^(.*__)(e?df[a-z]+_\d+)$} [$master getName] -> library cell]} { continue }
   set scan_master [$db findMaster ${library}s$cell]
   if {$scan_master eq "NULL"} {
     dict incr kept [$master getName]

@@ -36,6 +36,8 @@ export SOUTH_PINS       ?= scan_* test_mode
 export HOR_PIN_LAYER    ?= met3
 export VER_PIN_LAYER    ?= met2
 export TAP_DISTANCE     ?= 14
+export MACRO_COUNT      ?= 14
+export UTILIZATION_MAX  ?= 68
 
 # Routing layers, read by every stage from here on
 export MIN_ROUTING_LAYER ?= met1
@@ -53,14 +55,17 @@ export STRAP4_PITCH     ?= 27.6
 export STRAP5_WIDTH     ?= 3.2
 export STRAP5_PITCH     ?= 100.0
 export SUPPLY_PIN_DEPTH ?= 3.2
+export SUPPLY_PIN_LAYER ?= met5
 
 # Scan
 export SCAN_CHAINS      ?= 16
 export SCAN_AUDIO_CLOCK ?= clk_audio
 export SCAN_CORE_CLOCK  ?= clk_core
 export LOCKUP_CELL      ?= sky130_fd_sc_hd__dlxtn_1
+export LOCKUP_PATTERN   ?= sky130_fd_sc_hd__dlxtn_*
 export SCAN_SYNC_FIRST  ?= *stage_1*
 export SCAN_BAND        ?= 50
+export SCAN_EN_FANOUT   ?= 32
 
 # Placement
 export PLACE_DENSITY    ?= 0.55
