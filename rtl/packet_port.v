@@ -139,22 +139,42 @@ module packet_port (
         end
     end
 
-    // The word on tx may still be taken during the cut, so padding follows the
-    // framing after that word: it covers a packet that the word opens and ends
-    // with one that the word closes.
-    wire tx_pad_next = (tx_pad | core_cut) & tx_in_packet_next;
-    wire tx_cut_start = core_cut & tx_in_packet_next & ~tx_pad;
+    // A word offered before the cut stays until taken, even after the link is
+    // released, so padding follows the framing after that word. It covers a
+    // packet that the word opens and is not needed when the word closes one.
+    reg tx_held_over;
+    reg tx_padding;
+
+    wire tx_pad_next = (tx_pad | core_cut | tx_held_over) & tx_in_packet_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tx_pad <= 1'b0;
+            tx_held_over <= 1'b0;
         end else begin
             tx_pad <= tx_pad_next;
+            if (core_cut && tx_valid && !tx_take) begin
+                tx_held_over <= 1'b1;
+            end else if (tx_take) begin
+                tx_held_over <= 1'b0;
+            end
         end
     end
 
     // tx output register, cleared only by the own reset
     wire tx_load = ~tx_valid | tx_ready;
+    wire tx_pad_word = tx_load & link_rst_n & tx_pad_next;
+
+    // a cut packet counts once, with its first zero word
+    wire tx_cut_start = tx_pad_word & ~tx_padding;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tx_padding <= 1'b0;
+        end else begin
+            tx_padding <= tx_pad_next & (tx_padding | tx_pad_word);
+        end
+    end
 
     assign tx_fifo_read = link_rst_n & tx_load & ~tx_pad_next & ~tx_fifo_empty;
 
