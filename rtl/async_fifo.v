@@ -1,10 +1,8 @@
-// Asynchronous FIFO of 16 words. Each side keeps a binary and a Gray pointer
-// one bit wider than the address, and sees the other side's Gray pointer
-// through a two-stage synchronizer, so its full or empty view is late but
-// never wrong. A word is read only after its write has reached the read side.
-// The pointers have no asynchronous reset. Each side clears them on its own
-// clock only once both sides are known to be in reset, so neither side ever
-// sees the other's pointer jump while it is still running.
+// Asynchronous FIFO of 16 words with Gray pointers one bit wider than the
+// address. Each side sees the other's pointer through a two-stage
+// synchronizer, so its full or empty view is late but never wrong. The
+// pointers have no asynchronous reset: each side clears them on its own clock
+// once both sides are known to be in reset, so neither sees the other jump.
 module async_fifo #(
     parameter WIDTH = 32
 ) (

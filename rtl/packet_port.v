@@ -1,10 +1,8 @@
-// Packet handshakes on the audio clock. The port follows packet boundaries on
+// Packet handshakes on the audio clock. The port follows packet boundaries in
 // both directions from each header's length, with counters that only the
-// audio own reset clears. When a core reset cuts a packet, the link reset
-// holds the port while the FIFOs clear, and afterwards the port takes and
-// drops the rest of the rx packet and pads the tx packet with zero words, so
-// the hub's framing stays intact. A tx word already offered stays until it
-// is taken. Each cut packet toggles an event line once the core link is up.
+// audio own reset clears. After a core reset has cut a packet, the port takes
+// and drops the rest of the rx packet and pads the tx packet with zero words,
+// so the hub's framing stays intact, and toggles an event line for each.
 module packet_port (
     input  wire        clk,
     input  wire        rst_n,

@@ -40,6 +40,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         end
     end
 
+    wire [31:0] byte_mask = {{8{wmask0[3]}}, {8{wmask0[2]}}, {8{wmask0[1]}}, {8{wmask0[0]}}};
+
     // port 0
     always @(posedge clk0) begin
         dout0 <= 32'bx;
@@ -47,10 +49,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
             dout0 <= mem[addr0];
         end
         if (!csb0 && !web0) begin
-            if (wmask0[0]) mem[addr0][7:0] <= din0[7:0];
-            if (wmask0[1]) mem[addr0][15:8] <= din0[15:8];
-            if (wmask0[2]) mem[addr0][23:16] <= din0[23:16];
-            if (wmask0[3]) mem[addr0][31:24] <= din0[31:24];
+            mem[addr0] <= (mem[addr0] & ~byte_mask) | (din0 & byte_mask);
         end
     end
 

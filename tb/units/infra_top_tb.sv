@@ -138,6 +138,19 @@ module infra_top_tb;
 
     int errors = 0;
 
+    // no output is unknown once both resets have acted
+    int audio_edges_out_of_reset = 0;
+
+    always @(posedge clk_audio) begin
+        audio_edges_out_of_reset <= (rst_core_n && rst_audio_n) ? audio_edges_out_of_reset + 1 : 0;
+        if (audio_edges_out_of_reset > 4 || (!rst_audio_n && audio_edges_out_of_reset == 0 && $time > 1000)) begin
+            if ($isunknown({rx_ready, tx_valid, tx_data, scan_out})) begin
+                $error("unknown value on an output: rx_ready %b tx_valid %b tx_data %h", rx_ready, tx_valid, tx_data);
+                errors++;
+            end
+        end
+    end
+
     task automatic check(input logic [31:0] got, input logic [31:0] want, input string what);
         if (got !== want) begin
             $error("%s: got %h, expected %h", what, got, want);
