@@ -141,7 +141,6 @@ module packet_port (
     // released, so padding follows the framing after that word. It covers a
     // packet that the word opens and is not needed when the word closes one.
     reg tx_held_over;
-    reg tx_padding;
 
     wire tx_pad_next = (tx_pad | core_cut | tx_held_over) & tx_in_packet_next;
 
@@ -159,20 +158,22 @@ module packet_port (
         end
     end
 
-    // tx output register, cleared only by the own reset
-    wire tx_load = ~tx_valid | tx_ready;
-    wire tx_pad_word = tx_load & link_rst_n & tx_pad_next;
-
-    // a cut packet counts once, with its first zero word
-    wire tx_cut_start = tx_pad_word & ~tx_padding;
+    // A tx packet counts as cut when the reset meets it before all its words
+    // have been taken, even if only its last word was still on offer.
+    reg core_cut_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tx_padding <= 1'b0;
+            core_cut_seen <= 1'b0;
         end else begin
-            tx_padding <= tx_pad_next & (tx_padding | tx_pad_word);
+            core_cut_seen <= core_cut;
         end
     end
+
+    wire tx_cut_start = core_cut & ~core_cut_seen & (tx_in_packet | tx_valid) & ~tx_pad;
+
+    // tx output register, cleared only by the own reset
+    wire tx_load = ~tx_valid | tx_ready;
 
     assign tx_fifo_read = link_rst_n & tx_load & ~tx_pad_next & ~tx_fifo_empty;
 
