@@ -44,6 +44,7 @@ module lane #(
     localparam PAIRS = (LANES == 2) ? 2 : 1;
     localparam LANE_SHIFT = (LANES == 2) ? 1 : 2;
     localparam [5:0] LAST = 6'd39;
+    localparam [5:0] BANDS = (LANES == 2) ? 6'd32 : 6'd16;
 
     // saturation
     function [15:0] saturate16;
@@ -91,11 +92,19 @@ module lane #(
     reg        back_valid;
     reg  [5:0] front_band;
     reg  [5:0] back_band;
-    wire       boundary = (phase == LAST) && (!front_valid || !out_valid);
+    reg  [5:0] band_count;
+
+    // A lane that still expects a band of this hop waits for it at the
+    // boundary rather than run a back period with no band in front, because
+    // that empty period would delay every later band of the hop by a whole
+    // period. The count relies on each hop bringing exactly BANDS bands.
+    wire       band_expected = (band_count != 6'd0);
+    wire       ready = (phase == LAST) && (!front_valid || !out_valid);
+    wire       boundary = ready && (in_valid || !front_valid || !band_expected);
     wire       advance = (phase != LAST) || (boundary && (front_valid || in_valid));
     wire       accept = boundary && in_valid;
 
-    assign in_ready = boundary;
+    assign in_ready = ready;
     assign idle = (phase == LAST) && !front_valid && !back_valid && !out_valid;
 
     always @(posedge clk or negedge rst_n) begin
@@ -105,6 +114,7 @@ module lane #(
             back_valid <= 1'b0;
             front_band <= 6'd0;
             back_band <= 6'd0;
+            band_count <= 6'd0;
         end else begin
             if (advance) begin
                 phase <= (phase == LAST) ? 6'd0 : phase + 6'd1;
@@ -116,6 +126,7 @@ module lane #(
             end
             if (accept) begin
                 front_band <= in_band;
+                band_count <= (band_count == BANDS - 1) ? 6'd0 : band_count + 6'd1;
             end
         end
     end
