@@ -2,8 +2,11 @@
 // products of each real product against the two bytes of b, stage 2 adds them
 // into the complex product, and stage 3 adds the product into the
 // accumulator. Splitting b at bit 8 keeps each stage to one short multiply or
-// one carry chain at 10 ns.
-module cmac (
+// one carry chain at 10 ns. With ACCUMULATE = 0 the third stage is left out
+// and the accumulator outputs are 0.
+module cmac #(
+    parameter ACCUMULATE = 1
+) (
     input  wire               clk,
     input  wire               enable,
     input  wire signed [23:0] a_re,
@@ -14,8 +17,8 @@ module cmac (
     input  wire               acc_clear,
     output reg  signed [40:0] prod_re,
     output reg  signed [40:0] prod_im,
-    output reg  signed [47:0] acc_re,
-    output reg  signed [47:0] acc_im
+    output wire signed [47:0] acc_re,
+    output wire signed [47:0] acc_im
 );
 
     // operand conditioning
@@ -34,7 +37,6 @@ module cmac (
     reg signed [32:0] ri_low;
     reg signed [32:0] ir_high;
     reg signed [32:0] ir_low;
-    reg clear_1;
 
     always @(posedge clk) begin
         if (enable) begin
@@ -46,7 +48,6 @@ module cmac (
             ri_low <= a_re * b_im_low;
             ir_high <= a_im * b_re_high;
             ir_low <= a_im * b_re_low;
-            clear_1 <= acc_clear;
         end
     end
 
@@ -55,22 +56,37 @@ module cmac (
     wire signed [41:0] ii = ($signed(ii_high) <<< 8) + ii_low;
     wire signed [41:0] ri = ($signed(ri_high) <<< 8) + ri_low;
     wire signed [41:0] ir = ($signed(ir_high) <<< 8) + ir_low;
-    reg clear_2;
 
     always @(posedge clk) begin
         if (enable) begin
             prod_re <= rr - ii;
             prod_im <= ri + ir;
-            clear_2 <= clear_1;
         end
     end
 
     // stage 3: accumulate
-    always @(posedge clk) begin
-        if (enable) begin
-            acc_re <= (clear_2 ? 48'sd0 : acc_re) + prod_re;
-            acc_im <= (clear_2 ? 48'sd0 : acc_im) + prod_im;
+    generate
+        if (ACCUMULATE != 0) begin : accumulate
+            reg clear_1;
+            reg clear_2;
+            reg signed [47:0] sum_re;
+            reg signed [47:0] sum_im;
+
+            always @(posedge clk) begin
+                if (enable) begin
+                    clear_1 <= acc_clear;
+                    clear_2 <= clear_1;
+                    sum_re <= (clear_2 ? 48'sd0 : sum_re) + prod_re;
+                    sum_im <= (clear_2 ? 48'sd0 : sum_im) + prod_im;
+                end
+            end
+
+            assign acc_re = sum_re;
+            assign acc_im = sum_im;
+        end else begin : product_only
+            assign acc_re = 48'sd0;
+            assign acc_im = 48'sd0;
         end
-    end
+    endgenerate
 
 endmodule

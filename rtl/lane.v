@@ -378,8 +378,6 @@ module lane #(
     wire [14:0]       gain;
     wire signed [40:0] update_prod_re;
     wire signed [40:0] update_prod_im;
-    wire signed [47:0] update_acc_re;
-    wire signed [47:0] update_acc_im;
     reg signed [23:0] step_error_re [0:1];
     reg signed [23:0] step_error_im [0:1];
 
@@ -419,7 +417,9 @@ module lane #(
         end
     end
 
-    cmac u_update (
+    cmac #(
+        .ACCUMULATE (0)
+    ) u_update (
         .clk       (clk),
         .enable    (advance),
         .a_re      (update_operand_a_re),
@@ -430,8 +430,8 @@ module lane #(
         .acc_clear (1'b1),
         .prod_re   (update_prod_re),
         .prod_im   (update_prod_im),
-        .acc_re    (update_acc_re),
-        .acc_im    (update_acc_im)
+        .acc_re    (),
+        .acc_im    ()
     );
 
     // blocking-matrix references, X_j+1 - rnd(A_j X_0, 15) in one adder
