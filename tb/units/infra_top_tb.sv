@@ -1,7 +1,9 @@
 // Whole block from its pins: register, memory and lane-bank access, rejects,
 // hops, and resets of either domain at a random point of the traffic
 `timescale 1ns/1ps
-module infra_top_tb;
+module infra_top_tb #(
+    parameter LANES = 4
+);
 
     int seed = 1;
     int reset_mode = 0;
@@ -23,7 +25,9 @@ module infra_top_tb;
     logic [31:0] tx_data;
     logic [15:0] scan_out;
 
-    beamformer dut (
+    beamformer #(
+        .LANES (LANES)
+    ) dut (
         .clk_core    (clk_core),
         .clk_audio   (clk_audio),
         .rst_core_n  (rst_core_n),
@@ -277,12 +281,12 @@ module infra_top_tb;
 
         // registers
         read_register(0, value);
-        check(value, 32'h4246_0401, "ID");
+        check(value, (32'h4246_0001 | (LANES << 8)), "ID");
         read_expect(0, 1, '{32'h1, 32'h1000, 32'h10000, 32'h40, 32'h80, 32'h2, 32'h3, 32'h1, 32'hC0});
         send_write(0, 3, '{32'h0, 32'h7F});
         read_expect(0, 3, '{32'h0, 32'h7F});
         send_write(0, 0, '{32'h1234_5678});
-        read_expect(0, 0, '{32'h4246_0401});
+        read_expect(0, 0, '{(32'h4246_0001 | (LANES << 8))});
         read_expect(0, 14, '{32'h0, 32'h0});
 
         // memories after the sweep, then written and read back
@@ -403,7 +407,7 @@ module infra_top_tb;
             check(framing, cut_count, "FRAMING_ERRORS after a core reset");
         end
         read_register(0, value);
-        check(value, 32'h4246_0401, "ID after the reset");
+        check(value, (32'h4246_0001 | (LANES << 8)), "ID after the reset");
     endtask
 
     initial begin
