@@ -3,8 +3,31 @@
 PORT_DIR ?= build/port
 PORT_NETLIST ?= build/synth/beamformer.v
 PORT_IHP_NETLIST ?= build/synth_ihp/beamformer.v
+FOUR_STATE_NETLIST ?= $(PORT_NETLIST)
+PORT_CASE ?= tests/cases/workload
+PORT_HOPS ?= 16
 
-.PHONY: port-kits port-kits-bad port-bad
+SKY130_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+IHP_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SKY130_CELLS := -DFUNCTIONAL -DUNIT_DELAY= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(SKY130_MODELS)/primitives.v $(SKY130_MODELS)/sky130_fd_sc_hd.v
+IHP_CELLS := -DFUNCTIONAL $(IHP_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(IHP_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(IHP_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(IHP_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Four-state gate simulation from X, cell delays and checks off
+GATE_SIM := poppy sim --threads 3 --build-threads 3 --cache $(PORT_DIR)/cache -nospecify
+
+# The log keeps the simulator's exit and run time, which the verdict reads.
+define gate_run
+	@mkdir -p $(dir $(1))
+	@echo "simulating $(2) into $(1)"
+	@start=$$(date +%s); $(GATE_SIM) $(3) > $(1) 2>&1; status=$$?; \
+	  echo "SIM EXIT $$status" >> $(1); echo "SIM SECONDS $$(( $$(date +%s) - start ))" >> $(1); \
+	  grep -v 'warning' $(1) | grep -v '^TX ' | tail -4
+endef
+
+.PHONY: port-kits port-kits-bad port-compare port-compare-bad four-state four-state-bad port-bad
 
 # Kit separation
 port-kits:
@@ -28,4 +51,43 @@ port-kits-bad:
 	$(call expect_kits_fault,--wrapper ihp=tests/cases/sky130_macro_in_ihp_wrapper.v,ihp wrapper names sky130 cell)
 	$(call expect_kits_fault,--netlist sky130=$(PORT_DIR)/missing.v,missing.v: cannot read)
 
-port-bad: port-kits-bad
+# Port compare: the IHP reference and the sky130 netlist on one case
+PORT_PLUSARGS := +case=$(PORT_CASE) +hops=$(PORT_HOPS)
+
+port-compare:
+	$(call gate_run,$(PORT_DIR)/ihp/tx.log,$(PORT_IHP_NETLIST),--top port_tb tests/port/port_tb.sv $(PORT_IHP_NETLIST) $(IHP_CELLS) $(PORT_PLUSARGS))
+	$(call gate_run,$(PORT_DIR)/sky130/tx.log,$(PORT_NETLIST),--top port_tb tests/port/port_tb.sv $(PORT_NETLIST) $(SKY130_CELLS) $(PORT_PLUSARGS))
+	python3 scripts/port_compare.py $(PORT_DIR)/ihp/tx.log $(PORT_DIR)/sky130/tx.log --case $(PORT_CASE) --hops $(PORT_HOPS)
+
+define expect_compare_fault
+	@if python3 scripts/port_compare.py $(1) --case tests/cases/workload --hops 16 > $(PORT_DIR)/compare_bad.log 2>&1; then \
+	  cat $(PORT_DIR)/compare_bad.log; echo "port_compare passed a bad stream: $(1)"; exit 1; fi
+	@grep -q '^PORT FAIL .*$(2)' $(PORT_DIR)/compare_bad.log || \
+	  (cat $(PORT_DIR)/compare_bad.log; echo "port_compare failed without naming $(2)"; exit 1)
+	@echo "port_compare rejected $(1), as it must"
+endef
+
+port-compare-bad:
+	@mkdir -p $(PORT_DIR)
+	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log tests/cases/port_stream_one_bit_flipped.log,port differs from the case in 1 of)
+	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log tests/cases/port_stream_last_packet_missing.log,port stream has 495 words)
+	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log $(PORT_DIR)/missing.log,missing.log is missing)
+
+# Four-state run of the sky130 netlist from X
+four-state:
+	$(call gate_run,$(PORT_DIR)/four_state/run.log,$(FOUR_STATE_NETLIST),--top four_state_tb tests/port/four_state_tb.sv $(FOUR_STATE_NETLIST) $(SKY130_CELLS))
+	python3 scripts/four_state.py $(PORT_DIR)/four_state/run.log
+
+four-state-bad:
+	@mkdir -p $(PORT_DIR)/four_state
+	sed -f tests/cases/rx_cut_toggle_reset_cut.sed $(FOUR_STATE_NETLIST) > $(PORT_DIR)/four_state/rx_cut_toggle_reset_cut.v
+	@! cmp -s $(FOUR_STATE_NETLIST) $(PORT_DIR)/four_state/rx_cut_toggle_reset_cut.v || \
+	  (echo "rx_cut_toggle_reset_cut.sed changed nothing in $(FOUR_STATE_NETLIST)"; exit 1)
+	$(call gate_run,$(PORT_DIR)/four_state/bad.log,the cut copy,--top four_state_tb tests/port/four_state_tb.sv $(PORT_DIR)/four_state/rx_cut_toggle_reset_cut.v $(SKY130_CELLS))
+	@if python3 scripts/four_state.py $(PORT_DIR)/four_state/bad.log > /dev/null; then \
+	  echo "four_state passed a netlist with a cut reset"; exit 1; fi
+	@grep -q '^FOUR STATE UNKNOWN' $(PORT_DIR)/four_state/bad.log || \
+	  (echo "four_state failed the cut netlist without an unknown"; exit 1)
+	@echo "four_state rejected the netlist with the rx cut toggle's reset cut, as it must"
+
+port-bad: port-kits-bad port-compare-bad four-state-bad
