@@ -11,11 +11,12 @@ PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 
 KITS = {
     "sky130": {
-        "patterns": [r"sky130_fd_sc_\w+", r"sky130_sram_\w+"],
+        "patterns": [r"sky130_fd_sc_\w+", r"sky130_ef_sc_\w+", r"sky130_sram_\w+"],
         "libraries": [
             f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib",
             f"{PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/lib/*.lib",
         ],
+        "lef": [f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/*.lef"],
         "netlist": "build/synth/beamformer.v",
     },
     "ihp": {
@@ -24,6 +25,7 @@ KITS = {
             f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
             f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_slow_1p08V_125C.lib",
         ],
+        "lef": [f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"],
         "netlist": "build/synth_ihp/beamformer.v",
     },
 }
@@ -39,6 +41,7 @@ NON_INSTANCE_WORDS = {
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
 LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([^\"\s)]+)\"?\s*\)", re.M)
+LEF_PHYSICAL = re.compile(r"^MACRO\s+(\S+)\s*\n\s*CLASS\s+(?:CORE\s+(?:SPACER|WELLTAP)|ENDCAP)\b", re.M)
 
 faults = []
 
@@ -77,6 +80,20 @@ def liberty_cells(kit):
                 if not found:
                     fault(f"{path}: no cell found")
                 cells.update(found)
+    return cells
+
+
+def physical_cells(kit):
+    """Fill and tap cells, which have a LEF view and no Liberty view."""
+    cells = set()
+    for pattern in KITS[kit]["lef"]:
+        paths = sorted(glob.glob(pattern))
+        if not paths:
+            fault(f"{kit}: no LEF file matches {pattern}")
+        for path in paths:
+            text = read_text(path)
+            if text is not None:
+                cells.update(LEF_PHYSICAL.findall(text))
     return cells
 
 
@@ -164,7 +181,7 @@ def check_rtl(common_files, wrapper_files, library):
                     fault(f"{path}: {name} is in no {kit} Liberty file")
 
 
-def check_netlist(kit, path, library):
+def check_netlist(kit, path, library, physical):
     text = read_text(path)
     if text is None:
         return
@@ -175,19 +192,23 @@ def check_netlist(kit, path, library):
 
     cells = 0
     macros = 0
+    fills = 0
     for cell, count in sorted(counts.items()):
         if cell in defined:
             continue
         owner = kit_of(cell)
         if owner is not None and owner != kit:
             fault(f"{path}: {owner} cell {cell} in the {kit} netlist ({count} instances)")
+        elif cell in physical[kit] and cell not in library[kit]:
+            fills += count
         elif cell not in library[kit]:
             fault(f"{path}: {cell} is in no {kit} Liberty file ({count} instances)")
         elif re.fullmatch(r"sky130_sram_\w+|RM_IHPSG13_\w+", cell):
             macros += count
         else:
             cells += count
-    print(f"{kit} netlist {path}: {cells} cells, {macros} macros, {len(counts)} cell types")
+    print(f"{kit} netlist {path}: {cells} cells, {macros} macros, {fills} fill and tap cells, "
+          f"{len(counts)} cell types")
 
 
 def main():
@@ -202,6 +223,7 @@ def main():
     args = parser.parse_args()
 
     library = {kit: liberty_cells(kit) for kit in KITS}
+    physical = {kit: physical_cells(kit) for kit in KITS}
 
     # RTL
     if not os.path.isdir(args.rtl):
@@ -237,7 +259,7 @@ def main():
         if kit not in KITS:
             fault(f"--netlist {kit}={path}: unknown kit")
             continue
-        check_netlist(kit, path, library)
+        check_netlist(kit, path, library, physical)
 
     if faults:
         print(f"KITS FAIL: {len(faults)} faults")
