@@ -23,11 +23,13 @@ module infra_fifo_tb;
     async_fifo dut (
         .wr_clk   (wr_clk),
         .wr_rst_n (wr_rst_n),
+        .wr_clear (!wr_rst_n),
         .wr_en    (wr_en),
         .wr_data  (wr_data),
         .wr_count (wr_count),
         .rd_clk   (rd_clk),
         .rd_rst_n (rd_rst_n),
+        .rd_clear (!rd_rst_n),
         .rd_en    (rd_en),
         .rd_data  (rd_data),
         .rd_empty (rd_empty)
