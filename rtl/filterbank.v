@@ -475,10 +475,9 @@ module filterbank (
     wire [23:0] window_a = sat24({mac0_re_rounded[41], mac0_re_rounded[41:15]});
     wire [23:0] window_b = sat24({mac1_re_rounded[41], mac1_re_rounded[41:15]});
 
-    // butterfly
     // The forward butterfly's rounding step is folded into the twiddled
     // term, t + 1 for the sum and t - 1 for the difference, so that the last
-    // stage has one carry chain. Both follow from one rounded product.
+    // stage has one carry chain. Each is the product plus its own constant.
     wire signed [41:0] rounding_plus = inverse_mode ? 42'sd16384 : 42'sd49152;
     wire signed [41:0] rounding_minus = inverse_mode ? 42'sd16384 : -42'sd16384;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -609,13 +608,13 @@ module filterbank (
     wire [31:0] spectrum_odd = {sat16({odd_im[25], odd_im[25:9]}), sat16({odd_re[25], odd_re[25:9]})};
 
     reg  spec_pending;
-    wire unpack_first_ready = unpack_valid[2] && unpack_second[2];
+    wire unpack_ready = unpack_valid[2] && unpack_second[2];
 
     always @(posedge clk) begin
         if (unpack_valid[2] && !unpack_second[2]) begin
             unpack_zk <= frame_x;
         end
-        if (unpack_first_ready) begin
+        if (unpack_ready) begin
             unpack_held <= spectrum_odd;
         end
     end
@@ -628,8 +627,8 @@ module filterbank (
             unpack_write_count <= 7'd0;
             bands_ready <= 7'd0;
         end else begin
-            spec_write <= unpack_first_ready || spec_pending;
-            spec_pending <= unpack_first_ready;
+            spec_write <= unpack_ready || spec_pending;
+            spec_pending <= unpack_ready;
             spec_last <= spec_pending && unpack_write_count[6];
             if (hop_start) begin
                 unpack_write_count <= 7'd0;
@@ -645,7 +644,7 @@ module filterbank (
     end
 
     always @(posedge clk) begin
-        if (unpack_first_ready) begin
+        if (unpack_ready) begin
             spec_addr <= {1'b0, unpack_write_count[6], 1'b0, unpack_write_count[5:0]};
             spec_data <= spectrum_even;
         end else begin
