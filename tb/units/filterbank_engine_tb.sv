@@ -7,6 +7,8 @@ module filterbank_engine_tb;
     int lane_cycles = 40;
     int gap_percent = 30;
     int stall_percent = 30;
+    int reset_hop = 1;
+    int reset_after = 0;
     int errors = 0;
     int cycle = 0;
 
@@ -259,7 +261,10 @@ module filterbank_engine_tb;
         void'($value$plusargs("lane_cycles=%d", lane_cycles));
         void'($value$plusargs("gap_percent=%d", gap_percent));
         void'($value$plusargs("stall_percent=%d", stall_percent));
+        void'($value$plusargs("reset_hop=%d", reset_hop));
         void'($urandom(seed));
+        reset_after = 1 + $urandom % 1800;
+        void'($value$plusargs("reset_after=%d", reset_after));
 
         // windows and twiddles, with some full-scale words
         for (int n = 0; n < 256; n++) wa[n] = random_value(16, 1'b1);
@@ -310,6 +315,35 @@ module filterbank_engine_tb;
 
             hist_base = 8'((16 * (hop + 1)) % 256);
             ola_base = 7'((16 * hop) % 128);
+
+            // A reset before the overlap-add abandons the hop without touching
+            // u_ola, so the same hop can start again in the first cycle after it.
+            if (hop == reset_hop) begin
+                start = 1'b1;
+                started = cycle;
+                @(negedge clk);
+                start = 1'b0;
+                hop_running = 1'b1;
+                while (cycle - started < reset_after) @(negedge clk);
+                hop_running = 1'b0;
+                pack_valid = 1'b0;
+                pack_fire = 1'b0;
+                rst_n = 1'b0;
+                @(negedge clk);
+                if (busy || done || out_valid || pack_ready || bands_ready != 0) begin
+                    $display("hop %0d: engine outputs not cleared by the reset %0d cycles after start", hop, reset_after);
+                    errors++;
+                end
+                @(negedge clk);
+                rst_n = 1'b1;
+                for (int b = 0; b < 64; b++) begin
+                    seen[b] = 1'b0;
+                    sent[b] = 1'b0;
+                end
+                for (int lane = 0; lane < 4; lane++) lane_free[lane] = 0;
+                $display("hop %0d: reset %0d cycles after start, hop started again", hop, reset_after);
+            end
+
             out_count = 0;
             last_ready = 0;
             start = 1'b1;
