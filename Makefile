@@ -62,7 +62,7 @@ picture: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/placed.png: $(FLOW_DIR)/picture.tcl $(LAYOUT_DIR)/6_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_placed.def PICTURE=$@ \
-	  openroad -no_splash -gui -exit $< > $(LAYOUT_DIR)/picture.log 2>&1
+	  openroad -no_splash -exit $< > $(LAYOUT_DIR)/picture.log 2>&1
 
 # Floorplan and scan targets held against the placed design
 CHECK_DEF ?= $(LAYOUT_DIR)/6_placed.def

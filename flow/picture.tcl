@@ -11,8 +11,8 @@ gui::show {
   gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_heatmap Placement ShowLegend 0
-  gui::set_heatmap Placement GridX 20
-  gui::set_heatmap Placement GridY 20
+  gui::set_heatmap Placement GridX 40
+  gui::set_heatmap Placement GridY 40
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 } false

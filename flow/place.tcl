@@ -35,3 +35,8 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_hold.rp
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
 
 save_stage 6_placed
+
+# Congestion estimate
+# A global route of the saved placement, kept out of the database, gives the
+# overflow that judges the floorplan before the routing stage.
+global_route -allow_congestion -congestion_report_file $reports/6_congestion.rpt

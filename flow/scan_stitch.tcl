@@ -29,7 +29,7 @@ proc clock_source {term} {
     if {[string match *clkgate* $cell] || [string match *dlclkp* $cell]} {
       if {$branch eq ""} { set branch [$inst getName] }
       set term [$inst findITerm CLK]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate)} $cell]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dly)} $cell]} {
       set term [$inst findITerm A]
     } else {
       return [list $branch ""]

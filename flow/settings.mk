@@ -20,12 +20,12 @@ export ASPECT_MAX       ?= 1.4
 export CORE_MARGIN      ?= 10.12
 export EDGE_MARGIN      ?= 60
 export MACRO_GAP        ?= 60
-export SPINE_WIDTH      ?= 200
+export SPINE_WIDTH      ?= 400
 export MACRO_HALO       ?= 5
 export MACRO_ROW_PITCH  ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 # Slots as name pattern, column and row, counted from the south-west corner
-export MACRO_SLOTS      ?= *u_hist0.* 0 3  *u_hist1.* 0 0  *u_coef.* 1 2  *u_ola.* 1 1  *u_spec.* 1 3  *u_fbw.* 1 0
+export MACRO_SLOTS      ?= *u_hist0.* 0 3  *u_hist1.* 0 0  *u_coef.* 1 3  *u_ola.* 1 0  *u_spec.* 1 2  *u_fbw.* 1 1
 export LANE_PATTERN     ?= *u_lane*
 export LANE_COLUMNS     ?= 2 3
 export ROW_ORIENTS      ?= MX R0 MX R0
@@ -72,3 +72,6 @@ export PLACE_DENSITY    ?= 0.55
 export PLACE_PADDING    ?= 0
 export CELL_PAD_MASTERS ?= sky130_fd_sc_hd__conb_1
 export SETUP_MARGIN     ?= 0.0
+
+# Picture
+export PICTURE_WIDTH    ?= 800

@@ -249,7 +249,7 @@ proc trace_clock {net} {
     if {[string match *dlclkp* $cell]} {
       if {$branch eq ""} { set branch [$inst getName] }
       set term [$inst findITerm CLK]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate)} $cell]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dly)} $cell]} {
       set term [$inst findITerm A]
     } else {
       return [list $branch ""]
@@ -270,7 +270,7 @@ proc scan_loads {net} {
       lappend loads [list flop $inst]
     } elseif {[string match $::env(LOCKUP_PATTERN) $cell] && $name eq "D"} {
       lappend loads [list latch $inst]
-    } elseif {[regexp {__(buf|clkbuf|dlygate|inv|clkinv)_} $cell]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dly)} $cell]} {
       set out [$inst findITerm X]
       if {$out eq "NULL"} { set out [$inst findITerm Y] }
       if {[$out getNet] ne "NULL"} { lappend loads {*}[scan_loads [$out getNet]] }

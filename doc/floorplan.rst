@@ -1,0 +1,184 @@
+Beamformer floorplan
+====================
+
+The block is a rectangle that holds 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``,
+683.1 x 416.54 um) in a grid of four columns and four rows, with the logic in
+the channels between them. The two west columns hold the shared memories and
+the free slots for the packet port, the FIFOs, the command unit and hop
+control. The two east columns hold the lane banks, one lane to a row. A
+north-south spine between the halves carries the lane dispatcher. The data
+flow runs from the west pins through the engine's memories and the spine to
+the lanes. The floorplan script (``flow/floorplan.tcl``) derives every number
+below from the netlist, the macro's LEF and ``flow/settings.mk``, so the
+figures follow the netlist as it changes. The numbers here are those of the
+netlist of 133,385 cells.
+
+Outline
+-------
+
+The core is sized for a starting utilization of 58%, counting the netlist's
+cells and the macros over the core area. Taps, scan flops and repair buffers
+come on top.
+
+============================  =================================================
+Item                          Value
+============================  =================================================
+cell area of the netlist      1.557 mm2 (133,385 cells)
+macro area                    14 x 0.2845 mm2 = 3.984 mm2
+core area at 58%              (1.557 + 3.984) / 0.58 = 9.553 mm2
+core width                    2 x 60 + 4 x 683.1 + 2 x 60 + 400 = 3372.4, on the 0.46 um site grid 3372.72 um
+core height                   9.553 mm2 / 3372.72 um = 2832, in whole rows 2831.52 um
+aspect                        1.191 (width over height)
+die                           core and 10.12 um on each side, 3392.96 x 2853.28 um (9.68 mm2)
+============================  =================================================
+
+The width follows from the macro columns, so the utilization sets the height
+and the aspect lands between 1:1 and 1.4:1 for any cell area from 0.73 to
+2.6 mm2. With the plan's estimate of 1.0 mm2 the core would be 8.60 mm2 and
+the aspect 1.32.
+
+After the scan swap, the taps and placement repair, the utilization is 62%
+(5.95 mm2 of cells, taps and macros).
+
+Macro grid
+----------
+
+Every macro sits in orientation N (R0) or FS (MX), so that its met4 pins stay
+on the horizontal edges. The read-write port (din0, dout0, wmask0 and
+addr0[0:1] on the bottom face, the rest of the port on the lower left edge)
+and the read port (dout1, addr1[0:1] and clk1 on the top face) lie on opposite
+faces. The LEF puts 72 signal pins on the bottom face and 35 on the top. The
+rows alternate, starting with FS at the south, so that the two middle channels
+that face the read-write ports are shared by two rows each:
+
+=====  ===========  ==================================  ==========================================
+Row    Orientation  South face                          Columns 0 to 3
+=====  ===========  ==================================  ==========================================
+3      N            read-write                          ``u_hist0``, ``u_coef``, lane 3 re, lane 3 im
+2      FS           read                                free, ``u_spec``, lane 2 re, lane 2 im
+1      N            read-write                          free, ``u_fbw``, lane 1 re, lane 1 im
+0      FS           read                                ``u_hist1``, ``u_ola``, lane 0 re, lane 0 im
+=====  ===========  ==================================  ==========================================
+
+The memories that the dispatcher reads most (``u_fbw`` on both ports and
+``u_spec``) stand beside the middle of the spine, where the dispatcher is
+placed. The histories, the coefficients and the overlap-add buffer, which
+only the engine uses on both ports, stand at the ends of the west columns,
+around the engine in the free slots. Lane banks are found by name pattern and
+filled into the east columns by lane number, the real bank on the west.
+
+Channels
+--------
+
+The horizontal channels get height in proportion to the macro pins that face
+them, so a channel between two read-write faces is about four times as high as one
+that faces a single read face. The 1165.4 um of channel height (2831.52 um of
+core less four macro rows) is shared as 35 : 144 : 70 : 144 : 35. Each macro's
+top edge is then moved to 0.8 um above a multiple of 6.9 um, which the router
+needs beside these SRAMs.
+
+=================================  ==========  ===========
+Channel                            Share (um)  Placed (um)
+=================================  ==========  ===========
+north edge, read face of row 3     95.3        95.4
+rows 2 and 3, read-write faces     392.1       390.8
+rows 1 and 2, read faces           190.6       190.7
+rows 0 and 1, read-write faces     392.1       390.8
+south edge, read face of row 0     95.3        97.8
+=================================  ==========  ===========
+
+Each lane thus has about the same channel area beside its row, half of each
+channel that it faces (about 292 um of height across the east half). Between the columns of each half there is a gap of
+60 um, which carries the side pins of both neighbours (the read-write control
+on the west edge of a macro, the read address on its east edge). The west and
+east columns stand 60 um (59.3 um after snapping) inside the core, so the
+rows beside them are long enough for taps and their side pins can be reached.
+
+The spine is 400 um wide, twice the plan's 200 um. At 200 um the dispatcher's
+broadcast to the four lanes and the lanes' outputs needed more vertical
+tracks than the spine has beside the middle rows, and global routing overflowed
+there (see ``runs/floorplan_channels.rst``).
+
+Placement keeps 5 um free around each macro, both by the rows that tapcell
+cuts and in the check. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed
+every 28 um in alternate rows, so every cell lies within 14 um of a tap along
+both wells.
+
+Pins
+----
+
+=================================  ======  =====  ==================================================
+Pins                               Edge    Layer  Place
+=================================  ======  =====  ==================================================
+``clk_core``, ``clk_audio``        west    met3   within 20 um of the middle of the edge
+``rx_*``, ``tx_*``, ``rst_*``      west    met3   beside the two free slots of the west column
+``scan_*``, ``test_mode``          south   met2   in the gaps between the macro columns and the spine
+``vccd1``, ``vssd1``               west    met5   at the west end of every met5 strap, 3.2 um deep
+                                   east
+=================================  ======  =====  ==================================================
+
+Signals route on met1 to met4 and nothing above, so the block can be joined
+from met5 at the chip level.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has met1 rails on the rows, met4 straps in the
+channels and met5 straps across the whole block, over the macros too.
+
+======  ==========  =========  ==========================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  =========  ==========================================
+met1    0.48        2.72        rails of the cell rows
+met4    1.6         27.6        vertical straps, one of each net in any 27.6 um
+met5    3.2         100         horizontal straps, ending in the supply pins
+======  ==========  =========  ==========================================
+
+The met4 pitch puts at least one strap of each net into every 60 um gap less
+its halos, so no row piece beside a macro is left without supply. Each macro
+joins the grid where the met5 straps cross its met4 supply rails at its west
+and east edges (four straps of each net cross every macro).
+
+The chip feeds the grid only at the strap ends on the west and east edges, so
+the drop is largest in the middle of each strap. A strap fed at both ends and
+loaded evenly drops I R / 8, where I is its current and R its resistance. We
+count 200 mW for the block (about 60 mW of logic estimated at placement, a
+clock tree of about 30 mW that is not built yet, and 3 mW for each of the 14
+SRAMs), so 125 mA at 1.6 V. The 28 straps of a net share that current, and
+each has 0.0285 ohm/sq x 3393 um / 3.2 um = 30.2 ohm, so the drop in the middle
+is 125 mA / 28 x 30.2 ohm / 8 = 16.9 mV, 1.1% of 1.6 V. The met4 straps
+gather current over 100 um between met5 crossings (22 uV) and the met1 rails
+over 27.6 um between met4 straps (a few uV), so the 3% limit leaves room for
+about three times the counted power. This is an estimate from the placed
+design, and the sign-off drop analysis has not been run.
+
+Scan
+----
+
+Every flop is swapped for its scan version after the floorplan
+(``flow/scan_swap.tcl``), the enable flops included (``edfxtp`` becomes
+``sedfxtp``). After the first global placement ``flow/scan_stitch.tcl`` orders
+the flops of each clock domain along the die in 50 um bands, east and west in
+turn, keeping each clock-gate branch together, and cuts the core domain into
+chains 0 to 14 of equal length. Chain 15 holds the audio domain. A lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) goes wherever a chain passes between branches,
+and a chain whose last flop would be a synchronizer's first stage ends one flop
+earlier. The scan outputs lose their tie cells and take the last flop of their
+chain. The placement repair gives ``scan_en`` its own buffer tree.
+
+================  ===========  ========  ===============
+Chains            Flops each   Clock     Lockup latches
+================  ===========  ========  ===============
+0 to 14           1,849-1,850  clk_core  7 in all
+15                623          clk_audio
+================  ===========  ========  ===============
+
+Check
+-----
+
+``make check-floorplan`` reads the placed DEF with the settings and holds it to
+the targets above: utilization, aspect, macro master, orientation, grid and
+gaps, halos, pin sides and layers, supply pins, the routing layers of the
+limits file, and each chain from its scan input to its scan output.
+``make check-floorplan-bad`` runs it on ``tests/cases/bad_floorplan.def``,
+which it must reject.
