@@ -6,7 +6,7 @@
 // the filterbank and the dispatcher do, and this level selects the user whose
 // enable is high.
 module beamformer #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire        clk_core,
     input  wire        clk_audio,
