@@ -2,10 +2,10 @@
 #
 # Each step reruns when the sha256 of its inputs changes, not their dates.
 
-SYNTH_LANES ?= 4
+SYNTH_LANES ?= 2
 SYNTH_DIR := build/synth
 SYNTH_IHP_DIR := build/synth_ihp
-SYNTH_LANES2_DIR := build/synth_lanes2
+SYNTH_LANES4_DIR := build/synth_lanes4
 SYNTH_UNITS_DIR := build/synth_units
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 SRAM_LIB_NAME := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -17,12 +17,12 @@ endif
 SYNTH_RTL_IHP := $(subst rtl/sky130/,rtl/ihp/,$(SYNTH_RTL))
 SYNTH_COMMON := design.json tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-ihp synth-lanes2 synth-units equiv
+.PHONY: synth synth-ihp synth-lanes4 synth-units equiv
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/beamformer.v
 synth-ihp: $(SYNTH_IHP_DIR)/beamformer.v
-synth-lanes2: $(SYNTH_LANES2_DIR)/beamformer.v
+synth-lanes4: $(SYNTH_LANES4_DIR)/beamformer.v
 synth-units: $(SYNTH_UNITS_DIR)/beamformer.v
 equiv: $(EQUIV_DIR)/passed
 
@@ -39,8 +39,8 @@ endef
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
 
-$(SYNTH_LANES2_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 2)
+$(SYNTH_LANES4_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 4)
 
 $(SYNTH_UNITS_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
@@ -57,11 +57,11 @@ $(SYNTH_DIR)/beamformer.v: $(SYNTH_DIR)/inputs.sha256
 	@grep -q sky130_fd_sc_hd__ $@ && ! grep -q 'sg13g2_\|RM_IHPSG13' $@
 	@cat $(SYNTH_DIR)/results.txt
 
-# sky130 at two lanes, for the cell count that decides LANES
-$(SYNTH_LANES2_DIR)/beamformer.v: $(SYNTH_LANES2_DIR)/inputs.sha256
-	scripts/sram_liberty.sh $(SYNTH_LANES2_DIR)/kit/$(SRAM_LIB_NAME)
-	gatesyn tools/synth.tcl sky130 $(SYNTH_LANES2_DIR) 2 beamformer flat $(SYNTH_RTL) > $(SYNTH_LANES2_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_LANES2_DIR)/synth.log; exit 1)
-	@cat $(SYNTH_LANES2_DIR)/results.txt
+# sky130 at four lanes, the other count that decided LANES
+$(SYNTH_LANES4_DIR)/beamformer.v: $(SYNTH_LANES4_DIR)/inputs.sha256
+	scripts/sram_liberty.sh $(SYNTH_LANES4_DIR)/kit/$(SRAM_LIB_NAME)
+	gatesyn tools/synth.tcl sky130 $(SYNTH_LANES4_DIR) 4 beamformer flat $(SYNTH_RTL) > $(SYNTH_LANES4_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_LANES4_DIR)/synth.log; exit 1)
+	@cat $(SYNTH_LANES4_DIR)/results.txt
 
 # sky130 with every unit kept as a module, for counts and paths by unit
 $(SYNTH_UNITS_DIR)/beamformer.v: $(SYNTH_UNITS_DIR)/inputs.sha256
