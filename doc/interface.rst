@@ -73,8 +73,9 @@ repeats the request's space, address and length.
 The reject checks come first. A packet is rejected when its kind is not 1, 2 or 3, when a hop has a length
 other than 64, or when a write or read names an unused space or runs past
 the end of its space (``address + length`` above the space's size). A
-rejected packet's payload, ``length`` words, is read and dropped, a rejected
-read gets no response, and ``PACKET_ERRORS`` counts one. A write of length 0
+rejected packet's payload, ``length`` words, is read and dropped (a read
+request has none), a rejected read gets no response, and ``PACKET_ERRORS``
+counts one. A write of length 0
 that passes these checks does nothing, and such a read of length 0 gets a
 response header of length 0; neither is an error.
 
@@ -123,8 +124,12 @@ Space    Target                 Words  Notes
 =======  =====================  =====  ==============================================
 
 Memories hold whole 32-bit words, and a read returns the word last written.
-Fields that the datapath reads narrower than 32 bits are listed below; the
-other bits are kept but not used. After a core reset every memory word is 0,
+Fields that the datapath reads narrower than 32 bits are listed below. Bits
+above a field are kept until a hop rewrites the word: every hop rewrites each
+lane's weights, history slot, N, p and P words with the sign repeated above a
+weight and zeros above p and P[37:32]. Powers, N, ``NOISE_FLOOR`` and
+``REGULARIZATION`` are unsigned; p is a 9-bit unsigned field (a host value
+above 255 is used as written). After a core reset every memory word is 0,
 except the noise-power words of the lane banks, which hold 1.
 
 Registers
@@ -144,14 +149,15 @@ Address  Name                    Bits    Reset      Function
 0x8      ``NOISE_FLOOR``         [31:0]  1          least noise power; 0 acts as 1
 0x9      ``NOISE_PMAX``          [7:0]   0xC0       cap on the probability in the noise update (/256)
 0xA      ``HOP_COUNT``           [31:0]  0          read only: hops completed since the core reset
-0xB      ``HOP_CYCLES``          [15:0]  0          read only: core cycles of the last hop, analysis start to overlap-add end
+0xB      ``HOP_CYCLES``          [15:0]  0          read only: core cycles of the last hop, from its start to the end of its overlap-add
 0xC      ``PACKET_ERRORS``       [15:0]  0          rejected packets; a write of any value clears it
 0xD      ``FRAMING_ERRORS``      [15:0]  0          packets cut by a reset (see Resets); a write clears it
 0xE-0xF  (none)                  -       0          read 0, writes ignored
 =======  ======================  ======  =========  ==============================================
 
 Unused bits read 0 and writes to them are ignored. Writes to read-only
-registers are ignored. The counters stop at 0xFFFF. All registers are in the
+registers are ignored. The counters stop at 0xFFFF. A write to a counter in
+the cycle in which it counts leaves the written value (0). All registers are in the
 core domain and return to their reset values on a core reset only.
 
 Memory maps

@@ -120,7 +120,7 @@ register table says so):
 
 Here ``>>>`` is an arithmetic shift (rounding toward minus infinity), I and S
 use the old N, and the noise update uses the new p. Because the smoothing
-shift is at least 1, p stays between 0 and 255. The cap c keeps the weight of
+shift is at least 1, p stays between 0 and 255 once it has started there. The cap c keeps the weight of
 the noise update at 256 - NOISE_PMAX or more, so a noise estimate at its floor
 climbs to a steady band power in a few tens of hops instead of sticking there,
 and the forced step of one LSB keeps it moving while S is above N.
@@ -142,7 +142,8 @@ The quotient is the step size over the normalized power, and the shift sh
 applies the power's exponent. Because Qn lies between 2^23 and 2^24, g is
 below 2 x STEP_SIZE. With a regularization below 4,096 and no reference power,
 sh is held at 0, which limits the step. The filter uses the weights from
-before the update. Weights, history slot s, N, p and P are written back.
+before the update. Weights, history slot s, N, p and P are written back, the weights also
+while adaptation is frozen.
 
 The lane's outputs are E_L = E_0 and E_R = E_1.
 
@@ -235,7 +236,9 @@ hops; below it, one gate each serves the filterbank engine, each lane and the
 command unit. The root gate's enable, the reset synchronizers and the read side
 of the receive FIFO run on the free clock, so that a word arriving in the FIFO
 starts the core. The root gate opens while the FIFO holds a word, a hop or
-packet is in progress, the sweep runs or output is pending. Clock gates are the
+packet is in progress, the sweep runs or output is pending. Every gate is open
+while the core's own reset or its link reset is asserted, because the FIFO
+pointers and the sweep clear on clock edges. Clock gates are the
 only cells instantiated by hand, through the ``clock_gate`` wrapper.
 
 Resets and the link
@@ -252,7 +255,8 @@ the core side takes the audio side's link reset, so the core side is always
 released last.
 
 The link reset clears the port qualifiers and, in the core, the command
-unit's parser and packet builder. A FIFO side clears its pointers only while
+unit's parser. The packet builder and its drop state follow the core's own
+reset, so that a hop in progress can finish while its output is dropped. A FIFO side clears its pointers only while
 its own link reset is asserted and the other side's link reset, brought back
 through a synchronizer, is asserted too. Otherwise one side could see the
 other's pointer jump to 0 a cycle before it sees the reset, and pop a stale
@@ -268,7 +272,10 @@ reset alone, and an rx or tx packet was cut, the port drops the rest of the
 rx packet when the link is released, and pads the cut tx packet with zero
 words to its stated length. A tx word already offered when the reset arrives
 stays on ``tx`` until it is taken, and the padding starts after it. Each cut
-packet counts once in ``FRAMING_ERRORS``. The count is passed at the link's
+packet counts once in ``FRAMING_ERRORS``: an rx packet whose remaining words
+are dropped, and a tx packet of which some word was not yet taken when the
+reset reached the port. The rest of a cut rx packet is taken and dropped once
+``rx_ready`` rises again. The count is passed at the link's
 release, through a synchronizer on the free core clock, while the sweep keeps
 the core clocked, so a read of ``FRAMING_ERRORS`` after the reset sees it.
 
