@@ -156,8 +156,8 @@ def twiddles_from_words(words):
 def fold(frame_real, frame_imag, window):
     folded = []
     for n in range(FRAME):
-        a = sat24(rnd(window[n] * frame_real[n] + window[n + 128] * frame_real[n + 128], 15), "fold")
-        b = sat24(rnd(window[n] * frame_imag[n] + window[n + 128] * frame_imag[n + 128], 15), "fold")
+        a = sat24(rnd(window[n] * frame_real[n] + window[n + 128] * frame_real[n + 128], 15), "fold_a")
+        b = sat24(rnd(window[n] * frame_imag[n] + window[n + 128] * frame_imag[n + 128], 15), "fold_b")
         folded.append((a, b))
     return folded
 
@@ -166,8 +166,9 @@ def fft128(values, twiddles, inverse=False):
     """Radix-2 DIT transform of 128 complex values given in natural order.
 
     The values are loaded at bit-reversed positions first; the result is in
-    natural order. The forward transform halves every stage, the inverse does
-    not scale.
+    natural order. The forward transform halves every stage. The inverse does
+    not scale, and it takes conj(W) by the signs of the product terms, so a
+    twiddle part of -32768 stays exact.
     """
     frame = [None] * FRAME
     for n in range(FRAME):
@@ -179,20 +180,20 @@ def fft128(values, twiddles, inverse=False):
         for group in range(0, FRAME, 2 * half):
             for j in range(half):
                 w_re, w_im = twiddles[j * stride]
-                if inverse:
-                    w_im = -w_im
                 i0 = group + j
                 i1 = i0 + half
                 x_re, x_im = frame[i0]
                 y_re, y_im = frame[i1]
-                t_re = rnd(w_re * y_re - w_im * y_im, 15)
-                t_im = rnd(w_re * y_im + w_im * y_re, 15)
                 if inverse:
-                    frame[i0] = (sat24(x_re + t_re, "fft_inverse"), sat24(x_im + t_im, "fft_inverse"))
-                    frame[i1] = (sat24(x_re - t_re, "fft_inverse"), sat24(x_im - t_im, "fft_inverse"))
+                    t_re = rnd(w_re * y_re + w_im * y_im, 15)
+                    t_im = rnd(w_re * y_im - w_im * y_re, 15)
+                    frame[i0] = (sat24(x_re + t_re, "fft_inverse_sum_re"), sat24(x_im + t_im, "fft_inverse_sum_im"))
+                    frame[i1] = (sat24(x_re - t_re, "fft_inverse_difference_re"), sat24(x_im - t_im, "fft_inverse_difference_im"))
                 else:
-                    frame[i0] = (sat24(rnd(x_re + t_re, 1), "fft_forward"), sat24(rnd(x_im + t_im, 1), "fft_forward"))
-                    frame[i1] = (sat24(rnd(x_re - t_re, 1), "fft_forward"), sat24(rnd(x_im - t_im, 1), "fft_forward"))
+                    t_re = rnd(w_re * y_re - w_im * y_im, 15)
+                    t_im = rnd(w_re * y_im + w_im * y_re, 15)
+                    frame[i0] = (sat24(rnd(x_re + t_re, 1), "fft_forward_sum_re"), sat24(rnd(x_im + t_im, 1), "fft_forward_sum_im"))
+                    frame[i1] = (sat24(rnd(x_re - t_re, 1), "fft_forward_difference_re"), sat24(rnd(x_im - t_im, 1), "fft_forward_difference_im"))
     return frame
 
 
@@ -202,8 +203,8 @@ def unpack(spectrum):
     for k in range(BANDS):
         z = spectrum[k]
         zn = spectrum[(FRAME - k) % FRAME]
-        first.append((sat16(rnd(z[0] + zn[0], 9), "unpack"), sat16(rnd(z[1] - zn[1], 9), "unpack")))
-        second.append((sat16(rnd(z[1] + zn[1], 9), "unpack"), sat16(rnd(zn[0] - z[0], 9), "unpack")))
+        first.append((sat16(rnd(z[0] + zn[0], 9), "unpack_first_re"), sat16(rnd(z[1] - zn[1], 9), "unpack_first_im")))
+        second.append((sat16(rnd(z[1] + zn[1], 9), "unpack_second_re"), sat16(rnd(zn[0] - z[0], 9), "unpack_second_im")))
     return first, second
 
 
@@ -263,13 +264,13 @@ def lane_band(spectra, fixed, steering, state, slot, settings):
             product = cmul(fixed[ear][mic], spectra[mic])
             total_re += product[0]
             total_im += product[1]
-        beams.append((sat24(rnd(total_re, 7), "beam"), sat24(rnd(total_im, 7), "beam")))
+        beams.append((sat24(rnd(total_re, 7), "beam_re"), sat24(rnd(total_im, 7), "beam_im")))
 
     references = []
     for j in range(REFERENCES):
         product = cmul(steering[j], x0)
         x = spectra[j + 1]
-        references.append((sat16(x[0] - rnd(product[0], 15), "reference"), sat16(x[1] - rnd(product[1], 15), "reference")))
+        references.append((sat16(x[0] - rnd(product[0], 15), "reference_re"), sat16(x[1] - rnd(product[1], 15), "reference_im")))
 
     history = [list(row) for row in state.history]
     power = state.power
@@ -293,7 +294,7 @@ def lane_band(spectra, fixed, steering, state, slot, settings):
                 total_re += product[0]
                 total_im += product[1]
         d = beams[ear]
-        errors.append((sat24(d[0] - rnd(total_re, 12), "error"), sat24(d[1] - rnd(total_im, 12), "error")))
+        errors.append((sat24(d[0] - rnd(total_re, 12), "error_re"), sat24(d[1] - rnd(total_im, 12), "error_im")))
 
     # speech presence and noise power
     band_power = x0[0] * x0[0] + x0[1] * x0[1]
@@ -330,7 +331,7 @@ def lane_band(spectra, fixed, steering, state, slot, settings):
                 for t in range(TAPS):
                     delta = cmul(conj(taps[j][t]), step)
                     h = weights[ear][j][t]
-                    new_weights[ear][j][t] = (sat24(h[0] + rnd(delta[0], shift), "weight"), sat24(h[1] + rnd(delta[1], shift), "weight"))
+                    new_weights[ear][j][t] = (sat24(h[0] + rnd(delta[0], shift), "weight_re"), sat24(h[1] + rnd(delta[1], shift), "weight_im"))
 
     new_state = LaneState(weights=new_weights, history=history, noise=noise, presence=presence, power=power)
     trace = {
@@ -357,8 +358,8 @@ def pack(left, right):
     for k in range(1, BANDS):
         l_re, l_im = left[k]
         r_re, r_im = right[k]
-        spectrum[k] = (sat24(l_re - r_im, "pack"), sat24(l_im + r_re, "pack"))
-        spectrum[FRAME - k] = (sat24(l_re + r_im, "pack"), sat24(r_re - l_im, "pack"))
+        spectrum[k] = (sat24(l_re - r_im, "pack_lower_re"), sat24(l_im + r_re, "pack_lower_im"))
+        spectrum[FRAME - k] = (sat24(l_re + r_im, "pack_upper_re"), sat24(r_re - l_im, "pack_upper_im"))
     return spectrum
 
 

@@ -18,8 +18,13 @@ FULL = scene.FULL_SCALE
 MASK32 = model.MASK32
 
 SATURATION_SITES = [
-    "fold", "fft_forward", "unpack", "beam", "reference", "error",
-    "weight", "pack", "fft_inverse", "output", "overlap",
+    "fold_a", "fold_b",
+    "fft_forward_sum_re", "fft_forward_sum_im", "fft_forward_difference_re", "fft_forward_difference_im",
+    "unpack_first_re", "unpack_first_im", "unpack_second_re", "unpack_second_im",
+    "beam_re", "beam_im", "reference_re", "reference_im", "error_re", "error_im", "weight_re", "weight_im",
+    "pack_lower_re", "pack_lower_im", "pack_upper_re", "pack_upper_im",
+    "fft_inverse_sum_re", "fft_inverse_sum_im", "fft_inverse_difference_re", "fft_inverse_difference_im",
+    "output", "overlap",
 ]
 
 REGISTER_READS = [(0x0, 11), (0xC, 4)]
@@ -357,6 +362,52 @@ def square(period, phase, count):
     return [FULL if ((index + phase) // (period // 2)) % 2 == 0 else -FULL - 1 for index in range(count)]
 
 
+def clamp_frames(seed, limit=20000):
+    """Twiddles and two folded frames whose unpack clamps every imaginary part.
+
+    A seeded hill-climb picks twiddles and frame values from a few extreme
+    values, first for the pair of microphones 0 and 1 (X_0 imaginary part),
+    then with the same twiddles for microphones 2 and 3 (X_3 imaginary part).
+    """
+    saved = model.Counter(model.saturation_counts)
+    generator = random.Random(seed)
+    levels = (FULL, -FULL - 1, 0)
+    extremes = [(a, b) for a in (32767, -32768, 0) for b in (32767, -32768, 0)]
+    needed = (1 << 24) - 256
+
+    def first_margin(z):
+        return max(z[k][1] - z[128 - k][1] for k in range(1, 64))
+
+    def second_margin(z):
+        return max(z[128 - k][0] - z[k][0] for k in range(1, 64))
+
+    def climb(frame, twiddles, margin, move_twiddles):
+        best = margin(model.fft128(frame, twiddles))
+        for _ in range(limit):
+            if best >= needed:
+                return frame, twiddles
+            trial_frame = list(frame)
+            trial_twiddles = list(twiddles)
+            if move_twiddles and generator.random() < 0.5:
+                trial_twiddles[generator.randrange(64)] = generator.choice(extremes)
+            else:
+                trial_frame[generator.randrange(128)] = (generator.choice(levels), generator.choice(levels))
+            value = margin(model.fft128(trial_frame, trial_twiddles))
+            if value >= best:
+                best, frame, twiddles = value, trial_frame, trial_twiddles
+        raise CheckFailed("saturation: no frame found that clamps the unpack")
+
+    def random_frame():
+        return [(generator.choice(levels[:2]), generator.choice(levels[:2])) for _ in range(128)]
+
+    twiddles = [generator.choice(extremes) for _ in range(64)]
+    first, twiddles = climb(random_frame(), twiddles, first_margin, True)
+    second, _ = climb(random_frame(), twiddles, second_margin, False)
+    model.saturation_counts.clear()
+    model.saturation_counts.update(saved)
+    return twiddles, first, second
+
+
 def case_saturation(session):
     sets = coefficients()
     session.load(sets)
@@ -394,6 +445,26 @@ def case_saturation(session):
     session.write(1, 0, [low] * 256 + [0] * 256)
     session.write(2, 0, [0] * 256 + [low] * 256)
     session.hop([[-FULL - 1, 0, 0, -FULL - 1] for _ in range(16)])
+
+    # The imaginary parts clamp only when a bin and its mirror reach opposite
+    # full scale, which needs twiddles above unit gain.
+    twiddles, first, second = clamp_frames(101)
+    session.write(3, 0, [0x80008000] * 128)
+    session.write(3, 192, [(re & 0xFFFF) | ((im & 0xFFFF) << 16) for re, im in twiddles])
+
+    # With both window halves at -1 and equal samples in both halves, the
+    # fold gives exactly +full scale from -2^23 and -2^23 from +full scale.
+    inverse = {FULL: -FULL - 1, -FULL - 1: FULL, 0: 0}
+    frames = [[inverse[value[part]] for value in pair] for pair in (first, second) for part in (0, 1)]
+    h = session.model.hop_count
+    for mic, frame in enumerate(frames):
+        space = 1 if mic in (0, 2) else 2
+        base = 0 if mic < 2 else 256
+        words = [0] * 256
+        for n in range(256):
+            words[(16 * (h + 1) + n) % 256] = frame[n % 128] & MASK32
+        session.write(space, base, words)
+    session.hop([[frames[mic][112 + s] for mic in range(4)] for s in range(16)])
     session.read(6, 0, 256)
     lane_bank_reads(session, (0, 1), state=False)
     return ""
@@ -505,7 +576,9 @@ def main():
     print(f"{'total':<14} {sum(r[1] for r in rows):>6} {sum(r[2] for r in rows):>6}")
 
     counts = dict(rows[-1][5])
-    print("saturations in the saturation case: " + ", ".join(f"{site} {counts.get(site, 0)}" for site in SATURATION_SITES))
+    print("saturations in the saturation case:")
+    for site in SATURATION_SITES:
+        print(f"  {site:<28} {counts.get(site, 0):>6}")
     missing = [site for site in SATURATION_SITES if counts.get(site, 0) == 0]
     require(not missing, f"saturation: no clamp at {missing}")
 
