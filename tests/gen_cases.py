@@ -313,14 +313,16 @@ def case_divider_min(session):
     speech = scene.speech_like(81, 0.2 * FULL, 0.0, pause_after=100)
     generator = random.Random(82)
 
+    hop = 0
+
     def block(tiny):
-        rows = scene.render([speech], block.hop, 1)[0]
-        block.hop += 1
+        nonlocal hop
+        rows = scene.render([speech], hop, 1)[0]
+        hop += 1
         for row in rows:
             for mic in (1, 2, 3):
                 row[mic] = round(generator.gauss(0.0, tiny)) if tiny else 0
         return rows
-    block.hop = 0
 
     divisors = set()
 
