@@ -630,9 +630,7 @@ module filterbank (
             spec_write <= unpack_ready || spec_pending;
             spec_pending <= unpack_ready;
             spec_last <= spec_pending && unpack_write_count[6];
-            if (hop_start) begin
-                unpack_write_count <= 7'd0;
-            end else if (spec_pending) begin
+            if (spec_pending) begin
                 unpack_write_count <= unpack_write_count + 7'd1;
             end
             if (hop_start) begin
@@ -764,7 +762,8 @@ module filterbank (
         end
     end
 
-    // write-side step counters
+    // Write-side step counters. Each returns to 0 at the end of its phase, so
+    // only the reset clears them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_write_step <= 7'd0;
@@ -772,19 +771,15 @@ module filterbank (
             overlap_write_n <= 7'd0;
             overlap_written <= 5'd0;
         end else begin
-            if (hop_start) begin
-                window_write_step <= 7'd0;
-            end else if (window_write) begin
+            if (window_write) begin
                 window_write_step <= window_write_step + 7'd1;
             end
-            if (hop_start || (butterfly_write && butterfly_write_step == 9'd447)) begin
+            if (butterfly_write && butterfly_write_step == 9'd447) begin
                 butterfly_write_step <= 9'd0;
             end else if (butterfly_write) begin
                 butterfly_write_step <= butterfly_write_step + 9'd1;
             end
-            if (hop_start) begin
-                overlap_write_n <= 7'd0;
-            end else if (overlap_valid[5]) begin
+            if (overlap_valid[5]) begin
                 overlap_write_n <= overlap_write_n + 7'd1;
             end
             if (hop_start) begin
@@ -795,7 +790,9 @@ module filterbank (
         end
     end
 
-    // output samples, read back from the frame where the overlap-add left them
+    // Output samples. The overlap-add puts the first 16 sums of each ear back
+    // into frame words 0 to 15, which it has already read, so a slow out_ready
+    // never stalls the overlap-add.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_count <= 6'd0;
