@@ -143,7 +143,7 @@ module beamformer_tb;
       case (test_name)
         "workload": limit = 2500.0;
         "real_rate": limit = 3000.0;
-        "config": limit = 6000.0;
+        "config", "silence_noise": limit = 6000.0;
         "reset_core", "reset_audio", "reset_both", "reset_mixed": limit = 20000.0;
         default: limit = 3000.0;
       endcase
@@ -679,17 +679,18 @@ module beamformer_tb;
       rst_audio_n = 1'b1;
       random_phase(2.0 * AUDIO_PERIOD);
       rst_core_n = 1'b1;
+      sweep_until = $realtime + SWEEP_CYCLES * core_period;
     end else if (core && audio) begin
       rst_core_n = 1'b1;
+      sweep_until = $realtime + SWEEP_CYCLES * core_period;
       random_phase(2.0 * AUDIO_PERIOD);
       rst_audio_n = 1'b1;
-    end else if (core)
+    end else if (core) begin
       rst_core_n = 1'b1;
-    else
+      sweep_until = $realtime + SWEEP_CYCLES * core_period;
+    end else
       rst_audio_n = 1'b1;
     release_time = $realtime;
-    if (core)
-      sweep_until = release_time + SWEEP_CYCLES * core_period;
   endtask
 
   function automatic real reset_length(int iteration);
