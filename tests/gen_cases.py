@@ -522,6 +522,11 @@ def reconstruction(analysis, synthesis, hops=40):
 
 
 def self_check():
+    twiddles = model.twiddles_from_words(scene.twiddle_words())
+    error = model.transform_error(twiddles)
+    print(f"forward transform against a direct DFT: worst error {error:.1e} of the rms")
+    require(error < 1e-3, "forward transform differs from the DFT")
+
     analysis, synthesis = scene.design_windows()
     sum_new, sum_old = scene.window_sums(analysis, synthesis)
     print(f"window overlap sums: newest half within {sum_new:.1e} of 1, oldest half within {sum_old:.1e} of 0")
