@@ -62,9 +62,9 @@ bench can compare its divider and update separately.
 
 Every clamp adds one to ``saturation_counts`` under the name of its
 expression and part (for example ``fft_forward_sum_re`` or ``weight_im``),
-28 names in all. The model file, run as a script, and the generator check the forward transform against
-a direct DFT: the worst difference is 2.6e-4 of the output's rms, and the
-same check fails (0.47) when one twiddle is conjugated.
+28 names in all. The model file, run as a script, and the generator check the
+forward transform against a direct DFT. The worst difference is 2.6e-4 of the
+output's rms, and the same check fails (0.47) when one twiddle is conjugated.
 
 Test cases
 ----------
