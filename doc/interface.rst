@@ -56,7 +56,7 @@ Bits        Field    Meaning
 ====  ==========  =========  ======================================================
 Kind  Name        Direction  Payload
 ====  ==========  =========  ======================================================
-1     hop         rx         64 samples, sample-major: word 4s+m is microphone m, sample s
+1     hop         rx         64 samples, sample-major: word 4s+m is microphone m, sample s; space and address ignored
 2     write       rx         ``length`` words, written to ``address``, ``address`` + 1, ...
 3     read        rx         none; asks for ``length`` words from ``address``
 8     output      tx         32 samples, sample-major: word 2s+e is ear e (0 left, 1 right)
