@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=real_rate",
+      "+test=config",
+      "+test=stalls +seed=2",
+      "+test=malformed",
+      "+test=queued",
+      "+test=silence_noise",
+      "+test=divider",
+      "+test=reset_core +seed=1",
+      "+test=reset_audio +seed=2",
+      "+test=reset_both +seed=3 +cut_hop=1",
+      "+test=reset_mixed +seed=4"
     ]
   },
   "spec": "doc/plan.rst",
