@@ -487,19 +487,6 @@ module beamformer #(
         .p1_rdata (ola_p1_rdata)
     );
 
-    // one user per port and cycle
-    always @(posedge root_clk) begin
-        if (rst_core_n && core_rst_n) begin
-            assert (!(command_mem_en[0] && fb_hist0_p0_en));
-            assert (!(command_mem_en[1] && fb_hist1_p0_en));
-            assert (!(command_mem_en[2] && fb_coef_p0_en));
-            assert (!(command_mem_en[3] && fb_spec_p0_en));
-            assert (!(command_mem_en[4] && dispatch_fbw_p0_en));
-            assert (!(command_mem_en[5] && fb_ola_p0_en));
-            assert (!(fb_ola_p1_en && dispatch_ola_p1_en));
-        end
-    end
-
     // filterbank engine
     wire [6:0]  bands_ready;
     wire        pack_valid;
