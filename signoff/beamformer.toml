@@ -2,10 +2,14 @@ include = "signoff/beamformer.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/beamformer.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth_dir/beamformer.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
