@@ -129,8 +129,8 @@ puts [format "floorplan: columns at %s um, spine %.1f um, east margin %.1f um" $
 
 # Slot of each macro
 # Shared macros go to the slots named by pattern. Lane banks fill the east
-# columns row by row, in the order of lane number and then real before
-# imaginary.
+# columns row by row, ordered by lane, then by bank pair (two pairs a lane at
+# LANES = 2), then real before imaginary.
 set slots [dict create]
 set lane_banks {}
 foreach inst $macros {
@@ -146,14 +146,15 @@ foreach inst $macros {
   if {!$found && [string match $::env(LANE_PATTERN) $name]} {
     regexp {u_lane\\?\[(\d+)\\?\]} $name -> lane
     set bank [expr {[string match *_im* $name] ? 1 : 0}]
-    lappend lane_banks [list $lane $name $bank]
+    set pair [expr {[regexp {u_bank_(re|im)_(\d+)} $name -> part pair] ? $pair : 0}]
+    lappend lane_banks [list [expr {($lane * 16 + $pair) * 2 + $bank}] $name]
   } elseif {!$found} {
     error "floorplan: macro $name matches no slot"
   }
 }
 set lane_columns $::env(LANE_COLUMNS)
 set index 0
-foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -index 1 $lane_banks]]] {
+foreach entry [lsort -integer -index 0 $lane_banks] {
   set column [lindex $lane_columns [expr {$index % [llength $lane_columns]}]]
   set row [expr {$index / [llength $lane_columns]}]
   dict set slots [lindex $entry 1] [list $column $row]
