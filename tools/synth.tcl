@@ -69,6 +69,8 @@ if {$top eq "beamformer"} {
     set_output_delay 1.0 -clock clk [all_outputs]
 }
 
+# Stages guide the equivalence proof and must all come from this run.
+file delete -force $out/stages
 synthesize -stages $out/stages
 
 # Netlist and reports
