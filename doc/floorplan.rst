@@ -11,7 +11,7 @@ flow runs from the west pins through the engine's memories and the spine to
 the lanes. The floorplan script (``flow/floorplan.tcl``) derives every number
 below from the netlist, the macro's LEF and ``flow/settings.mk``, so the
 figures follow the netlist as it changes. The numbers here are those of the
-netlist of 133,385 cells.
+netlist at two lanes (82,612 cells).
 
 Outline
 -------
@@ -23,22 +23,22 @@ come on top.
 ============================  =================================================
 Item                          Value
 ============================  =================================================
-cell area of the netlist      1.557 mm2 (133,385 cells)
+cell area of the netlist      1.006 mm2 (82,612 cells)
 macro area                    14 x 0.2845 mm2 = 3.984 mm2
-core area at 58%              (1.557 + 3.984) / 0.58 = 9.553 mm2
+core area at 58%              (1.006 + 3.984) / 0.58 = 8.603 mm2
 core width                    2 x 60 + 4 x 683.1 + 2 x 60 + 400 = 3372.4, on the 0.46 um site grid 3372.72 um
-core height                   9.553 mm2 / 3372.72 um = 2832, in whole rows 2831.52 um
-aspect                        1.191 (width over height)
-die                           core and 10.12 um on each side, 3392.96 x 2853.28 um (9.68 mm2)
+core height                   8.603 mm2 / 3372.72 um = 2550.8, in whole rows 2551.36 um
+aspect                        1.322 (width over height)
+die                           core and 10.12 um on each side, 3392.96 x 2573.12 um (8.73 mm2)
 ============================  =================================================
 
 The width follows from the macro columns, so the utilization sets the height
 and the aspect lands between 1:1 and 1.4:1 for any cell area from 0.73 to
-2.6 mm2. With the plan's estimate of 1.0 mm2 the core would be 8.60 mm2 and
-the aspect 1.32.
+2.6 mm2. At four lanes (1.557 mm2 of cells) the core is 9.553 mm2 and the
+aspect 1.19.
 
-After the scan swap, the taps and placement repair, the utilization is 62%
-(5.95 mm2 of cells, taps and macros).
+After the scan swap and placement repair the utilization is 60.2%, and 61.1%
+with the taps (5.26 mm2 of cells, taps and macros).
 
 Macro grid
 ----------
@@ -51,28 +51,34 @@ faces. The LEF puts 72 signal pins on the bottom face and 35 on the top. The
 rows alternate, starting with FS at the south, so that the two middle channels
 that face the read-write ports are shared by two rows each:
 
-=====  ===========  ==================================  ==========================================
-Row    Orientation  South face                          Columns 0 to 3
-=====  ===========  ==================================  ==========================================
-3      N            read-write                          ``u_hist0``, ``u_coef``, lane 3 re, lane 3 im
-2      FS           read                                free, ``u_spec``, lane 2 re, lane 2 im
-1      N            read-write                          free, ``u_fbw``, lane 1 re, lane 1 im
-0      FS           read                                ``u_hist1``, ``u_ola``, lane 0 re, lane 0 im
-=====  ===========  ==================================  ==========================================
+=====  ===========  ==========  ==============================================
+Row    Orientation  South face  Columns 0 to 3
+=====  ===========  ==========  ==============================================
+3      N            read-write  ``u_hist0``, ``u_coef``, lane bank re, lane bank im
+2      FS           read        free, ``u_spec``, lane bank re, lane bank im
+1      N            read-write  free, ``u_fbw``, lane bank re, lane bank im
+0      FS           read        ``u_hist1``, ``u_ola``, lane bank re, lane bank im
+=====  ===========  ==========  ==============================================
+
+With four lanes, row r holds lane r. With two lanes each lane has two bank
+pairs and takes two rows, lane 0 in rows 0 and 1 (``u_bank_re`` and
+``u_bank_im`` below, ``second_pair.u_bank_re_1`` and ``u_bank_im_1`` above)
+and lane 1 in rows 2 and 3.
 
 The memories that the dispatcher reads most (``u_fbw`` on both ports and
 ``u_spec``) stand beside the middle of the spine, where the dispatcher is
 placed. The histories, the coefficients and the overlap-add buffer, which
 only the engine uses on both ports, stand at the ends of the west columns,
 around the engine in the free slots. Lane banks are found by name pattern and
-filled into the east columns by lane number, the real bank on the west.
+filled into the east columns by lane, then bank pair, the real bank on the
+west.
 
 Channels
 --------
 
 The horizontal channels get height in proportion to the macro pins that face
 them, so a channel between two read-write faces is about four times as high as one
-that faces a single read face. The 1165.4 um of channel height (2831.52 um of
+that faces a single read face. The 885.2 um of channel height (2551.36 um of
 core less four macro rows) is shared as 35 : 144 : 70 : 144 : 35. Each macro's
 top edge is then moved to 0.8 um above a multiple of 6.9 um, which the router
 needs beside these SRAMs.
@@ -80,15 +86,15 @@ needs beside these SRAMs.
 =================================  ==========  ===========
 Channel                            Share (um)  Placed (um)
 =================================  ==========  ===========
-north edge, read face of row 3     95.3        95.4
-rows 2 and 3, read-write faces     392.1       390.8
-rows 1 and 2, read faces           190.6       190.7
-rows 0 and 1, read-write faces     392.1       390.8
-south edge, read face of row 0     95.3        97.8
+north edge, read face of row 3     72.4        70.5
+rows 2 and 3, read-write faces     297.8       301.1
+rows 1 and 2, read faces           144.8       142.4
+rows 0 and 1, read-write faces     297.8       301.1
+south edge, read face of row 0     72.4        70.2
 =================================  ==========  ===========
 
 Each lane thus has about the same channel area beside its row, half of each
-channel that it faces (about 292 um of height across the east half). Between the columns of each half there is a gap of
+channel that it faces (about 220 um of height across the east half). Between the columns of each half there is a gap of
 60 um, which carries the side pins of both neighbours (the read-write control
 on the west edge of a macro, the read address on its east edge). The west and
 east columns stand 60 um (59.3 um after snapping) inside the core, so the
@@ -126,13 +132,13 @@ Power grid
 The grid (``flow/pdn.tcl``) has met1 rails on the rows, met4 straps in the
 channels and met5 straps across the whole block, over the macros too.
 
-======  ==========  =========  ==========================================
+======  ==========  ==========  ===============================================
 Layer   Width (um)  Pitch (um)  Use
-======  ==========  =========  ==========================================
+======  ==========  ==========  ===============================================
 met1    0.48        2.72        rails of the cell rows
 met4    1.6         27.6        vertical straps, one of each net in any 27.6 um
 met5    3.2         100         horizontal straps, ending in the supply pins
-======  ==========  =========  ==========================================
+======  ==========  ==========  ===============================================
 
 The met4 pitch puts at least one strap of each net into every 60 um gap less
 its halos, so no row piece beside a macro is left without supply. Each macro
@@ -142,11 +148,11 @@ and east edges (four straps of each net cross every macro).
 The chip feeds the grid only at the strap ends on the west and east edges, so
 the drop is largest in the middle of each strap. A strap fed at both ends and
 loaded evenly drops I R / 8, where I is its current and R its resistance. We
-count 200 mW for the block (about 60 mW of logic estimated at placement, a
-clock tree of about 30 mW that is not built yet, and 3 mW for each of the 14
-SRAMs), so 125 mA at 1.6 V. The 28 straps of a net share that current, and
+count 200 mW for the block (about 60 mW of logic, estimated at placement of
+the four-lane netlist, a clock tree of about 30 mW that is not built yet, and
+3 mW for each of the 14 SRAMs), so 125 mA at 1.6 V. The 26 straps of a net share that current, and
 each has 0.0285 ohm/sq x 3393 um / 3.2 um = 30.2 ohm, so the drop in the middle
-is 125 mA / 28 x 30.2 ohm / 8 = 16.9 mV, 1.1% of 1.6 V. The met4 straps
+is 125 mA / 26 x 30.2 ohm / 8 = 18.2 mV, 1.1% of 1.6 V. The met4 straps
 gather current over 100 um between met5 crossings (22 uV) and the met1 rails
 over 27.6 um between met4 straps (a few uV), so the 3% limit leaves room for
 about three times the counted power. This is an estimate from the placed
@@ -166,12 +172,12 @@ and a chain whose last flop would be a synchronizer's first stage ends one flop
 earlier. The scan outputs lose their tie cells and take the last flop of their
 chain. The placement repair gives ``scan_en`` its own buffer tree.
 
-================  ===========  ========  ===============
-Chains            Flops each   Clock     Lockup latches
-================  ===========  ========  ===============
-0 to 14           1,849-1,850  clk_core  7 in all
-15                623          clk_audio
-================  ===========  ========  ===============
+=======  ===========  =========  ==============
+Chains   Flops each   Clock      Lockup latches
+=======  ===========  =========  ==============
+0 to 14  1,240-1,241  clk_core   5
+15       623          clk_audio  0
+=======  ===========  =========  ==============
 
 Check
 -----

@@ -1,0 +1,13 @@
+run,date,commit,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+trial_rtl,2026-12-23,0e93581,"trial synthesis of the RTL then in work, 133,593 cells",placed,-2.24,-1670.92,0.21,,n/a,5976140,first full-size pass through the flow
+four_lane_base,2026-12-23,addcf65,"4 lanes, 133,385 cells",placed,0.69,0.00,0.19,26616,n/a,5922995,spine 200 um; u_fbw and u_spec at the ends of column 1
+four_lane_slots,2026-12-23,addcf65,"4 lanes, 133,385 cells",placed,0.49,0.00,0.18,5263,n/a,5956093,u_fbw and u_spec beside the middle of the spine
+four_lane_spine300,2026-12-23,addcf65,"4 lanes, 133,385 cells",placed,0.64,0.00,0.19,5743,n/a,5919758,as four_lane_slots with a 300 um spine
+four_lane_gap100,2026-12-23,addcf65,"4 lanes, 133,385 cells",placed,0.50,0.00,0.19,16018,n/a,5937490,as four_lane_slots with 100 um gaps and margins
+four_lane_spine400,2026-12-23,15b503c,"4 lanes, 133,385 cells",placed,0.49,0.00,0.18,3521,n/a,5948635,as four_lane_slots with a 400 um spine (committed)
+four_lane_halo10,2026-12-23,15b503c,"4 lanes, 133,385 cells",placed,0.53,0.00,0.19,3351,n/a,5916705,as four_lane_spine400 with 10 um halos
+two_lane,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,0.72,0.00,0.18,12,n/a,5257382,committed floorplan
+two_lane_n_first,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,0.80,0.00,0.17,1450,n/a,5251813,rows N first: the wide read-write channel in the middle
+two_lane_spine200,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,0.66,0.00,0.18,11333,n/a,5257033,committed slots with a 200 um spine
+two_lane_first_slots,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,0.51,0.00,0.18,2563,n/a,5284314,first slots with a 200 um spine
+two_lane_first_slots_spine400,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,-1.82,-1.82,0.18,0,n/a,5249941,first slots with a 400 um spine: host read of u_lane[1] bank across the die
