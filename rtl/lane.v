@@ -93,12 +93,12 @@ module lane #(
     reg  [5:0] front_band;
     reg  [5:0] back_band;
     reg  [5:0] band_count;
+    reg        band_expected;
 
     // A lane that still expects a band of this hop waits for it at the
     // boundary rather than run a back period with no band in front, because
     // that empty period would delay every later band of the hop by a whole
     // period. The count relies on each hop bringing exactly BANDS bands.
-    wire       band_expected = (band_count != 6'd0);
     wire       ready = (phase == LAST) && (!front_valid || !out_valid);
     wire       boundary = ready && (in_valid || !front_valid || !band_expected);
     wire       advance = (phase != LAST) || (boundary && (front_valid || in_valid));
@@ -115,6 +115,7 @@ module lane #(
             front_band <= 6'd0;
             back_band <= 6'd0;
             band_count <= 6'd0;
+            band_expected <= 1'b0;
         end else begin
             if (advance) begin
                 phase <= (phase == LAST) ? 6'd0 : phase + 6'd1;
@@ -127,6 +128,7 @@ module lane #(
             if (accept) begin
                 front_band <= in_band;
                 band_count <= (band_count == BANDS - 1) ? 6'd0 : band_count + 6'd1;
+                band_expected <= (band_count != BANDS - 1);
             end
         end
     end
