@@ -37,7 +37,7 @@ export MACRO_LIB := $(LAYOUT_DIR)/kit/$(MACRO_MASTER)_TT_1p8V_25C.lib
 $(MACRO_LIB): scripts/sram_liberty.sh
 	scripts/sram_liberty.sh $@
 
-LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(MACRO_LIB)
+LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(wildcard constraints/*.sdc) $(MACRO_LIB)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan.tcl,1_floorplan)

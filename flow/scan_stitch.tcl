@@ -166,29 +166,46 @@ foreach chain $chains {
     set previous $flop
   }
 
-  # The last flop drives the scan output in place of its tie cell
+  # The last flop drives the scan output in place of its tie. The buffers
+  # and the tie cell behind the port go too, once nothing else uses them.
   set port [$block findBTerm scan_out\[$index\]]
   set old [$port getNet]
-  foreach term [$old getITerms] {
-    set tie [$term getInst]
-    $term disconnect
-    if {[[$tie getMaster] getName] eq $tie_master} {
-      set used 0
-      foreach other [$tie getITerms] {
-        if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} { set used 1 }
-      }
-      if {!$used} { odb::dbInst_destroy $tie }
+  $port disconnect
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach term [$old getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
     }
+    if {$driver eq "" || $loads > 0} { break }
+    set cell [[$driver getMaster] getName]
+    set input ""
+    if {[regexp {__(clk)?buf_} $cell]} {
+      set input [[$driver findITerm A] getNet]
+    } elseif {$cell ne $tie_master} {
+      break
+    } else {
+      set used 0
+      foreach term [$driver getITerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL" && [$term getNet] ne $old} { set used 1 }
+      }
+      if {$used} {
+        foreach term [$old getITerms] { $term disconnect }
+        odb::dbNet_destroy $old
+        break
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old [expr {$input eq "" ? "NULL" : $input}]
   }
   set last [lindex $chain end 3]
   set q [[$last findITerm Q] getNet]
   if {$q eq "NULL"} {
-    [$last findITerm Q] connect $old
-  } else {
-    $port disconnect
-    $port connect $q
-    odb::dbNet_destroy $old
+    set q [odb::dbNet_create $block scan_out_net_$index]
+    [$last findITerm Q] connect $q
   }
+  $port connect $q
   puts [format "scan_stitch: chain %2d  %5d flops  from %s to %s" $index [llength $chain] \
     [[lindex $chain 0 3] getName] [$last getName]]
   incr index
