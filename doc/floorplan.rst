@@ -155,8 +155,15 @@ each has 0.0285 ohm/sq x 3393 um / 3.2 um = 30.2 ohm, so the drop in the middle
 is 125 mA / 26 x 30.2 ohm / 8 = 18.2 mV, 1.1% of 1.6 V. The met4 straps
 gather current over 100 um between met5 crossings (22 uV) and the met1 rails
 over 27.6 um between met4 straps (a few uV), so the 3% limit leaves room for
-about three times the counted power. This is an estimate from the placed
-design, and the sign-off drop analysis has not been run.
+about three times the counted power.
+
+OpenROAD's grid analysis of the placed two-lane design, fed at the supply pins
+alone, agrees with that. With 25 mW of logic (input activity 0.2, ideal clocks)
+and 3 mW for each SRAM, 67 mW in all, it gave a worst drop of 5.2 mV (0.33%)
+on vccd1 and 4.8 mV (0.30%) on vssd1, where the formula gives 6.1 mV for 67 mW.
+Both shapes of each net are connected (check_power_grid). The sign-off drop
+analysis, with the workload's activity and the clock tree, has not been run,
+and the SRAM figures rest on their typical view.
 
 Scan
 ----
