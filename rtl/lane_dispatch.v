@@ -107,16 +107,28 @@ module lane_dispatch #(
     // captures into the lanes' bus
     wire [1:0] capture_index = capture_group[1:0] - 2'd1;
 
-    always @(posedge clk) begin
-        if (capture_group != 3'd0) begin
-            lane_in_spec[32*capture_index +: 32] <= spec_p1_rdata;
-            lane_in_fbw[64*capture_index +: 32] <= fbw_p0_rdata;
-            lane_in_fbw[64*capture_index+32 +: 32] <= fbw_p1_rdata;
-            if (capture_group != 3'd4) begin
-                lane_in_steer[32*capture_index +: 32] <= ola_p1_rdata;
+    // Each group is written through constant part-selects. Yosys's slang front
+    // end read two variable part-selects of one vector in one block as writes
+    // of the whole vector, which lost the first fixed-beam word of each pair.
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : capture
+            always @(posedge clk) begin
+                if (capture_group != 3'd0 && capture_index == group) begin
+                    lane_in_spec[32*group +: 32] <= spec_p1_rdata;
+                    lane_in_fbw[64*group +: 32] <= fbw_p0_rdata;
+                    lane_in_fbw[64*group+32 +: 32] <= fbw_p1_rdata;
+                end
             end
         end
-    end
+        for (group = 0; group < 3; group = group + 1) begin : capture_steer
+            always @(posedge clk) begin
+                if (capture_group != 3'd0 && capture_index == group) begin
+                    lane_in_steer[32*group +: 32] <= ola_p1_rdata;
+                end
+            end
+        end
+    endgenerate
 
     // lane outputs, taken in turn while the pack register is free
     reg  [LANE_BITS-1:0] turn;
