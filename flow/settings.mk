@@ -68,7 +68,7 @@ export SCAN_BAND        ?= 50
 export SCAN_EN_FANOUT   ?= 32
 
 # Placement
-export PLACE_DENSITY    ?= 0.55
+export PLACE_DENSITY    ?= 0.45
 export PLACE_PADDING    ?= 0
 export CELL_PAD_MASTERS ?= sky130_fd_sc_hd__conb_1
 export SETUP_MARGIN     ?= 0.0

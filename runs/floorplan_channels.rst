@@ -73,5 +73,21 @@ ends of ``u_fbw`` and ``u_spec`` where the middle channel meets the spine.
 Halos of 10 um in place of 5 changed it little (3,351). Soft blockages at that
 mouth were not tried, because at two lanes the overflow is 12 tracks.
 
+On the two-lane netlist of 82,199 cells the global route still found 9% of
+the die above what detailed routing fills, worst at the east mouth of the
+middle channel (1904, 1352 um), though with one track of overflow. A target
+density of 0.45 in place of 0.55 spreads the lanes' logic into the empty east
+ends of their channels:
+
+::
+
+    0.55  [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill,
+          up to 139% near (1904.4, 1352.4) um. With 4115 tracks over 115% ...
+    0.45  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill,
+          up to 140% near (1904.4, 1352.4) um. With 2446 tracks over 115% ...
+
+WNS went from +0.96 to +0.83 ns, and the cell area is the same. Routability
+mode in global placement changed nothing, so it is left at the default.
+
 Not checked here: detailed routing, the clock tree and its skew, hold at the
 fast corner, and the sign-off drop analysis.
