@@ -161,7 +161,7 @@ OpenROAD's grid analysis of the placed two-lane design, fed at the supply pins
 alone, agrees with that. With 25 mW of logic (input activity 0.2, ideal clocks)
 and 3 mW for each SRAM, 67 mW in all, it gave a worst drop of 5.2 mV (0.33%)
 on vccd1 and 4.8 mV (0.30%) on vssd1, where the formula gives 6.1 mV for 67 mW.
-Both shapes of each net are connected (check_power_grid). The sign-off drop
+Every shape of both nets is connected (check_power_grid). The sign-off drop
 analysis, with the workload's activity and the clock tree, has not been run,
 and the SRAM figures rest on their typical view.
 
@@ -185,6 +185,31 @@ Chains   Flops each   Clock      Lockup latches
 0 to 14  1,240-1,241  clk_core   5
 15       623          clk_audio  0
 =======  ===========  =========  ==============
+
+Flow
+----
+
+``make layout`` runs the stages below from ``build/synth/beamformer.v`` to a
+placed database. Each stage starts a fresh session from the database of the
+stage before, and saves an .odb and a DEF in ``build/layout/``, so make
+restarts from the first stage whose script, input or settings changed.
+
+=============================  ===========================  ==============  =======
+Stage                          Script                       Database        Seconds
+=============================  ===========================  ==============  =======
+outline, macros, pins, taps    ``flow/floorplan.tcl``       1_floorplan     1
+scan flops                     ``flow/scan_swap.tcl``       2_scan          0.3
+power grid and supply pins     ``flow/pdn.tcl``             3_pdn           1
+global placement               ``flow/global_place.tcl``    4_global        9
+scan chains                    ``flow/scan_stitch.tcl``     5_stitch        3
+repair, detailed placement     ``flow/place.tcl``           6_placed        24
+=============================  ===========================  ==============  =======
+
+The times are those of the two-lane netlist on six threads, 55 s and 1.2 GB
+at most for the whole flow. The last stage ends with a global route of the
+saved placement, kept out of the database, whose congestion report
+(``reports/6_congestion.rpt``) judges the channels. ``make picture`` draws
+``placed.png`` from the placed DEF.
 
 Check
 -----
