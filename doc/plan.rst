@@ -288,6 +288,47 @@ The minimum reset length of 8 ``clk_audio`` cycles covers one cycle of
 asynchrony, two synchronizer stages into the other domain, two back, and the
 release of both own synchronizers.
 
+Ports and modes
+---------------
+
+The packet ports are timed against the audio hub's registers, on
+``clk_audio``, from the mean clock arrival at the block's port registers. The
+hub's budgets leave 44.8 ns of the 81.38 ns period for an input path inside
+the block and 48.8 ns for an output path. The scan ports are not part of the
+hub's interface. In function they are idle but stay timed, at a fifth of the
+core period for chains 0 to 14 and of the audio period for chain 15, so that
+no endpoint is left unconstrained. In shift and capture the tester drives and
+strobes every port 8 ns (a fifth of the 40 ns test period) from its clock.
+
+==========================  =====  ==========  ===========  ===========
+Ports                       Mode   Clock       Input (ns)   Output (ns)
+==========================  =====  ==========  ===========  ===========
+``rx_*``, ``tx_*``          func   clk_audio   0 to 36.6    0 to 32.6
+``scan_*[0-14]``            func   clk_core    0 to 2.0     0 to 2.0
+``scan_*[15]``              func   clk_audio   0 to 16.0    0 to 16.0
+every port                  test   own clock   0 to 8.0     0 to 8.0
+==========================  =====  ==========  ===========  ===========
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4``, a middle-sized repeater
+of the kit, which gives the slew of a chip-level net reaching the block
+through repeaters. The clock ports are driven by ``sky130_fd_sc_hd__clkbuf_8``,
+the largest clock buffer of drive 8 or less, as the end of the chip's clock
+distribution. Every output drives 20 fF, the input of a chip-level repeater
+(about 2.4 fF) and some 100 um of wire to it (about 17 fF). The reset pins are
+asynchronous and bounded only by their paths to the reset synchronizers.
+
+Size
+----
+
+The first synthesis of the whole design, with every register kept, gave
+133,593 cells (27,705 registers) at LANES = 4 and 82,040 cells (18,897
+registers) at LANES = 2. Two lanes come nearer the planned 90,000 cells, so
+the block is built with LANES = 2, 32 bands and four banks a lane. One lane
+is about 25,800 cells, above the plan's 15,000, mostly because of its two
+complex multiply-accumulate units, the 24-word weight cache and the reference
+taps held in flip-flops. The filterbank is about 24,700 cells, of which the
+frame buffer is 6,144 flip-flops.
+
 Modes
 -----
 

@@ -26,3 +26,32 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Port budgets beyond the specification's packet ports, from Beamformer block:
+# specification, section Ports and modes. The first entry that matches binds.
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
