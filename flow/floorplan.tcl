@@ -7,8 +7,12 @@ read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.46
-set row_height 2.72
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $::env(SITE)]
+  if {$site ne "NULL"} { break }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Areas from the netlist
 set macros {}
@@ -28,8 +32,8 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 puts "floorplan: [llength $macros] macros, $macro_area um2, cells $cell_area um2"
 
 # Core outline
-# The width follows from the macro columns, the gaps and the spine; the
-# height from the utilization. A core that would be taller than wide is made
+# The macro columns, the gaps and the spine set the width, and the
+# utilization sets the height. A core that would be taller than wide is made
 # square, and the spine takes the extra width.
 set margin $::env(EDGE_MARGIN)
 set gap $::env(MACRO_GAP)
@@ -93,8 +97,8 @@ for {set row 1} {$row < $rows} {incr row} {
 lappend weights [lindex $faces end]
 set weight_sum [tcl::mathop::+ {*}$weights]
 set channel_total [expr {$core_height - $rows * $macro_height}]
-if {$channel_total < 2 * $gap * $rows} {
-  error "floorplan: $channel_total um of channel height is too little for $rows macro rows"
+if {$channel_total < ($rows + 1) * $gap} {
+  error "floorplan: $channel_total um of channel height leaves a channel under $gap um"
 }
 
 # Macro rows, each top edge just above a multiple of the macro row pitch
