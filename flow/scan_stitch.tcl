@@ -20,13 +20,13 @@ proc clock_source {term} {
       return [list $branch [$port getName]]
     }
     set driver ""
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} { set driver $load }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
     }
     if {$driver eq ""} { return [list $branch ""] }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {[string match *clkgate* $cell] || [string match *dlclkp* $cell]} {
+    if {[string match *dlclkp* $cell]} {
       if {$branch eq ""} { set branch [$inst getName] }
       set term [$inst findITerm CLK]
     } elseif {[regexp {__(clk)?(buf|inv|dly)} $cell]} {
