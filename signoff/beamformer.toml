@@ -5,10 +5,11 @@ patience = 3
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/layout"
+layout_stage = "final"
 
 [files]
 synth = "$synth_dir/beamformer.v"
-def = "$layout_dir/final.def"
+def = "$layout_dir/$layout_stage.def"
 gds = "$layout_dir/final.gds"
 
 [[macro]]

@@ -1,0 +1,28 @@
+# Continuous integration: the function checks, the flow at full size as far as
+# it goes, the early constraint check on the placed layout, equivalence of the
+# flow's last netlist, and the project's own floorplan and kit checks.
+
+CI_DIR := $(BUILD)/ci
+CI_STAGE ?= 6_placed
+
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own
+
+ci: ci-function ci-flow ci-early ci-layout ci-own
+
+ci-function:
+	signoff run signoff/beamformer.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) layout
+	python3 scripts/check_pending.py $(LAYOUT_DIR)/$(CI_STAGE).log signoff/pending
+
+ci-early: ci-flow
+	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_STAGE).def -j 8 --out $(CI_DIR)/early
+
+ci-layout: ci-flow
+	signoff run signoff/beamformer.toml --only placement,macros,grid -D layout_stage=$(CI_STAGE) -j 8 --out $(CI_DIR)/layout
+
+ci-own: ci-flow
+	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
+	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
