@@ -8,13 +8,15 @@ set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 
 # Ports and electrical limits
-# In function scan_en is held at 0, which keeps its net out of repair. The
-# case is lifted while the repair builds the net's buffer tree.
+# In function the mode pins are held at 0, which keeps them out of the port
+# buffers and their nets out of repair. The case is lifted while both run, so
+# each mode pin gets its buffer and scan_en its own buffer tree.
+set mode_pins [get_ports $::env(MODE_PINS)]
+unset_case_analysis $mode_pins
 estimate_parasitics -placement
 buffer_ports
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $mode_pins
 
 # Setup at the slow corner, on estimated wires
 estimate_parasitics -placement

@@ -72,6 +72,7 @@ export PLACE_DENSITY    ?= 0.45
 export PLACE_PADDING    ?= 0
 export CELL_PAD_MASTERS ?= sky130_fd_sc_hd__conb_1
 export SETUP_MARGIN     ?= 0.0
+export MODE_PINS        ?= scan_en test_mode
 
 # Picture
 export PICTURE_WIDTH    ?= 800
