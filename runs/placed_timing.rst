@@ -70,6 +70,26 @@ named here for the RTL:
   in the west and feed the lanes' multipliers directly, 0.8 mm away. A copy
   registered in each lane would leave the whole cycle to the multiply.
 
+Macro pins
+----------
+
+The read port's address and select pins lie on three edges of each SRAM
+(dout1, addr1[0:1] and clk1 on one face, addr1[2:6] and csb1 on the east edge,
+addr1[7:8] on the other face), so their registers were placed at the east end
+of each bank. The placed slack at the pins, over all 14 macros (the same flow
+on the netlist of 80,514 cells, WNS +0.74 ns):
+
+=========================  ======  ===================
+Pins                       Count   Worst setup slack
+=========================  ======  ===================
+addr1                      126     6.97 ns
+csb1                       14      5.63 ns
+addr0, csb0, web0          154     5.76 ns
+din0                       448     4.66 ns
+dout0 to its register              0.74 ns (host read)
+dout1 to its register              0.93 ns
+=========================  ======  ===================
+
 Every scan flop of an enable register is ``sedfxtp``, whose setup at the slow
 corner is 0.91 to 0.96 ns against about 0.7 ns for ``sdfrtp``. The netlist has
 about 17,000 of them, so that setup is a part of most near-critical paths.
