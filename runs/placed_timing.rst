@@ -75,9 +75,9 @@ Macro pins
 
 The read port's address and select pins lie on three edges of each SRAM
 (dout1, addr1[0:1] and clk1 on one face, addr1[2:6] and csb1 on the east edge,
-addr1[7:8] on the other face), so their registers were placed at the east end
-of each bank. The placed slack at the pins, over all 14 macros (the same flow
-on the netlist of 80,514 cells, WNS +0.74 ns):
+addr1[7:8] on the other face), and the gap east of each bank carries their
+wires. The placed slack at the pins over all 14 macros shows that they are far
+from binding (the same flow on the netlist of 80,514 cells, WNS +0.74 ns):
 
 =========================  ======  ===================
 Pins                       Count   Worst setup slack
