@@ -1,0 +1,150 @@
+# Clock trees, timing repair at both corners, legal placement
+
+source $::env(FLOW_DIR)/corners.tcl
+source scripts/clock_report.tcl
+open_stage $::env(LAYOUT_DIR)/6_placed.odb 0
+
+set_placement_padding -masters $::env(CELL_PAD_MASTERS) -left 1 -right 1
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# SRAM clock pins off the nets
+# The tree builder would give the macros a tree of their own, balanced
+# against nothing. Their read data goes straight into registers, so each
+# clock pin is taken off before the tree and hung on the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {0 1} {
+    set iterm [$inst findITerm clk$port]
+    lappend macro_clocks [list $inst $port [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# Trees of clk_core and clk_audio
+# Gated branches (root, engine, command, lanes) are balanced against the
+# free-running registers by the builder.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
+estimate_parasitics -placement
+
+# Leaf nets below a clock net, through the tree's buffers but never through
+# a clock gate, so that every macro stays on its own gated clock
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]] >= 0} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[is_register $inst]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc leaf_arrival {net} {
+  global leaf_time
+  if {![info exists leaf_time([$net getName])]} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        lappend pins [clock_pin_name [$iterm getInst]]
+      }
+      if {[llength $pins] >= 4} break
+    }
+    set leaf_time([$net getName]) [dict get [arrival_figures $pins slow] mean]
+  }
+  return $leaf_time([$net getName])
+}
+
+# Macro clock pins onto the register tree
+# Each pin joins the leaf net whose registers are clocked nearest the mean of
+# its own capture registers. Distance counts at 1 ps a micron, because the
+# wire to a far pin adds more delay than leaves differ by, and no leaf takes
+# two macro pins. A port that talks to no register (u_coef's read port)
+# shares the net of the macro's other port.
+set dbu [$block getDefUnits]
+foreach record $macro_clocks {
+  lassign $record inst port root
+  set figures [arrival_figures [macro_capture_pins $inst $port] slow]
+  if {[dict get $figures count] == 0} {
+    set other [[$inst findITerm clk[expr {1 - $port}]] getNet]
+    [$inst findITerm clk$port] connect $other
+    puts "cts: [$inst getName]/clk$port talks to no register, joins [$other getName]"
+    continue
+  }
+  set target [dict get $figures mean]
+  lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
+  set best ""
+  foreach leaf [leaf_nets $root] {
+    if {[info exists taken([$leaf getName])]} continue
+    lassign [[[lindex [$leaf getITerms] 0] getInst] getLocation] x y
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set score [expr {abs([leaf_arrival $leaf] - $target) + 0.001 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $leaf
+      set best_score $score
+    }
+  }
+  [$inst findITerm clk$port] connect $best
+  set taken([$best getName]) 1
+  puts "cts: [$inst getName]/clk$port on [$best getName], capture mean [format %.3f $target] ns, leaf [format %.3f [leaf_arrival $best]] ns"
+}
+estimate_parasitics -placement
+
+# Constraints again, now that the port budgets can follow the tree
+read_built_constraints
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold at both corners
+# The scan enable and test mode are let go for the hold repair, so that the
+# shift paths (scan output to scan input) get their hold padding too.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -format slack_only
+  report_checks -path_delay min -scenes $scene -format slack_only
+}
+report_clock_latency -scenes slow
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
+report_checks -path_delay max -scene slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/7_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/7_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt
+write_clock_report $reports/7_clocks.rpt {slow fast}
+
+save_stage 7_cts
