@@ -213,6 +213,7 @@ def trace(arguments):
         faults.append("masters without LEF pins: " + " ".join(sorted(netlist.unknown_masters)))
 
     scan_enable_faults = defaultdict(int)
+    closed_gates = set()
     on_chain = set()
     chains = []
     audio_chain = arguments.chains - 1
@@ -256,6 +257,9 @@ def trace(arguments):
             else:
                 clock = netlist.pins[name].get("CLK") or netlist.pins[name].get("CLK_N")
                 root, clock_inverted, gates = netlist.clock_root(clock) if clock else (None, False, [])
+                for gate in gates:
+                    if netlist.source(netlist.pins[gate].get("SCE", "")) != (arguments.scan_enable, False):
+                        closed_gates.add(gate)
                 here = gates[0] if gates else root
                 if branch is not None and here != branch and not latched:
                     unlatched += 1
@@ -298,6 +302,9 @@ def trace(arguments):
         wanted = arguments.audio_clock if index == audio_chain else arguments.core_clock
         if chain["domain"] not in (wanted, None):
             chain["faults"].append(f"holds {chain['domain']} flops in place of {wanted}")
+
+    for gate in sorted(closed_gates):
+        faults.append(f"clock gate {gate} has a test enable not from {arguments.scan_enable}")
 
     scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
@@ -409,7 +416,9 @@ def check(arguments):
         problems = list(chain["faults"])
         # Every flop starts unknown, so the output must stay unknown for
         # exactly as many cycles as the chain has flops.
-        if known != length:
+        if known is None:
+            problems.append(f"scan_out[{index}] never known")
+        elif known != length:
             problems.append(f"scan_out[{index}] first known after {known} cycles, not {length}")
         if compared < arguments.minimum:
             problems.append(f"only {max(compared, 0)} cycles compared")
@@ -422,7 +431,7 @@ def check(arguments):
         if problems:
             result = "FAIL"
             faults.extend(f"chain {index}: {problem}" for problem in problems)
-        print(f"{index:5d} {domain:>6} {length:6d} {len(chain['latches']):7d} {str(known):>6} {max(compared, 0):6d} "
+        print(f"{index:5d} {domain:>6} {length:6d} {len(chain['latches']):7d} {"never" if known is None else known:>6} {max(compared, 0):6d} "
               f"{unknown:7d} {wrong:6d}  {result}")
 
     if report["off_chain"]:
