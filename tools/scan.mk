@@ -55,3 +55,4 @@ endef
 scan-shift-bad: $(SCAN_NETLIST)
 	$(call scan_bad,scan_in_3_and_4_swapped,chain 3: scan_out\[3\] returns scan_in\[4\])
 	$(call scan_bad,scan_link_cut_at_hop_cycle_count_5,chain [0-9]*: scan_out\[[0-9]*\] matches no scan input)
+	$(call scan_bad,scan_engine_gate_test_enable_tied_low,chain [0-9]*: scan_out\[[0-9]*\] never known)
