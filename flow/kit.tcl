@@ -19,6 +19,13 @@ proc open_stage {database} {
   set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 }
 
+# Supply pins of every cell, those added by later stages too
+proc connect_supplies {} {
+  add_global_connection -net $::env(POWER_NET) -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net $::env(GROUND_NET) -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
+}
+
 proc save_stage {name} {
   write_db $::env(LAYOUT_DIR)/$name.odb
   write_def $::env(LAYOUT_DIR)/$name.def

@@ -5,9 +5,7 @@ open_stage $::env(LAYOUT_DIR)/2_scan.odb
 
 set power $::env(POWER_NET)
 set ground $::env(GROUND_NET)
-add_global_connection -net $power -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power $power -ground $ground
 
 # Core grid

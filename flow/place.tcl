@@ -24,6 +24,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 detailed_placement
 check_placement
+connect_supplies
 
 # Reports
 estimate_parasitics -placement

@@ -211,5 +211,6 @@ foreach chain $chains {
   incr index
 }
 puts "scan_stitch: $lockups lockup latches"
+connect_supplies
 
 save_stage 5_stitch
