@@ -431,7 +431,8 @@ def check(arguments):
         if problems:
             result = "FAIL"
             faults.extend(f"chain {index}: {problem}" for problem in problems)
-        print(f"{index:5d} {domain:>6} {length:6d} {len(chain['latches']):7d} {"never" if known is None else known:>6} {max(compared, 0):6d} "
+        shown = "never" if known is None else known
+        print(f"{index:5d} {domain:>6} {length:6d} {len(chain['latches']):7d} {shown:>6} {max(compared, 0):6d} "
               f"{unknown:7d} {wrong:6d}  {result}")
 
     if report["off_chain"]:
