@@ -90,6 +90,11 @@ dout0 to its register              0.74 ns (host read)
 dout1 to its register              0.93 ns
 =========================  ======  ===================
 
+The test modes were timed on the same database with their own constraints
+(``constraints/shift.sdc`` and ``capture.sdc``, 25 MHz on both clock ports).
+Both gave +2.58 ns of setup and +0.57 ns of hold with ideal clocks, so the
+stitched chains and the lockup latches leave nothing to repair at placement.
+
 Every scan flop of an enable register is ``sedfxtp``, whose setup at the slow
 corner is 0.91 to 0.96 ns against about 0.7 ns for ``sdfrtp``. The netlist has
 about 17,000 of them, so that setup is a part of most near-critical paths.
