@@ -89,5 +89,14 @@ ends of their channels:
 WNS went from +0.96 to +0.83 ns, and the cell area is the same. Routability
 mode in global placement changed nothing, so it is left at the default.
 
+A four-lane synthesis of the current RTL (132,308 cells) on the committed
+floorplan gives 2,242 tracks of overflow and 13% of the die above what
+detailed routing fills, worst at the read-port corner of lane 2's real bank
+(2553, 1532 um). Gaps of 80 um in place of 60 moved the crowding back to the
+spine's west mouth and raised the overflow to 14,530. At four lanes the layout
+stays at the edge of routability, so the cure would be a narrower dispatcher
+bus in the RTL (the 480-bit broadcast sent over more cycles), not a wider
+floorplan.
+
 Not checked here: detailed routing, the clock tree and its skew, hold at the
 fast corner, and the sign-off drop analysis.
