@@ -19,10 +19,10 @@ export HOLD_MARGIN       ?= 0.1
 export CTS_SETUP_MARGIN  ?= 0.1
 
 # Global route
-export LAYER_ADJUST      ?= met1 0.5 met2 0.35 met3 0.2 met4 0.15
+export LAYER_ADJUST      ?= met1 0 met2 0 met3 0 met4 0
 export ROUTE_SETUP_MARGIN ?= 0.05
 
 # Detailed route
 export DRT_END_ITER      ?= 64
-export DRT_TIME_LIMIT    ?= 3600
+export DRT_TIME_LIMIT    ?= 1500
 export ANTENNA_MARGIN    ?= 20
