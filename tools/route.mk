@@ -30,4 +30,17 @@ $(LAYOUT_DIR)/7_cts.sha256: $(FLOW_DIR)/cts.tcl scripts/clock_report.tcl $(LAYOU
 
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sha256
 	$(call layout_stage,cts.tcl,7_cts)
+
+
+$(LAYOUT_DIR)/8_groute.sha256: $(FLOW_DIR)/global_route.tcl $(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON) route-force
+	$(call route_stamp,$(filter-out route-force,$^))
+
+$(LAYOUT_DIR)/8_groute.odb: $(LAYOUT_DIR)/8_groute.sha256
+	$(call layout_stage,global_route.tcl,8_groute)
+
+$(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/8_groute.odb $(ROUTE_COMMON) route-force
+	$(call route_stamp,$(filter-out route-force,$^))
+
+$(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/9_routed.sha256
+	$(call layout_stage,detail_route.tcl,9_routed)
 route-force:
