@@ -26,3 +26,19 @@ ci-layout: ci-flow
 ci-own: ci-flow
 	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
+
+# Whole sign-off: every stage from a clean checkout to GDS, the sign-off
+# command in full, and the project's own checks on the final netlist.
+SIGNOFF_DIR := $(BUILD)/signoff/beamformer
+
+.PHONY: signoff signoff-own
+
+signoff: signoff-own
+	signoff run signoff/beamformer.toml -j 8
+
+signoff-own:
+	$(MAKE) synth synth-ihp layout final
+	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
+	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) port-compare port-compare-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
