@@ -27,15 +27,18 @@ cell area of the netlist      1.006 mm2 (82,612 cells)
 macro area                    14 x 0.2845 mm2 = 3.984 mm2
 core area at 58%              (1.006 + 3.984) / 0.58 = 8.603 mm2
 core width                    2 x 60 + 4 x 683.1 + 2 x 60 + 400 = 3372.4, on the 0.46 um site grid 3372.72 um
-core height                   8.603 mm2 / 3372.72 um = 2550.8, in whole rows 2551.36 um
+core height                   8.603 mm2 / 3372.72 um = 2550.8, rounded up to whole rows 2551.36 um
 aspect                        1.322 (width over height)
 die                           core and 10.12 um on each side, 3392.96 x 2573.12 um (8.73 mm2)
 ============================  =================================================
 
 The width follows from the macro columns, so the utilization sets the height
 and the aspect lands between 1:1 and 1.4:1 for any cell area from 0.73 to
-2.6 mm2. At four lanes (1.557 mm2 of cells) the core is 9.553 mm2 and the
-aspect 1.19.
+2.6 mm2. Outside that range the spine gives or takes the width that keeps the
+aspect at its limit, but it never goes under 200 um, which a netlist of
+0.19 mm2 of cells would reach. The height is rounded up to whole rows, so the
+starting utilization is never above 58%. At four lanes (1.557 mm2 of cells)
+the core is 9.553 mm2 and the aspect 1.19.
 
 After the scan swap and placement repair the utilization is 60.2%, and 61.1%
 with the taps (5.26 mm2 of cells, taps and macros).

@@ -33,21 +33,27 @@ puts "floorplan: [llength $macros] macros, $macro_area um2, cells $cell_area um2
 
 # Core outline
 # The macro columns, the gaps and the spine set the width, and the
-# utilization sets the height. A core that would be taller than wide is made
-# square, and the spine takes the extra width.
+# utilization sets the height. Where that breaks the aspect limits, the spine
+# gives or takes the width, down to its least width for a small netlist.
 set margin $::env(EDGE_MARGIN)
 set gap $::env(MACRO_GAP)
 set spine $::env(SPINE_WIDTH)
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_width [expr {2 * $margin + 4 * $macro_width + 2 * $gap + $spine}]
 set core_height [expr {$core_area / $core_width}]
-if {$core_height > $core_width / $::env(ASPECT_MIN)} {
-  set core_width [expr {sqrt($core_area * $::env(ASPECT_MIN))}]
-  set core_height [expr {$core_area / $core_width}]
-  set spine [expr {$core_width - 2 * $margin - 4 * $macro_width - 2 * $gap}]
+foreach limit [list $::env(ASPECT_MIN) $::env(ASPECT_MAX)] {
+  set aspect [expr {$core_width / $core_height}]
+  if {($limit == $::env(ASPECT_MIN) && $aspect < $limit) || ($limit == $::env(ASPECT_MAX) && $aspect > $limit)} {
+    set core_width [expr {sqrt($core_area * $limit)}]
+    set core_height [expr {$core_area / $core_width}]
+    set spine [expr {$core_width - 2 * $margin - 4 * $macro_width - 2 * $gap}]
+  }
+}
+if {$spine < $::env(SPINE_MIN)} {
+  error "floorplan: the aspect limits leave a spine of [format %.1f $spine] um"
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < $::env(ASPECT_MIN) - 0.005 || $aspect > $::env(ASPECT_MAX) + 0.005} {
   error "floorplan: aspect [format %.3f $aspect] is outside $::env(ASPECT_MIN) to $::env(ASPECT_MAX)"

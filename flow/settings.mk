@@ -21,6 +21,7 @@ export CORE_MARGIN      ?= 10.12
 export EDGE_MARGIN      ?= 60
 export MACRO_GAP        ?= 60
 export SPINE_WIDTH      ?= 400
+export SPINE_MIN        ?= 200
 export MACRO_HALO       ?= 5
 export MACRO_ROW_PITCH  ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
