@@ -17,3 +17,8 @@ two_lane_mode_pins,2026-12-23,0a41586,"2 lanes, 80,514 cells",placed,0.74,0.00,0
 two_lane_supplies,2026-12-23,74615be,"2 lanes, 80,514 cells",placed,0.74,0.00,0.17,2,n/a,5256512,lockup latches joined to the supplies; sign-off placement, macro and grid checks pass
 four_lane_current_rtl,2026-12-23,11eb50f,"4 lanes, 132,308 cells",placed,0.69,0.00,0.19,2242,n/a,5921461,committed floorplan on a four-lane synthesis of the current RTL
 four_lane_gap80,2026-12-23,11eb50f,"4 lanes, 132,308 cells",placed,0.82,0.00,0.19,14530,n/a,5924534,as four_lane_current_rtl with 80 um gaps: the spine's west mouth at row 1 overflows
+cts_first,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",cts,0.11,0.00,-0.02,,n/a,,"clusters 24 in 60 um: skew 391 ps; SRAM pins 0.53 ns after their capture registers; before repair"
+cts,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",cts,0.43,0.00,0.04,,n/a,5285481,"clusters 20 in 80 um, skew 175 ps, SRAM pins on leaves of their own branch; hold at ff_n40C_1v95"
+groute_tile_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,45453,n/a,,"adjustments 0.5 0.35 0.2 0.15: stopped at GRT-0232"
+groute_light_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,3679,n/a,,"adjustments 0.2 0.1 0 0, trial route of the tree database"
+groute,2026-12-23,e0cb868,"2 lanes, 82,199 cells",groute,0.04,0.00,0.05,10,n/a,5313104,"full layer capacity, repair on routes, antenna repair: 0 violations"
