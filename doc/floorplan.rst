@@ -5,7 +5,7 @@ The block is a rectangle that holds 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_
 683.1 x 416.54 um) in a grid of four columns and four rows, with the logic in
 the channels between them. The two west columns hold the shared memories and
 the free slots for the packet port, the FIFOs, the command unit and hop
-control. The two east columns hold the lane banks, one lane to a row. A
+control. The two east columns hold the lane banks, one bank pair to a row. A
 north-south spine between the halves carries the lane dispatcher. The data
 flow runs from the west pins through the engine's memories and the spine to
 the lanes. The floorplan script (``flow/floorplan.tcl``) derives every number
@@ -71,8 +71,8 @@ and lane 1 in rows 2 and 3.
 The memories that the dispatcher reads most (``u_fbw`` on both ports and
 ``u_spec``) stand beside the middle of the spine, where the dispatcher is
 placed. The histories, the coefficients and the overlap-add buffer, which
-only the engine uses on both ports, stand at the ends of the west columns,
-around the engine in the free slots. Lane banks are found by name pattern and
+the engine uses on both ports, stand at the ends of the west columns, around
+the engine in the free slots. Lane banks are found by name pattern and
 filled into the east columns by lane, then bank pair, the real bank on the
 west.
 
@@ -96,17 +96,18 @@ rows 0 and 1, read-write faces     297.8       301.1
 south edge, read face of row 0     72.4        70.2
 =================================  ==========  ===========
 
-Each lane thus has about the same channel area beside its row, half of each
-channel that it faces (about 220 um of height across the east half). Between the columns of each half there is a gap of
-60 um, which carries the side pins of both neighbours (the read-write control
-on the west edge of a macro, the read address on its east edge). The west and
+Each bank pair thus has about the same channel area beside its row, half of
+each channel that it faces (about 220 um of height across the east half).
+Between the columns of each half there is a gap of 60 um, which carries the
+side pins of both neighbours (the read-write control on the west edge of a
+macro, the read address on its east edge). The west and
 east columns stand 60 um (59.3 um after snapping) inside the core, so the
 rows beside them are long enough for taps and their side pins can be reached.
 
 The spine is 400 um wide, twice the plan's 200 um. At 200 um the dispatcher's
-broadcast to the four lanes and the lanes' outputs needed more vertical
-tracks than the spine has beside the middle rows, and global routing overflowed
-there (see ``runs/floorplan_channels.rst``).
+broadcast to the lanes and the lanes' outputs needed more vertical tracks than
+the spine has beside the middle rows, and global routing overflowed there, at
+four lanes and at two (see ``runs/floorplan_channels.rst``).
 
 Placement keeps 5 um free around each macro, both by the rows that tapcell
 cuts and in the check. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed
@@ -151,11 +152,12 @@ and east edges (four straps of each net cross every macro).
 The chip feeds the grid only at the strap ends on the west and east edges, so
 the drop is largest in the middle of each strap. A strap fed at both ends and
 loaded evenly drops I R / 8, where I is its current and R its resistance. We
-count 200 mW for the block (about 60 mW of logic, estimated at placement of
-the four-lane netlist, a clock tree of about 30 mW that is not built yet, and
-3 mW for each of the 14 SRAMs), so 125 mA at 1.6 V. The 26 straps of a net share that current, and
-each has 0.0285 ohm/sq x 3393 um / 3.2 um = 30.2 ohm, so the drop in the middle
-is 125 mA / 26 x 30.2 ohm / 8 = 18.2 mV, 1.1% of 1.6 V. The met4 straps
+count 200 mW for the block: about 60 mW of logic (estimated at placement of
+the four-lane netlist), about 30 mW for the clock tree that is not built yet,
+and 3 mW for each of the 14 SRAMs. That is 125 mA at 1.6 V. The 26 straps of
+a net share that current, and each has 0.0285 ohm/sq x 3393 um / 3.2 um =
+30.2 ohm, so the drop in the middle is 125 mA / 26 x 30.2 ohm / 8 = 18.2 mV,
+1.1% of 1.6 V. The met4 straps
 gather current over 100 um between met5 crossings (22 uV) and the met1 rails
 over 27.6 um between met4 straps (a few uV), so the 3% limit leaves room for
 about three times the counted power.
