@@ -3,13 +3,15 @@
 Run with: klayout -zz -r scripts/gds_merge.py -rd def=... -rd out=... -rd lyt=...
  -rd lefs="a.lef b.lef" -rd gds="a.gds b.gds"
 """
+import os
+
 import pya
 
 # Inputs
 def_file = globals()["def"]
 out_file = globals()["out"]
-lef_files = lefs.split()
-gds_files = gds.split()
+lef_files = [os.path.abspath(name) for name in lefs.split()]
+gds_files = [os.path.abspath(name) for name in gds.split()]
 
 # LEF paths are given in full, because the technology's own paths count from
 # the DEF's folder and a miss there drops the signal vias with a warning only.
