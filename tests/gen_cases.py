@@ -184,6 +184,13 @@ def case_config(session):
     for space in spaces:
         address = mix(space) % (512 - len(walking))
         session.read(space, address, len(walking))
+
+    # Written from the top space down, so that a write that also lands in a
+    # lower space is not overwritten before the read
+    for space in reversed(spaces):
+        session.write(space, 200, [mix((space << 9) | 0x1000 | address) for address in range(16)])
+    for space in spaces:
+        session.read(space, 200, 16)
     return ""
 
 
@@ -360,6 +367,30 @@ def case_divider_min(session):
     return f"divisors below 64: {small}, P change {change}"
 
 
+def case_hop_wrap(session):
+    """Hop numbers past 64, 128, 256 and 512 in the output headers.
+
+    The windows are zero for most hops, so their outputs are zero and the
+    case is cheap to simulate. The last eight hops cross the wrap of the hop
+    number with the coefficients loaded.
+    """
+    generator = random.Random(111)
+    for _ in range(508):
+        block = [[model.signed(generator.getrandbits(24), 24) for _ in range(4)] for _ in range(16)]
+        session.hop(block, generator)
+    require(session.model.hop_count == 508, "hop_wrap: hop count before the load")
+    session.load(coefficients())
+    target = scene.speech_like(112, 0.25 * FULL, 0.0)
+    noise = scene.noise_tones(113, 0.03 * FULL, 90.0)
+    for block in scene.render([target, noise], 0, 8, seed=114):
+        session.hop(block)
+    headers = [word for word in session.tx if word >> 28 == model.KIND_OUTPUT]
+    require(headers[-1] == model.header(model.KIND_OUTPUT, 0, 3, 32), "hop_wrap: last hop number")
+    require(any(word != 0 for word in session.tx[-33:]), "hop_wrap: the loaded hops give zero output")
+    session.read(0, 0xA, 1)
+    return f"{len(headers)} hops"
+
+
 def square(period, phase, count):
     return [FULL if ((index + phase) // (period // 2)) % 2 == 0 else -FULL - 1 for index in range(count)]
 
@@ -481,6 +512,7 @@ CASE_LIST = [
     ("silence_noise", case_silence_noise),
     ("every_band", case_every_band),
     ("divider_min", case_divider_min),
+    ("hop_wrap", case_hop_wrap),
     ("saturation", case_saturation),
 ]
 
