@@ -5,7 +5,7 @@
 module beamformer_tb;
 
   localparam real AUDIO_PERIOD = 81.38;
-  localparam int CASE_WORDS = 32768;
+  localparam int CASE_WORDS = 40000;
   localparam int LATENCY_LIMIT = 3500;
   localparam int SWEEP_CYCLES = 512;
   localparam int REGISTER_WORDS = 14;
@@ -144,6 +144,7 @@ module beamformer_tb;
         "workload": limit = 2500.0;
         "real_rate": limit = 3000.0;
         "config", "silence_noise": limit = 6000.0;
+        "queued", "hop_wrap": limit = 40000.0;
         "reset_core", "reset_audio", "reset_both", "reset_mixed": limit = 20000.0;
         default: limit = 3000.0;
       endcase
@@ -289,6 +290,12 @@ module beamformer_tb;
   real hop_end_times [$];
   int worst_latency = 0;
   int latency_hops = 0;
+
+  // Packet state after each of the first clk_audio edges of a core reset,
+  // one of which is where the reset reaches the port
+  bit cut_rx_after [5];
+  bit cut_tx_after [5];
+  bit cut_offered [5];
 
   bit tx_prev_valid = 1'b0;
   bit tx_prev_ready = 1'b0;
@@ -460,6 +467,8 @@ module beamformer_tb;
 
     if (checking)
       check_ports(moment);
+    if (core_low_edges >= 1 && core_low_edges <= 4)
+      cut_offered[core_low_edges] = tx_valid;
 
     if (checking && rx_take) begin
       rx_accept(rx_data, moment);
@@ -467,6 +476,10 @@ module beamformer_tb;
     end
     if (checking && tx_take)
       tx_accept(tx_data, moment);
+    if (core_low_edges <= 4) begin
+      cut_rx_after[core_low_edges] = rx_in_packet;
+      cut_tx_after[core_low_edges] = tx_in_packet;
+    end
 
     if (rst_core_n && rst_audio_n && tx_exempt && !tx_valid)
       tx_exempt = 1'b0;
@@ -897,11 +910,10 @@ module beamformer_tb;
     bit rx_cut;
     bit tx_cut;
     int outputs;
-    int framing;
     int rx_held;
     int tx_held;
     bit tx_cut_held;
-    int framing_other;
+    bit [2:0] framing_allowed;
     what = $sformatf("%s reset at %s word %0d", audio_too ? "both" : "core", on_rx ? "rx" : "tx", position);
     rx_start = rx_hop_start(cut_hop);
     tx_start = tx_output_start(cut_hop);
@@ -941,11 +953,17 @@ module beamformer_tb;
     release_resets(1'b1, audio_too, reset_length(iteration));
     expect_access(1'b1);
 
-    // A tx packet counts as cut when the reset arrives before all of its
-    // words are taken, even where the word kept through the reset is its
+    // A tx packet counts as cut when the reset reaches the port before all of
+    // its words are taken, even where the word kept through the reset is its
     // last. With the host held, that is the state at the assertion. A host
-    // that resumes at once may finish the packet while the reset is still on
-    // its way, so either count is then accepted.
+    // that resumes at once may still move words until the reset arrives, at
+    // one of the first three clk_audio edges, so the count after any of them
+    // is accepted. The state at the release is too late, because the host
+    // may by then have taken a last word that was on offer when the reset
+    // arrived.
+    framing_allowed = 3'b000;
+    for (int edge_number = 0; edge_number < 4; edge_number++)
+      framing_allowed[int'(cut_rx_after[edge_number]) + int'(cut_tx_after[edge_number] || cut_offered[edge_number + 1])] = 1'b1;
     rx_cut = rx_in_packet;
     if (tx_valid) begin
       tx_cut = tx_in_packet ? tx_left > 1 : tx_data[7:0] != 8'd0;
@@ -954,9 +972,13 @@ module beamformer_tb;
       tx_cut = tx_in_packet;
       tx_mode = tx_cut ? TX_PAD : TX_LOOSE;
     end
-    framing_other = int'(rx_cut) + int'(tx_cut);
-    if (!early_resume)
+    if (!early_resume) begin
       tx_cut = tx_cut_held;
+      framing_allowed = 3'b000;
+      framing_allowed[int'(rx_cut) + int'(tx_cut)] = 1'b1;
+    end
+    if (audio_too)
+      framing_allowed = 3'b001;
     outputs = out_count;
     wait_audio(3);
     resume_host();
@@ -966,12 +988,13 @@ module beamformer_tb;
     finish_read(0, 0, REGISTER_WORDS, what);
     if (out_count != outputs)
       fail($sformatf("%s: an output packet came after the reset", what));
-    framing = audio_too ? 0 : int'(rx_cut) + int'(tx_cut);
     if (resp_data[REG_HOP_COUNT] !== 32'd0 || resp_data[REG_HOP_CYCLES] !== 32'd0 || resp_data[REG_PACKET_ERRORS] !== 32'd0)
       fail($sformatf("%s: HOP_COUNT %0d, HOP_CYCLES %0d, PACKET_ERRORS %0d after the reset", what,
                      resp_data[REG_HOP_COUNT], resp_data[REG_HOP_CYCLES], resp_data[REG_PACKET_ERRORS]));
-    if (resp_data[REG_FRAMING_ERRORS] !== 32'(framing) && !(early_resume && !audio_too && resp_data[REG_FRAMING_ERRORS] == 32'(framing_other)))
-      fail($sformatf("%s: FRAMING_ERRORS %0d, expected %0d", what, resp_data[REG_FRAMING_ERRORS], framing));
+    if (resp_data[REG_FRAMING_ERRORS] > 32'd2 || !framing_allowed[resp_data[REG_FRAMING_ERRORS][1:0]])
+      fail($sformatf("%s: FRAMING_ERRORS %0d, expected %s", what, resp_data[REG_FRAMING_ERRORS],
+                     framing_allowed == 3'b001 ? "0" : framing_allowed == 3'b010 ? "1" : framing_allowed == 3'b100 ? "2" :
+                     framing_allowed == 3'b011 ? "0 or 1" : framing_allowed == 3'b110 ? "1 or 2" : "0, 1 or 2"));
     if (resp_data[REG_ID][11:8] != 4'(lanes))
       fail($sformatf("%s: ID reads %h", what, resp_data[REG_ID]));
   endtask
@@ -1068,7 +1091,7 @@ module beamformer_tb;
       end else begin
         on_rx = 1'b1;
         position = 65;
-        delay = 40 + (iteration - 99) * 260;
+        delay = 40 + (iteration - 99) * 480;
       end
       if (core)
         core_reset_iteration(audio, on_rx, position, delay, iteration);
@@ -1112,7 +1135,7 @@ module beamformer_tb;
       kind = $urandom_range(2, 0);
       on_rx = 1'($urandom);
       position = on_rx ? $urandom_range(65, 0) : $urandom_range(32, 0);
-      delay = on_rx && position == 65 ? $urandom_range(2000, 0) : $urandom_range(31, 0);
+      delay = on_rx && position == 65 ? $urandom_range(3400, 0) : $urandom_range(31, 0);
       cut_hop = $urandom_range(1, 0);
       if (kind == 1) begin
         if (fresh) begin
@@ -1145,7 +1168,8 @@ module beamformer_tb;
       "config": run_case("config", 1);
       "stalls": run_stalls();
       "malformed": run_case("malformed", 1);
-      "queued": run_case("queued", 1);
+      "queued": run_cases("queued", "hop_wrap");
+      "hop_wrap": run_case("hop_wrap", 1);
       "silence_noise": run_case("silence_noise", 1);
       "divider": run_cases("divider_min", "saturation");
       "reset_core": run_resets(1'b1, 1'b0);
