@@ -22,3 +22,4 @@ cts,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",cts,0.43,0.00,0.04,,n/a,5285481,"
 groute_tile_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,45453,n/a,,"adjustments 0.5 0.35 0.2 0.15: stopped at GRT-0232"
 groute_light_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,3679,n/a,,"adjustments 0.2 0.1 0 0, trial route of the tree database"
 groute,2026-12-23,e0cb868,"2 lanes, 82,199 cells",groute,0.04,0.00,0.05,10,n/a,5313104,"full layer capacity, repair on routes, antenna repair: 0 violations"
+routed,2026-12-23,144057b,"2 lanes, 82,199 cells",routed,-2.71,-667.95,0.01,10,0,,"extracted, calibre RC; 0 router violations, 0 antenna; reset and slew misses on extracted wires"
