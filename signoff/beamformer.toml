@@ -1,4 +1,4 @@
-include = "signoff/beamformer.limits.toml"
+include = ["signoff/beamformer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -15,6 +15,8 @@ gds = "$layout_dir/final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# a run-time copy of the kit's LEF with antenna gate areas on its inputs
+lef = "$layout_dir/kit/sky130_sram_2kbyte_1rw1r_32x512_8.antenna.lef"
 
 [[mode]]
 name = "func"
