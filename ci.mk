@@ -3,7 +3,8 @@
 # flow's last netlist, and the project's own floorplan and kit checks.
 
 CI_DIR := $(BUILD)/ci
-CI_STAGE ?= 6_placed
+CI_PLACED ?= 6_placed
+CI_FINAL ?= 10_final
 
 .PHONY: ci ci-function ci-flow ci-early ci-layout ci-own
 
@@ -15,13 +16,17 @@ ci-function:
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) layout
-	python3 scripts/check_pending.py $(LAYOUT_DIR)/$(CI_STAGE).log signoff/pending
+	$(MAKE) final
+	python3 scripts/check_pending.py $(LAYOUT_DIR)/$(CI_FINAL).log signoff/pending
+	@mkdir -p $(CI_DIR)
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def $(CI_DIR)/power_sources.toml
+	cmp $(CI_DIR)/power_sources.toml signoff/power_sources.toml
 
 ci-early: ci-flow
-	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_STAGE).def -j 8 --out $(CI_DIR)/early
+	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_PLACED).def -j 8 --out $(CI_DIR)/early
 
 ci-layout: ci-flow
-	signoff run signoff/beamformer.toml --only placement,macros,grid -D layout_stage=$(CI_STAGE) -j 8 --out $(CI_DIR)/layout
+	signoff run signoff/beamformer.toml --only placement,macros,grid,routing,antenna -j 8 --out $(CI_DIR)/layout
 
 ci-own: ci-flow
 	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
