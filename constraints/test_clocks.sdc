@@ -4,7 +4,8 @@ set core_period 10.0
 set test_period 40.0
 
 # The pins clear every register through the reset synchronizers' bypass. The
-# tester moves them at most once a test cycle, so half of it bounds that tree.
+# tester holds them static through shift and capture, so half a test cycle
+# only bounds the tree that reaches every register.
 set reset_bound [expr {0.5 * $test_period}]
 
 # clk_core and clk_audio, both driven by the tester
