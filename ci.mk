@@ -42,7 +42,7 @@ signoff: signoff-own
 	signoff run signoff/beamformer.toml -j 8
 
 signoff-own:
-	$(MAKE) synth synth-ihp layout final
+	$(MAKE) synth synth-ihp layout final handoff
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
