@@ -39,8 +39,13 @@ proc open_stage {database {tree_built 1}} {
   set_dont_use $::env(DONT_USE)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
-  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+  foreach scene {slow fast} {
+    set corner [string toupper $scene]
+    lassign $::env(SIGNAL_WIRE_RC_$corner) resistance capacitance
+    set_wire_rc -signal -corner $scene -resistance $resistance -capacitance $capacitance
+    lassign $::env(CLOCK_WIRE_RC_$corner) resistance capacitance
+    set_wire_rc -clock -corner $scene -resistance $resistance -capacitance $capacitance
+  }
 }
 
 proc read_built_constraints {} {

@@ -15,8 +15,10 @@ proc open_stage {database} {
   set_dont_use $::env(DONT_USE)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
-  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+  lassign $::env(SIGNAL_WIRE_RC_SLOW) resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  lassign $::env(CLOCK_WIRE_RC_SLOW) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 
 # Supply pins of every cell, those added by later stages too

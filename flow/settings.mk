@@ -44,8 +44,14 @@ export UTILIZATION_MAX  ?= 68
 export MIN_ROUTING_LAYER ?= met1
 export MAX_ROUTING_LAYER ?= met4
 export MIN_CLOCK_LAYER   ?= met3
-export SIGNAL_RC_LAYER   ?= met2
-export CLOCK_RC_LAYER    ?= met3
+
+# Wire estimates, in kohm and pF per um, from the extraction of the first
+# routed layout with the calibre-derived rules (max RC slow, min RC fast).
+# The LEF's met2 and met3 values gave less than half this capacitance.
+export SIGNAL_WIRE_RC_SLOW ?= 1.4e-3 0.21e-3
+export SIGNAL_WIRE_RC_FAST ?= 1.0e-3 0.167e-3
+export CLOCK_WIRE_RC_SLOW  ?= 0.6e-3 0.20e-3
+export CLOCK_WIRE_RC_FAST  ?= 0.5e-3 0.156e-3
 
 # Power grid
 export POWER_NET        ?= vccd1
