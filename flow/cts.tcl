@@ -74,23 +74,33 @@ proc leaf_arrival {net} {
 # Each pin joins the leaf net whose registers are clocked nearest the mean of
 # its own capture registers. Distance counts at 1 ps a micron, because the
 # wire to a far pin adds more delay than leaves differ by, and no leaf takes
-# two macro pins. A port that talks to no register (u_coef's read port)
-# shares the net of the macro's other port.
+# two macro pins while a free one is left. A port that talks to no register
+# within reach (u_coef's read port) shares the net of the macro's other port,
+# so those ports go last.
 set dbu [$block getDefUnits]
+set placed_first {}
+set placed_last {}
 foreach record $macro_clocks {
   lassign $record inst port root
   set figures [arrival_figures [macro_capture_pins $inst $port] slow]
   if {[dict get $figures count] == 0} {
-    set other [[$inst findITerm clk[expr {1 - $port}]] getNet]
-    [$inst findITerm clk$port] connect $other
-    puts "cts: [$inst getName]/clk$port talks to no register, joins [$other getName]"
-    continue
+    lappend placed_last $record
+  } else {
+    lappend placed_first [linsert $record end $figures]
   }
-  set target [dict get $figures mean]
-  lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
+}
+
+proc best_leaf {root pin_x pin_y target} {
+  global taken dbu
+  set leaves [leaf_nets $root]
+  set free {}
+  foreach leaf $leaves {
+    if {![info exists taken([$leaf getName])]} { lappend free $leaf }
+  }
+  # A branch with fewer leaves than macro pins lets them share.
+  if {[llength $free]} { set leaves $free }
   set best ""
-  foreach leaf [leaf_nets $root] {
-    if {[info exists taken([$leaf getName])]} continue
+  foreach leaf $leaves {
     lassign [[[lindex [$leaf getITerms] 0] getInst] getLocation] x y
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
@@ -102,9 +112,33 @@ foreach record $macro_clocks {
       set best_score $score
     }
   }
-  [$inst findITerm clk$port] connect $best
   set taken([$best getName]) 1
+  return $best
+}
+
+set targets {}
+foreach record $placed_first {
+  lassign $record inst port root figures
+  set target [dict get $figures mean]
+  lappend targets $target
+  lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
+  set best [best_leaf $root $pin_x $pin_y $target]
+  [$inst findITerm clk$port] connect $best
   puts "cts: [$inst getName]/clk$port on [$best getName], capture mean [format %.3f $target] ns, leaf [format %.3f [leaf_arrival $best]] ns"
+}
+
+# Where neither port of a macro finds its registers, the pin takes a near
+# leaf at the mean arrival of the other macros' registers.
+set typical [expr {[tcl::mathop::+ {*}$targets] / double([llength $targets])}]
+foreach record $placed_last {
+  lassign $record inst port root
+  set other [[$inst findITerm clk[expr {1 - $port}]] getNet]
+  if {$other eq "NULL"} {
+    lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
+    set other [best_leaf $root $pin_x $pin_y $typical]
+  }
+  [$inst findITerm clk$port] connect $other
+  puts "cts: [$inst getName]/clk$port talks to no register, joins [$other getName], leaf [format %.3f [leaf_arrival $other]] ns"
 }
 estimate_parasitics -placement
 
