@@ -40,23 +40,52 @@ $(MACRO_LIB): scripts/sram_liberty.sh
 
 LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(wildcard constraints/*.sdc) $(MACRO_LIB)
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON)
+# $(call content_stamp,INPUTS): sha256 of a stage's inputs, rewritten only
+# when it differs, so that a stage reruns on new content and not on new dates
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(FLOW_DIR)/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout_stage,floorplan.tcl,1_floorplan)
 
-$(LAYOUT_DIR)/2_scan.odb: $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_scan.sha256: $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/2_scan.sha256
 	$(call layout_stage,scan_swap.tcl,2_scan)
 
-$(LAYOUT_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/3_pdn.sha256: $(FLOW_DIR)/pdn.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/3_pdn.sha256
 	$(call layout_stage,pdn.tcl,3_pdn)
 
-$(LAYOUT_DIR)/4_global.odb: $(FLOW_DIR)/global_place.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_global.sha256: $(FLOW_DIR)/global_place.tcl $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/4_global.odb: $(LAYOUT_DIR)/4_global.sha256
 	$(call layout_stage,global_place.tcl,4_global)
 
-$(LAYOUT_DIR)/5_stitch.odb: $(FLOW_DIR)/scan_stitch.tcl $(LAYOUT_DIR)/4_global.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_stitch.sha256: $(FLOW_DIR)/scan_stitch.tcl $(LAYOUT_DIR)/4_global.odb $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/5_stitch.sha256
 	$(call layout_stage,scan_stitch.tcl,5_stitch)
 
-$(LAYOUT_DIR)/6_placed.odb: $(FLOW_DIR)/place.tcl $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/6_placed.sha256: $(FLOW_DIR)/place.tcl $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/6_placed.odb: $(LAYOUT_DIR)/6_placed.sha256
 	$(call layout_stage,place.tcl,6_placed)
+
+.PHONY: stamp-force
+stamp-force:
 
 # Picture of the placed design, by the open layout viewer
 picture: $(LAYOUT_DIR)/placed.png
