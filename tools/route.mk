@@ -7,7 +7,7 @@ include $(FLOW_DIR)/route_settings.mk
 ROUTE_COMMON := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings.mk $(FLOW_DIR)/route_settings.mk \
   tools/route.mk $(wildcard constraints/*.sdc) $(MACRO_LIB) $(MACRO_ANTENNA_LEF)
 
-.PHONY: cts route groute final gds eco routed-picture route-force
+.PHONY: cts route groute final gds eco routed-picture
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 groute: $(LAYOUT_DIR)/8_groute.odb
@@ -18,28 +18,21 @@ gds: $(LAYOUT_DIR)/final.gds
 $(MACRO_ANTENNA_LEF): scripts/sram_antenna_lef.sh
 	scripts/sram_antenna_lef.sh $@
 
-# $(call route_stamp,INPUTS): content stamp of a stage's inputs
-define route_stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-$(LAYOUT_DIR)/7_cts.sha256: $(FLOW_DIR)/cts.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/6_placed.odb $(ROUTE_COMMON) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/7_cts.sha256: $(FLOW_DIR)/cts.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/6_placed.odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.sha256
 	$(call layout_stage,cts.tcl,7_cts)
 
 
-$(LAYOUT_DIR)/8_groute.sha256: $(FLOW_DIR)/global_route.tcl $(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/8_groute.sha256: $(FLOW_DIR)/global_route.tcl $(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/8_groute.odb: $(LAYOUT_DIR)/8_groute.sha256
 	$(call layout_stage,global_route.tcl,8_groute)
 
-$(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/8_groute.odb $(ROUTE_COMMON) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/8_groute.odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/9_routed.sha256
 	$(call layout_stage,detail_route.tcl,9_routed)
@@ -50,14 +43,14 @@ FINAL_STAGE ?= 10_final
 FINISH_FROM ?= 9_routed
 export FINISH_FROM
 
-$(LAYOUT_DIR)/10_final.sha256: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(FINISH_FROM).odb $(ROUTE_COMMON) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/10_final.sha256: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(FINISH_FROM).odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/10_final.sha256
 	$(call layout_stage,finish.tcl,10_final)
 
-$(LAYOUT_DIR)/11_eco.sha256: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/10_final.odb $(ROUTE_COMMON) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/11_eco.sha256: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/10_final.odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.sha256
 	$(call layout_stage,eco.tcl,11_eco)
@@ -72,8 +65,8 @@ GDS_LYT   ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS  ?= $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS ?= $(PDK_REF)/sky130_sram_macros/gds/$(MACRO_MASTER).gds
 
-$(LAYOUT_DIR)/final.gds.sha256: $(LAYOUT_DIR)/final.def scripts/gds_merge.py $(MACRO_ANTENNA_LEF) route-force
-	$(call route_stamp,$(filter-out route-force,$^))
+$(LAYOUT_DIR)/final.gds.sha256: $(LAYOUT_DIR)/final.def scripts/gds_merge.py $(MACRO_ANTENNA_LEF) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.gds.sha256
 	/usr/bin/time -f '%e s %M kB' -o $(LAYOUT_DIR)/gds.time klayout -zz -r scripts/gds_merge.py \
@@ -88,4 +81,3 @@ routed-picture: $(LAYOUT_DIR)/routed.png
 $(LAYOUT_DIR)/routed.png: $(FLOW_DIR)/routed_picture.tcl $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ \
 	  openroad -no_splash -exit $< > $(LAYOUT_DIR)/routed_picture.log 2>&1
-route-force:
