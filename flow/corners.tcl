@@ -45,6 +45,9 @@ proc open_stage {database {tree_built 1}} {
     set_wire_rc -signal -corner $scene -resistance $resistance -capacitance $capacitance
     lassign $::env(CLOCK_WIRE_RC_$corner) resistance capacitance
     set_wire_rc -clock -corner $scene -resistance $resistance -capacitance $capacitance
+    foreach {layer resistance capacitance} $::env(LAYER_RC_$corner) {
+      set_layer_rc -layer $layer -corner $scene -resistance $resistance -capacitance $capacitance
+    }
   }
 }
 

@@ -26,3 +26,14 @@ export ROUTE_SETUP_MARGIN ?= 0.05
 export DRT_END_ITER      ?= 64
 export DRT_TIME_LIMIT    ?= 1500
 export ANTENNA_MARGIN    ?= 20
+
+# ECO round
+export ECO_SLEW_MARGIN    ?= 10
+export ECO_CAP_MARGIN     ?= 10
+export ECO_HOLD_MARGIN    ?= 0.05
+export ECO_ANTENNA_ROUNDS ?= 3
+
+# Layer values for global-route estimates, in kohm and pF per um, fitted to
+# the extraction of the routed layout (max RC slow, min RC fast)
+export LAYER_RC_SLOW ?= met1 1.57e-3 0.242e-3 met2 1.63e-3 0.206e-3 met3 0.177e-3 0.203e-3 met4 0.181e-3 0.196e-3
+export LAYER_RC_FAST ?= met1 0.84e-3 0.193e-3 met2 0.90e-3 0.160e-3 met3 0.071e-3 0.160e-3 met4 0.074e-3 0.161e-3
