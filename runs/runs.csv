@@ -23,3 +23,9 @@ groute_tile_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,45453,n/
 groute_light_adjust,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",groute,,,,3679,n/a,,"adjustments 0.2 0.1 0 0, trial route of the tree database"
 groute,2026-12-23,e0cb868,"2 lanes, 82,199 cells",groute,0.04,0.00,0.05,10,n/a,5313104,"full layer capacity, repair on routes, antenna repair: 0 violations"
 routed,2026-12-23,144057b,"2 lanes, 82,199 cells",routed,-2.71,-667.95,0.01,10,0,,"extracted, calibre RC; 0 router violations, 0 antenna; reset and slew misses on extracted wires"
+calibrated_far_leaf,2026-12-23,f420ab3,"2 lanes, 80,514 cells",groute,0.01,0.00,0.12,19,n/a,,"wire estimates from the extraction; lane read banks' clock pins on a far leaf, 1.21 ns slew there"
+calibrated_groute,2026-12-23,b0c1cb8,"2 lanes, 80,514 cells",groute,-0.07,-0.08,0.04,73,n/a,5450109,"SRAM pins on near leaves; latency 5.4-5.8 ns as extracted; 41 slew lines"
+calibrated_routed,2026-12-23,b0c1cb8,"2 lanes, 80,514 cells",routed,-1.47,-40.98,0.03,73,0,,"extracted; route estimates still on LEF layer values; 469 slew and cap lines; ECO stopped, since locked resized cells"
+layer_rc_routed,2026-12-23,175a33e,"2 lanes, 80,514 cells",routed,-1.20,-11.13,0.11,52,0,,"per-layer RC for route estimates; extracted; 166 slew and cap lines, worst 3.15 ns; 0 antenna"
+layer_rc_signoff,2026-12-23,98e5c55,"2 lanes, 80,514 cells",final,-1.47,-17.09,0.10,52,0,,"sign-off timing on the finish layout; 232 slew pins, 6 cap pins; host reads of lane banks"
+layer_rc_eco,2026-12-23,98e5c55,"2 lanes, 80,514 cells",eco,-0.91,,0.12,,25,,"failed: 25 router shorts in the lanes' channel at x 1890 um, extraction refused"
