@@ -10,8 +10,9 @@ from collections import defaultdict
 
 SCAN_INPUT_PINS = ("SCD",)
 LATCH_INPUT_PINS = ("D",)
-BUFFER = re.compile(r"__(clk)?(buf|dlygate|dlymetal|dly)")
-INVERTER = re.compile(r"__(clk)?inv")
+BUFFER = re.compile(r"__(clk)?(buf(?!inv)|dlygate|dlymetal|dly)")
+# bufinv is an inverter with a Y output, so it is matched before the buffers
+INVERTER = re.compile(r"__(clk)?(inv|bufinv)")
 CLOCK_GATE = re.compile(r"__(s?dlclkp|clkgate)")
 SCAN_FLOP = re.compile(r"__s(e)?df")
 
