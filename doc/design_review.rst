@@ -345,4 +345,4 @@ mutants found).
        1.4 ohm/um for signals at the slow corner), and repair runs on the
        extracted routes.
      - routed layout (setup and slew at ss on extracted wires)
-     - in progress
+     - sign-off run: -1.47 ns, 232 slew pins; with read data registered beside the macros the flow reaches -0.45 ns (open, listed)
