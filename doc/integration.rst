@@ -207,16 +207,16 @@ leaves.
 Open
 ----
 
-* The current routed database misses setup at the slow corner (worst slack
-  -2.71 ns in the slow view's session, hold +0.01 ns at the fast corner), so
-  the views are not those of a signed-off block. They are rebuilt from the
-  database that passes.
+* The routed database misses setup at the slow corner (-1.47 ns in the
+  first whole sign-off run, hold +0.10 ns at the fast corner), so the views
+  are not those of a signed-off block. They are rebuilt from the database
+  that passes.
 * The timing model leaves out path exceptions with ``-through`` or ``-to``,
   so its arcs can be tighter than the block's own timing.
 * The SRAMs have a typical view only, which serves at every corner with 10%
   derates. Every figure through an SRAM is an estimate.
 * Flat timing of the chip with the block's netlist and SPEF, and the
   comparison of the views against it, has not been run.
-* The drop share of 1.5% is not yet the block's sign-off limit, which
-  still holds it to 3%. The sign-off drop analysis with the workload's
-  activity has not been run.
+* The drop share of 1.5% is not the block's sign-off limit, which the
+  locked limits hold at 3%. The first whole sign-off run measured 0.93%
+  (14.8 mV) per rail at the workload's 228 mW, inside the share.
