@@ -227,6 +227,13 @@ module beamformer #(
     wire [3:0]         reg_address;
     wire [31:0]        reg_wdata;
     wire [31:0]        reg_rdata;
+    reg  [32*LANES-1:0] host_rdata_held;
+    reg  [31:0]        reg_rdata_held;
+
+    always @(posedge root_clk) begin
+        host_rdata_held <= host_rdata;
+        reg_rdata_held <= reg_rdata;
+    end
     wire               packet_error;
     wire               fb_out_valid;
     wire               fb_out_ready;
@@ -268,12 +275,12 @@ module beamformer #(
         .host_addr     (host_addr),
         .host_wdata    (host_wdata),
         .host_sweep    (host_sweep),
-        .host_rdata    (host_rdata),
+        .host_rdata    (host_rdata_held),
         .reg_write     (reg_write),
         .reg_read      (reg_read),
         .reg_address   (reg_address),
         .reg_wdata     (reg_wdata),
-        .reg_rdata     (reg_rdata),
+        .reg_rdata     (reg_rdata_held),
         .packet_error  (packet_error),
         .out_valid     (fb_out_valid),
         .out_ready     (fb_out_ready),
@@ -410,7 +417,18 @@ module beamformer #(
     wire [31:0] ola_p0_rdata;
     wire [31:0] ola_p1_rdata;
 
-    assign command_mem_rdata = {ola_p0_rdata, fbw_p0_rdata, spec_p0_rdata, coef_p0_rdata, hist1_p0_rdata, hist0_p0_rdata};
+    // host read data
+    // Every macro's read data for the command unit is registered here, beside
+    // the macro, because it comes after the macro clock's falling edge and the
+    // command unit's select lies up to 2.5 mm away. The command unit takes it
+    // one cycle later.
+    reg [191:0] command_mem_rdata_held;
+
+    always @(posedge root_clk) begin
+        command_mem_rdata_held <= {ola_p0_rdata, fbw_p0_rdata, spec_p0_rdata, coef_p0_rdata, hist1_p0_rdata, hist0_p0_rdata};
+    end
+
+    assign command_mem_rdata = command_mem_rdata_held;
 
     // port selection, command unit between hops and the hop's own user during one
     wire [5:0] command_write = command_mem_en & {6{command_mem_we}};

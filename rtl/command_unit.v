@@ -111,11 +111,14 @@ module command_unit #(
     reg        capture_valid;
     reg        capture_header;
     reg [3:0]  capture_space;
+    reg        settle_valid;
+    reg        settle_header;
+    reg [3:0]  settle_space;
     reg        write_valid;
     reg        write_header;
     reg [31:0] write_word;
 
-    wire [5:0] tx_committed = {1'b0, tx_count} + {5'd0, request_valid} + {5'd0, capture_valid} + {5'd0, write_valid};
+    wire [5:0] tx_committed = {1'b0, tx_count} + {5'd0, request_valid} + {5'd0, capture_valid} + {5'd0, settle_valid} + {5'd0, write_valid};
     wire       tx_room = (tx_committed < 6'd16);
     wire       read_issue = (state == STATE_READ) & tx_room;
 
@@ -276,7 +279,7 @@ module command_unit #(
     reg        builder_write;
     reg        builder_header;
 
-    wire [2:0] capture_lane = capture_space[2:0] >> BANK_SHIFT;
+    wire [2:0] capture_lane = settle_space[2:0] >> BANK_SHIFT;
     reg [31:0] lane_word;
     integer    read_lane;
 
@@ -290,7 +293,7 @@ module command_unit #(
     end
 
     always @(*) begin
-        case (capture_space)
+        case (settle_space)
             4'd0: read_word = reg_rdata;
             4'd1: read_word = mem_rdata[31:0];
             4'd2: read_word = mem_rdata[63:32];
@@ -310,6 +313,9 @@ module command_unit #(
             capture_valid <= 1'b0;
             capture_header <= 1'b0;
             capture_space <= 4'd0;
+            settle_valid <= 1'b0;
+            settle_header <= 1'b0;
+            settle_space <= 4'd0;
             write_valid <= 1'b0;
             write_header <= 1'b0;
             write_word <= 32'd0;
@@ -320,10 +326,13 @@ module command_unit #(
             capture_valid <= request_valid;
             capture_header <= request_header;
             capture_space <= request_space;
-            write_valid <= capture_valid | builder_write;
-            if (capture_valid) begin
-                write_header <= capture_header;
-                write_word <= capture_header ? response_header : read_word;
+            settle_valid <= capture_valid;
+            settle_header <= capture_header;
+            settle_space <= capture_space;
+            write_valid <= settle_valid | builder_write;
+            if (settle_valid) begin
+                write_header <= settle_header;
+                write_word <= settle_header ? response_header : read_word;
             end else if (builder_write) begin
                 write_header <= builder_header;
                 write_word <= builder_word;
@@ -338,10 +347,10 @@ module command_unit #(
     wire builder_room = ({1'b0, tx_count} + {5'd0, write_valid}) < 6'd16;
 
     assign out_ready = builder_samples & builder_room;
-    assign output_active = builder_samples | request_valid | capture_valid;
+    assign output_active = builder_samples | request_valid | capture_valid | settle_valid;
 
     wire sample_take = out_valid & out_ready;
-    wire header_take = ~builder_samples & out_valid & builder_room & ~request_valid & ~capture_valid;
+    wire header_take = ~builder_samples & out_valid & builder_room & ~request_valid & ~capture_valid & ~settle_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -388,7 +397,7 @@ module command_unit #(
 
     assign output_busy = builder_samples | write_valid;
     // every registered request must see the next edge, or a gated clock would hold it
-    assign busy = (state != STATE_IDLE) | request_valid | capture_valid | write_valid | builder_samples | hop_request | packet_error | (|mem_en) | (|host_en) | reg_write | reg_read;
+    assign busy = (state != STATE_IDLE) | request_valid | capture_valid | settle_valid | write_valid | builder_samples | hop_request | packet_error | (|mem_en) | (|host_en) | reg_write | reg_read;
 
     genvar lane_number;
     generate
