@@ -29,3 +29,4 @@ calibrated_routed,2026-12-23,b0c1cb8,"2 lanes, 80,514 cells",routed,-1.47,-40.98
 layer_rc_routed,2026-12-23,175a33e,"2 lanes, 80,514 cells",routed,-1.20,-11.13,0.11,52,0,,"per-layer RC for route estimates; extracted; 166 slew and cap lines, worst 3.15 ns; 0 antenna"
 layer_rc_signoff,2026-12-23,98e5c55,"2 lanes, 80,514 cells",final,-1.47,-17.09,0.10,52,0,,"sign-off timing on the finish layout; 232 slew pins, 6 cap pins; host reads of lane banks"
 layer_rc_eco,2026-12-23,98e5c55,"2 lanes, 80,514 cells",eco,-0.91,,0.12,,25,,"failed: 25 router shorts in the lanes' channel at x 1890 um, extraction refused"
+read_registers,2026-12-23,6cf027b,"2 lanes, host-read registers",final,-0.49,-8.13,0.09,,0,,"sign-off slack, electrical and clocks only; 84 slew pins, 96 clock pins at tt"

@@ -22,7 +22,7 @@ paths through the SRAMs rest on their typical-only model and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | -1.47 ns, 62 of 56,430 endpoints (host reads of lane banks) | sign-off run |
-| same, with read data registered beside the macros | | -0.45 ns on the flow's extraction | flow run of commit 6cf027b |
+| same, with read data registered beside the macros | | -0.49 ns, 52 endpoints (lane update multiplier) | sign-off timing checks on the layout of 6cf027b |
 | hold at ff_n40C_1v95 | no negative slack | +0.10 ns | sign-off run |
 | scan shift at 25 MHz, 16 chains | 40 ns | setup +2.17 ns, hold +0.10 ns; 15 chains of 1,240 to 1,241 flops and one of 623 | sign-off run, `make scan-shift` |
 | packet port budgets | 36.6 ns in, 32.6 ns out | constraints accepted, port register skew 0.26 ns | sign-off run |
@@ -52,8 +52,9 @@ on the whole block within its budget, which is listed too.
 The worst setup paths are the host reads of the lane banks, which cross the
 die in the half cycle after the SRAM's falling edge. The RTL at commit
 6cf027b registers every macro's read data for the command unit beside the
-macro; it passes the bench, coverage and mutants, and the flow on it reaches
--0.45 ns on its own extraction, but it has not had a whole sign-off run. RTL
+macro; it passes the bench, coverage and mutants, and sign-off's timing checks on
+its layout give -0.49 ns (84 slew pins, 96 clock pins over at tt), but it has
+not had a whole sign-off run. RTL
 freeze is therefore not declared. The next work is that run, a repair round
 that closes the remaining setup and slew misses without router shorts, the
 tie-cell padding for npc.2, and the antenna repair after rerouting.
