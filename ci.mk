@@ -29,6 +29,7 @@ ci-layout: ci-flow
 	signoff run signoff/beamformer.toml --only placement,macros,grid,routing,antenna -j 8 --out $(CI_DIR)/layout
 
 ci-own: ci-flow
+	$(MAKE) synth-ihp
 	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 
