@@ -37,25 +37,25 @@ $(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracte
 $(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/9_routed.sha256
 	$(call layout_stage,detail_route.tcl,9_routed)
 
-# Finish, or an ECO round on the finished database (FINAL_STAGE = 11_eco).
-# Both write final.odb, final.def and final.v.
+# ECO stage on the routed database, then fill and the final checks
+ECO_FROM ?= 9_routed
+FINISH_FROM ?= 9_eco
 FINAL_STAGE ?= 10_final
-FINISH_FROM ?= 9_routed
 export FINISH_FROM
+
+$(LAYOUT_DIR)/9_eco.sha256: tools/eco.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(ECO_FROM).odb $(ROUTE_COMMON) stamp-force
+	$(call content_stamp,$(filter-out stamp-force,$^))
+
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.sha256
+	$(call layout_stage,tools/eco.tcl,9_eco)
+
+eco: $(LAYOUT_DIR)/9_eco.odb
 
 $(LAYOUT_DIR)/10_final.sha256: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(FINISH_FROM).odb $(ROUTE_COMMON) stamp-force
 	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/10_final.sha256
 	$(call layout_stage,finish.tcl,10_final)
-
-$(LAYOUT_DIR)/11_eco.sha256: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/10_final.odb $(ROUTE_COMMON) stamp-force
-	$(call content_stamp,$(filter-out stamp-force,$^))
-
-$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.sha256
-	$(call layout_stage,eco.tcl,11_eco)
-
-eco: $(LAYOUT_DIR)/11_eco.odb
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	@test -f $@
