@@ -97,8 +97,15 @@ proc best_leaf {root pin_x pin_y target} {
   foreach leaf $leaves {
     if {![info exists taken([$leaf getName])]} { lappend free $leaf }
   }
-  # A branch with fewer leaves than macro pins lets them share.
+  # A branch with fewer leaves than macro pins lets them share. Leaves whose
+  # feed net already carries a macro buffer go last, since each buffer's wire
+  # out to its macro loads that feed.
   if {[llength $free]} { set leaves $free }
+  set fresh {}
+  foreach leaf $leaves {
+    if {![info exists ::feed_taken([[leaf_feed $leaf] getName])]} { lappend fresh $leaf }
+  }
+  if {[llength $fresh]} { set leaves $fresh }
   set best ""
   foreach leaf $leaves {
     lassign [[[lindex [$leaf getITerms] 0] getInst] getLocation] x y
@@ -113,7 +120,87 @@ proc best_leaf {root pin_x pin_y target} {
     }
   }
   set taken([$best getName]) 1
+  set ::feed_taken([[leaf_feed $best] getName]) 1
   return $best
+}
+
+# Each macro clock pin gets a pair of buffers of its own. The first stands
+# beside the buffer that drives the chosen leaf's feed net and is fed, as that
+# buffer is, from the net above; it drives the wire out to the second, which
+# stands beside the macro pin. The pin is then clocked as the leaf is, two
+# buffers below that net, and no tree net carries the wire to a macro. Hung
+# on the leaf net itself, that wire (up to 1.2 mm) slowed every register on
+# the leaf (428 ps of clock slew at tt in the first sign-off run, against
+# 150 ps); hung on the feed net, it slowed the leaf buffers' inputs to
+# 0.80 ns at ss, against 0.75 ns.
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_driver [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+proc leaf_feed {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[lsearch -exact $::env(CTS_BUFFERS) [[$driver getMaster] getName]] >= 0} {
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  # A leaf driven by a clock gate or the port is fed by the leaf net itself.
+  return $leaf
+}
+
+# The net above a feed net and the feed's driver, where that driver is a
+# tree buffer; else the feed itself and no driver
+proc feed_source {feed} {
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[lsearch -exact $::env(CTS_BUFFERS) [[$driver getMaster] getName]] >= 0} {
+      return [list [[$driver findITerm A] getNet] $driver]
+    }
+  }
+  return [list $feed ""]
+}
+
+proc macro_tap {inst port feed} {
+  global block macro_buffer macro_driver row_height halo
+  set pin [$inst findITerm clk$port]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clk$port"
+  lassign [feed_source $feed] source driver
+  if {$driver ne ""} {
+    set first [odb::dbInst_create $block $macro_driver ${name}_drive]
+    set wire [odb::dbNet_create $block "${name}_wire"]
+    $wire setSigType CLOCK
+    [$first findITerm A] connect $source
+    [$first findITerm X] connect $wire
+    lassign [$driver getLocation] dx dy
+    $first setLocation $dx $dy
+    $first setPlacementStatus PLACED
+    set feed $wire
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  # Just outside the macro edge nearest the pin; legalization finds the site.
+  lassign [$pin getAvgXY] ok x y
+  set box [$inst getBBox]
+  set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  set side [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+  set width [$macro_buffer getWidth]
+  switch $side {
+    west  { set x [expr {[$box xMin] - $halo - 2 * $width}] }
+    east  { set x [expr {[$box xMax] + $halo + $width}] }
+    south { set y [expr {[$box yMin] - $halo - 2 * $row_height}] }
+    north { set y [expr {[$box yMax] + $halo + $row_height}] }
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 set targets {}
@@ -123,23 +210,31 @@ foreach record $placed_first {
   lappend targets $target
   lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
   set best [best_leaf $root $pin_x $pin_y $target]
-  [$inst findITerm clk$port] connect $best
-  puts "cts: [$inst getName]/clk$port on [$best getName], capture mean [format %.3f $target] ns, leaf [format %.3f [leaf_arrival $best]] ns"
+  set feed [leaf_feed $best]
+  set feeds([$inst getName],$port) $feed
+  set buffer [macro_tap $inst $port $feed]
+  puts "cts: [$inst getName]/clk$port on [$buffer getName] from [$feed getName], capture mean [format %.3f $target] ns, leaf [$best getName] [format %.3f [leaf_arrival $best]] ns"
 }
 
-# Where neither port of a macro finds its registers, the pin takes a near
-# leaf at the mean arrival of the other macros' registers.
+# Where neither port of a macro finds its registers, the pin takes the feed
+# of the macro's other port, or of a near leaf at the mean arrival of the
+# other macros' registers, through a buffer of its own.
 set typical [expr {[tcl::mathop::+ {*}$targets] / double([llength $targets])}]
 foreach record $placed_last {
   lassign $record inst port root
-  set other [[$inst findITerm clk[expr {1 - $port}]] getNet]
-  if {$other eq "NULL"} {
+  set other "[$inst getName],[expr {1 - $port}]"
+  if {[info exists feeds($other)]} {
+    set feed $feeds($other)
+  } else {
     lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
-    set other [best_leaf $root $pin_x $pin_y $typical]
+    set feed [leaf_feed [best_leaf $root $pin_x $pin_y $typical]]
   }
-  [$inst findITerm clk$port] connect $other
-  puts "cts: [$inst getName]/clk$port talks to no register, joins [$other getName], leaf [format %.3f [leaf_arrival $other]] ns"
+  set feeds([$inst getName],$port) $feed
+  set buffer [macro_tap $inst $port $feed]
+  puts "cts: [$inst getName]/clk$port talks to no register, on [$buffer getName] from [$feed getName]"
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Constraints again, now that the port budgets can follow the tree

@@ -25,11 +25,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+# The mode pins' case is lifted for each limit repair, as in placement, so
+# that the scan enable's buffer tree is held to the limits too: held at 0, its
+# nets count as constant and keep weak drivers (0.90 ns of slew at ss on
+# scan enable pins in a sign-off check of an earlier layout).
+set mode_pins [get_ports $::env(MODE_PINS)]
+unset_case_analysis $mode_pins
 repair_design
+set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Setup repair rebuffers long nets after the first limit repair: the layout
+# of 6cf027b left 149 slew and capacitance misses here, and 84 slew pins at
+# sign-off. A second limit repair with margins in hand follows it.
+unset_case_analysis $mode_pins
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 0 $mode_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
 

@@ -13,6 +13,8 @@ export DECAP_CELLS       ?= sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sk
 export CTS_BUFFERS       ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW      ?= 0.15
 export CTS_MAX_SLEW      ?= 0.2
+export CTS_MACRO_BUFFER  ?= sky130_fd_sc_hd__clkbuf_8
+export CTS_MACRO_DRIVER  ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE  ?= 20
 export CTS_CLUSTER_SPAN  ?= 80
 export HOLD_MARGIN       ?= 0.1
@@ -21,16 +23,21 @@ export CTS_SETUP_MARGIN  ?= 0.1
 # Global route
 export LAYER_ADJUST      ?= met1 0 met2 0 met3 0 met4 0
 export ROUTE_SETUP_MARGIN ?= 0.05
+export ROUTE_SLEW_MARGIN ?= 20
+export ROUTE_CAP_MARGIN  ?= 20
 
 # Detailed route
 export DRT_END_ITER      ?= 64
 export DRT_TIME_LIMIT    ?= 1500
 export ANTENNA_MARGIN    ?= 20
 
-# ECO round
+# ECO stage
+export ECO_ROUNDS         ?= 6
+# The sign-off timing read the ECO's slack 0.05 to 0.25 ns lower.
+export ECO_SETUP_MARGIN   ?= 0.15
 export ECO_SLEW_MARGIN    ?= 10
 export ECO_CAP_MARGIN     ?= 10
-export ECO_HOLD_MARGIN    ?= 0.05
+export ECO_HOLD_MARGIN    ?= 0.08
 export ECO_ANTENNA_ROUNDS ?= 3
 
 # Layer values for global-route estimates, in kohm and pF per um, fitted to

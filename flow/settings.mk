@@ -2,8 +2,13 @@
 
 # Kit
 export PDK_REF       ?= $(PDK_ROOT)/sky130A/libs.ref
-export TECH_LEF      ?= $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF      ?= $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The flow platform's copies of the kit's technology and cell LEF, which the
+# sign-off's layout export reads too: the kit's own cell LEF gives the
+# antenna diode a gate area, so that an antenna check on it passes nets that
+# the sign-off check fails.
+export FLOW_HOME     ?= /opt/orfs/flow
+export TECH_LEF      ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF      ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export MACRO_LEF     ?= $(PDK_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export SLOW_LIB      ?= $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export MACRO_LIB_TT  ?= $(PDK_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -75,8 +80,14 @@ export SCAN_BAND        ?= 50
 export SCAN_EN_FANOUT   ?= 32
 
 # Placement
-export PLACE_DENSITY    ?= 0.45
+# A density of 0.45 without the routability mode packed the lanes' logic at
+# the spine ends of their channels, leaving the east ends empty: the lanes'
+# routes then went round (a 250 um net of the update multiplier took 400 fF)
+# and the layout of 6cf027b missed setup by 0.49 ns at sign-off. At 0.40 with
+# the routability mode the same netlist routed to +0.55 ns extracted.
+export PLACE_DENSITY    ?= 0.40
 export PLACE_PADDING    ?= 0
+export PLACE_ROUTABILITY ?= 1
 export CELL_PAD_MASTERS ?= sky130_fd_sc_hd__conb_1
 export SETUP_MARGIN     ?= 0.0
 export MODE_PINS        ?= scan_en test_mode
