@@ -329,6 +329,28 @@ complex multiply-accumulate units, the 24-word weight cache and the reference
 taps held in flip-flops. The filterbank is about 24,700 cells, of which the
 frame buffer is 6,144 flip-flops.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6cf027b, whose change (the host reads' data
+registered beside each macro) was the last that a report called for: the
+closure runs after it (``runs/closure.rst``) met setup at sign-off's slow
+corner by layout changes alone. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. At the freeze:
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+synthesized cells               80,724 (19,522 registers), LANES = 2
+synthesized cell area           1,003,084.5 um2 (without the macros)
+macro area                      14 x 683.10 x 416.54 um = 3,983,538.6 um2
+core outline at 58% start       3,372.72 x 2,551.36 um (aspect 1.322)
+die outline                     3,392.96 x 2,573.12 um (8.73 mm2)
+==============================  ==============================================
+
+The figures are those of ``make synth`` and of the floorplan stage on that
+netlist (``build/synth/results.txt`` and ``1_floorplan.log``).
+
 Modes
 -----
 

@@ -30,3 +30,10 @@ layer_rc_routed,2026-12-23,175a33e,"2 lanes, 80,514 cells",routed,-1.20,-11.13,0
 layer_rc_signoff,2026-12-23,98e5c55,"2 lanes, 80,514 cells",final,-1.47,-17.09,0.10,52,0,,"sign-off timing on the finish layout; 232 slew pins, 6 cap pins; host reads of lane banks"
 layer_rc_eco,2026-12-23,98e5c55,"2 lanes, 80,514 cells",eco,-0.91,,0.12,,25,,"failed: 25 router shorts in the lanes' channel at x 1890 um, extraction refused"
 read_registers,2026-12-23,6cf027b,"2 lanes, host-read registers",final,-0.49,-8.13,0.09,,0,,"sign-off slack, electrical and clocks only; 84 slew pins, 96 clock pins at tt"
+e1_taps_eco,2026-12-23,6cf027b,"2 lanes, 80,724 cells",eco,0.57,0.00,0.10,5,0,,"platform LEF, one buffer a macro clock pin, limit repair after setup repair, routed-timing ECO; routed -0.30 ns; runs/closure.rst"
+e2_routability,2026-12-23,6cf027b,"2 lanes, 80,724 cells",eco,0.57,0.00,0.10,5,0,,"e1 with the routability mode alone: the same layout"
+e3_density40,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.055,0.00,0.079,1,0,,"density 0.40 with routability; routed +0.55 ns; sign-off checks: setup met, 26 slew pins (scan enable tree, clock feed nets), clocks and antenna pass"
+e4_case_lifted,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,-0.212,,0.063,2,0,,"case lifted for ECO: rounds stopped at test-mode paths; sign-off -0.21 ns, 20 slew pins"
+e5_case_held,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.072,0.00,0.066,2,0,,"e4 routed, ECO with the case held; sign-off 13 slew pins on clock feed nets"
+e6_buffer_pairs,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,-0.046,-0.08,0.098,2,0,5568057,"a buffer pair a macro clock pin; sign-off -0.046 ns (2 endpoints, u_ola dout1), 1 slew pin, clocks and antenna pass"
+e7_eco_margin,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,2,0,,"e6 routed, ECO setup margin 0.15 ns: sign-off setup met, 1 slew pin (0.79 ns), clocks and antenna pass"

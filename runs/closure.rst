@@ -1,0 +1,77 @@
+Closure of the routed layout
+============================
+
+The sign-off timing checks on the layout of 6cf027b (``runs/read_registers.rst``)
+left four kinds of miss: setup -0.49 ns at ss, 84 slew pins at ss, 96 clock
+pins over 150 ps at tt, and, in the whole run before it, 35 antenna nets.
+The reports gave one cause for each:
+
+* The worst path (``u_update.ii_high[15]`` to ``prod_re[35]``) ran through a
+  net of 250 um between its pins that carried 402 fF, so about 2 mm of wire:
+  the routes went round. The placement picture showed the lanes' logic packed
+  at the spine end of its channels, in the 60 um gaps beside the lane banks
+  and in the middle channel, with the east ends of the lane channels empty.
+* Every leaf net with a clock pin over the limit held an SRAM clock pin; the
+  flow had hung each macro pin on a register leaf whose buffer stood up to
+  1.2 mm away.
+* At global route the limit repair ran before setup repair, whose rebuffering
+  left 149 pins over their limits there.
+* The sign-off's layout export reads the flow platform's cell LEF, in which
+  the antenna diode has no gate area; the kit's LEF that the flow read gives
+  it one, so the flow's antenna check passed nets that sign-off failed.
+
+Runs
+----
+
+All runs are on the netlist of 6cf027b (80,724 cells), on four threads. Flow
+slack is the flow's own extraction at the end of the stage named; the sign-off
+columns come from ``signoff run --only slack,electrical,clocks,antenna``
+(e5: slack and electrical only) on the run's final DEF.
+
+====  ==================================================  ===========  ==========  =========  ==========  ===========
+Run   Change against the run before                       Flow slack   Sign-off    Hold (ff)  Slew pins   Clock pins
+                                                          routed, ECO  setup (ss)             at ss       over at tt
+====  ==================================================  ===========  ==========  =========  ==========  ===========
+e1    platform LEF; one buffer beside each macro clock    -0.30,       not run
+      pin, fed from the leaf's feed net; limit repair     +0.57
+      after setup repair at global route; ECO stage by
+      the router's routed-timing repair
+e2    e1 with the routability mode alone                  same as e1   not run
+e3    e1 with density 0.40 and the routability mode       +0.55,       +0.055 ns   +0.079 ns  26          0
+                                                          +0.10
+e4    e3 with the mode pins' case lifted for the limit    -0.29,       -0.212 ns   +0.063 ns  20          0
+      repairs at global route and for the whole ECO       +0.03
+e5    e4's routed layout, ECO with the case held          +0.32        +0.072 ns   +0.066 ns  13          not run
+e6    e5 with a pair of buffers for each macro pin, the   +0.43,       -0.046 ns   +0.098 ns  1           0
+      first beside the feed net's driver                  +0.07
+e7    e6's routed layout, ECO setup margin 0.15 ns        +0.19        +0.061 ns   +0.098 ns  1           0
+====  ==================================================  ===========  ==========  =========  ==========  ===========
+
+Antenna passed at sign-off in every run checked (e3, e4, e6, e7), and no run
+left a router violation or a global-route overflow above 5 tracks.
+
+What each run showed
+--------------------
+
+* e1 and e2 gave the same layout: the routability mode alone changed nothing
+  at a density of 0.45. At 0.40 with it (e3) the lanes' logic spread to the
+  east ends of their channels and the same netlist routed at +0.55 ns.
+* e3: the remaining slew pins were the scan enable's tree (0.90 ns at SCE
+  pins), whose nets the limit repair took as constant under the function
+  mode's case analysis, and the feed nets that carried the wires out to the
+  macro buffers (0.75 ns at leaf buffer inputs).
+* e4: with the case lifted for the whole ECO, test-mode paths read -9.5 ns
+  at the core period and the ECO rounds stopped short of their target; the
+  case is lifted at global route only.
+* e5 and e6: with the wire to each macro on a buffer of its own beside the
+  feed net's driver, the slew misses on the clock feed nets went (13 to 0).
+  The ECO spent 0.36 ns of setup on limit repair in its first round and then
+  stopped at its 0.05 ns target, which sign-off read 0.11 ns lower.
+* e7: at a target of 0.15 ns the ECO kept +0.19 ns, and sign-off met setup.
+  One slew pin stayed (``rebuffer106337/A``, 0.79 ns against 0.75 ns at ss),
+  on a net of 566 um that the ECO, at a 10% slew margin, held under 0.675 ns
+  by its own extraction. The slew margin of the ECO was raised to 25% for the
+  layout of the whole sign-off run.
+
+The main build (``make synth layout final`` at commit de89630) reproduced
+e7's final DEF byte for byte.
