@@ -345,4 +345,38 @@ mutants found).
        1.4 ohm/um for signals at the slow corner), and repair runs on the
        extracted routes.
      - routed layout (setup and slew at ss on extracted wires)
-     - sign-off run: -1.47 ns, 232 slew pins; with read data registered beside the macros the flow reaches -0.45 ns (open, listed)
+     - first sign-off run: -1.47 ns, 232 slew pins; after the read registers
+       and the closure runs, setup met at every corner in the sign-off run of
+       the closed layout, one slew pin left (open, listed)
+   * - D8
+     - Each SRAM clock pin hung on a register leaf whose buffer stood up to
+       1.2 mm away, so the wire out to the macro slowed every register on
+       that leaf: 96 clock pins over 150 ps at tt, and a capture flop in the
+       worst setup path paid 0.73 ns of setup time for its 0.67 ns clock
+       edge.
+     - high
+     - Each macro clock pin has a pair of clock buffers of its own, fed from
+       the net above the chosen leaf's feed (Beamformer floorplan, Clock
+       tree, routing and ECO).
+     - sign-off clocks and electrical checks
+     - no clock pin over the limit, no slew miss on a tree net (closure runs
+       e6 and e7, and the sign-off run of the closed layout)
+   * - D9
+     - The flow read the kit's cell LEF, in which the antenna diode has a gate
+       area; sign-off's export reads the flow platform's copy, in which it has
+       none. The flow's antenna check therefore passed nets that sign-off
+       failed (35 in the first sign-off run, 25 on the layout of 6cf027b).
+     - medium
+     - The flow reads the platform's technology and cell LEF.
+     - sign-off antenna check
+     - pass in closure runs e3 to e7 and in the sign-off run of the closed
+       layout
+   * - D10
+     - At a placement density of 0.45 the lanes' logic packed at the spine
+       ends of its channels and in the 60 um gaps beside the lane banks; the
+       lanes' routes went round, and the worst path of the layout of 6cf027b
+       held a 250 um net of 402 fF.
+     - high
+     - Placement at density 0.40 in the placer's routability mode.
+     - closure runs e1 to e3
+     - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1)

@@ -216,6 +216,35 @@ saved placement, kept out of the database, whose congestion report
 (``reports/6_congestion.rpt``) judges the channels. ``make picture`` draws
 ``placed.png`` from the placed DEF.
 
+Global placement is timing driven, in the placer's routability mode, at a
+target density of 0.40. At 0.45 without that mode the lanes' logic packed at
+the spine ends of its channels and in the 60 um gaps beside the lane banks,
+leaving the east ends of the lane channels empty, and the lanes' routes went
+round (Closure of the routed layout, runs e1 to e3).
+
+Clock tree, routing and ECO
+---------------------------
+
+``make final`` runs the stages after placement: the clock trees with timing
+repair at both corners (``7_cts``), global route with repair on the routes and
+antenna repair (``8_groute``), detailed route on met1 to met4 (``9_routed``),
+the ECO stage on the routed database (``9_eco``) and fill with the final
+checks (``10_final``).
+
+* The tree builder clocks the registers. Each SRAM clock pin is then taken
+  off the builder's trees and given a pair of clock buffers of its own: the
+  first beside the buffer that drives the feed net of the leaf whose
+  registers are clocked nearest the mean of the macro's capture registers,
+  fed from the net above it, and the second beside the macro pin. The wire
+  out to the macro is thus on a net of its own, and neither the leaf nor its
+  feed net carries it.
+* At global route the limit repair runs again after setup and hold repair,
+  with 20% of each slew and capacitance limit in hand, and with ``scan_en``
+  and ``test_mode`` let go so that the scan enable's tree is repaired too.
+* The ECO stage repairs setup (to 0.15 ns in hand), hold (0.08 ns) and the
+  limits on extracted wires in rounds that reroute the touched nets, and
+  repeats antenna repair while a net is over the ratio.
+
 Check
 -----
 

@@ -131,12 +131,13 @@ other.
 ==============  ==========  =====  ==========================  ====================================
 Clock           Function    Test   Pin capacitance (ss/tt/ff)  Insertion, earliest to latest (ns)
 ==============  ==========  =====  ==========================  ====================================
-``clk_core``    10.0 ns     40 ns  0.29 / 0.26 / 0.24 pF       ss 3.94-5.26, tt 2.15-2.88, ff 1.42-1.87
-``clk_audio``   81.38 ns    40 ns  0.19 / 0.16 / 0.15 pF       ss 1.37-1.46, tt 0.77-0.80, ff 0.51-0.53
+``clk_core``    10.0 ns     40 ns  0.050 / 0.045 / 0.041 pF    ss 5.37-6.06, tt 2.91-3.30, ff 1.93-2.15
+``clk_audio``   81.38 ns    40 ns  0.131 / 0.114 / 0.102 pF    ss 1.26-1.31, tt 0.69-0.73, ff 0.46-0.48
 ==============  ==========  =====  ==========================  ====================================
 
-The insertion delays are those of the views at zero input slew, from the
-clock pin to the earliest and the latest sink, SRAM clock pins and gated
+The insertion delays are those of the views of the closed layout (``make
+handoff`` on the final database of 77ad14f), for a rising edge at the views'
+least input slew, from the clock pin to the earliest and the latest sink, SRAM clock pins and gated
 branches included. The views give them over the input slew. The chip's tree
 must allow for them at its registers that talk to the block. The clock ports were closed with
 ``sky130_fd_sc_hd__clkbuf_8`` as their driver, and the chip should drive
@@ -199,18 +200,18 @@ repeaters. Every output was closed into 20 fF, the input of a chip-level
 repeater and about 100 um of wire. The design-wide slew limit is 0.75 ns.
 The chip should keep to these or time the ports with the views.
 
-As an example of the views, the slow view gives ``clk_audio`` to
-``tx_data[0]`` 3.68 ns and a setup of 1.54 ns on ``rx_data[0]`` (rise), and
-the fast view 1.20 ns and 0.35 ns, against the 48.8 and 44.8 ns that the hub
-leaves.
+As an example of the views of the closed layout, the slow view gives
+``clk_audio`` to ``tx_data[0]`` 2.89 ns (rising output, at the least input
+slew and load of its table) and the fast view 0.96 ns, against the 48.8 ns
+that the hub leaves.
 
 Open
 ----
 
-* The routed database misses setup at the slow corner (-1.47 ns in the
-  first whole sign-off run, hold +0.10 ns at the fast corner), so the views
-  are not those of a signed-off block. They are rebuilt from the database
-  that passes.
+* The routed database meets setup and hold in every mode at every corner in
+  the whole sign-off run of 77ad14f (+0.061 ns at ss, +0.098 ns at ff), but
+  one slew pin and five npc.2 markers stay open, so the views are not those
+  of a signed-off block. They are rebuilt from the database that passes.
 * The timing model leaves out path exceptions with ``-through`` or ``-to``,
   so its arcs can be tighter than the block's own timing.
 * The SRAMs have a typical view only, which serves at every corner with 10%
@@ -218,5 +219,6 @@ Open
 * Flat timing of the chip with the block's netlist and SPEF, and the
   comparison of the views against it, has not been run.
 * The drop share of 1.5% is not the block's sign-off limit, which the
-  locked limits hold at 3%. The first whole sign-off run measured 0.93%
-  (14.8 mV) per rail at the workload's 228 mW, inside the share.
+  locked limits hold at 3%. The whole sign-off run of 77ad14f measured
+  0.91% (14.5 mV) on vccd1 and 0.84% on vssd1 at the workload's 233 mW,
+  inside the share (an estimate, on the SRAMs' typical model).

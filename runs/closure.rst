@@ -70,8 +70,12 @@ What each run showed
 * e7: at a target of 0.15 ns the ECO kept +0.19 ns, and sign-off met setup.
   One slew pin stayed (``rebuffer106337/A``, 0.79 ns against 0.75 ns at ss),
   on a net of 566 um that the ECO, at a 10% slew margin, held under 0.675 ns
-  by its own extraction. The slew margin of the ECO was raised to 25% for the
-  layout of the whole sign-off run.
+  by its own extraction. Two tries on the main build did not mend it: a
+  slew margin of 25% changed nothing, because the repair acts only on pins
+  over a limit, and a design-wide limit of 0.6 ns in the ECO session made
+  both rounds fail their own checks and be undone, which left the routed
+  layout with 45 pins over. The whole sign-off run is on e7's settings, and
+  the pin is listed.
 
-The main build (``make synth layout final`` at commit de89630) reproduced
-e7's final DEF byte for byte.
+The main build (``make synth layout final`` at commit de89630, and again at
+77ad14f) reproduced e7's final DEF byte for byte.

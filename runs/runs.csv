@@ -37,3 +37,5 @@ e4_case_lifted,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,-0.212,,0.063,2,
 e5_case_held,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.072,0.00,0.066,2,0,,"e4 routed, ECO with the case held; sign-off 13 slew pins on clock feed nets"
 e6_buffer_pairs,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,-0.046,-0.08,0.098,2,0,5568057,"a buffer pair a macro clock pin; sign-off -0.046 ns (2 endpoints, u_ola dout1), 1 slew pin, clocks and antenna pass"
 e7_eco_margin,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,2,0,,"e6 routed, ECO setup margin 0.15 ns: sign-off setup met, 1 slew pin (0.79 ns), clocks and antenna pass"
+signoff_oom,2026-12-23,77ad14f,"2 lanes, 80,724 cells",final,,,,,,,"whole sign-off run stopped after 24 minutes: out of memory with CI beside it; 23 checks passed, no verdict written"
+signoff_closed,2026-12-23,77ad14f,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,,0,1512100,"whole sign-off run: 27 passed, electrical open (1 slew pin), drc failed (5 npc.2); runs/signoff.rst"

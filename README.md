@@ -8,56 +8,62 @@ three blocking-matrix references, and returns one output stream per ear. One
 32-bit packet port in each direction carries samples, configuration and read
 responses on the 12.288 MHz audio clock. The block is a port of the IHP SG13G2
 design, whose same RTL is kept as the synthesized reference. It is built with
-two lanes (LANES = 2), about 82,000 cells and 14 SRAM macros, laid out flat.
+two lanes (LANES = 2), about 81,000 cells and 14 SRAM macros, laid out flat.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
-The figures come from the first whole sign-off run (`signoff run`, record in
-[runs/signoff_first.rst](runs/signoff_first.rst), `runs/signoff.csv`) on the
-routed layout of commit 28f5ebc, unless the row names another run. Figures of
-paths through the SRAMs rest on their typical-only model and are estimates.
+The figures come from the whole sign-off run (`signoff run`, record in
+[runs/signoff.rst](runs/signoff.rst), `runs/signoff.csv`) on the routed layout
+of commit 77ad14f (RTL of 6cf027b), unless the row names another run. Figures
+of paths through the SRAMs rest on their typical-only model and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | -1.47 ns, 62 of 56,430 endpoints (host reads of lane banks) | sign-off run |
-| same, with read data registered beside the macros | | -0.49 ns, 52 endpoints (lane update multiplier) | sign-off timing checks on the layout of 6cf027b |
-| hold at ff_n40C_1v95 | no negative slack | +0.10 ns | sign-off run |
-| scan shift at 25 MHz, 16 chains | 40 ns | setup +2.17 ns, hold +0.10 ns; 15 chains of 1,240 to 1,241 flops and one of 623 | sign-off run, `make scan-shift` |
-| packet port budgets | 36.6 ns in, 32.6 ns out | constraints accepted, port register skew 0.26 ns | sign-off run |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.061 ns (every mode and corner met; tt +1.92 ns, ff +2.80 ns) | sign-off run |
+| hold at ff_n40C_1v95 | no negative slack | +0.098 ns (shift +0.100 ns) | sign-off run |
+| scan shift at 25 MHz, 16 chains | 40 ns | setup +1.90 ns, hold +0.10 ns; chains 0 to 14 of 1,259 to 1,260 flops, chain 15 of 623 | sign-off run, `make scan-shift` |
+| clock slew | 150 ps at tt | no pin over | sign-off run (clocks) |
+| slew and capacitance | cells' limits | 1 slew pin over at ss (0.79 ns against 0.75 ns), no capacitance pin | sign-off run (electrical) |
 | hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | bench `+test=workload` |
-| size | about 90,000 cells | 80,500 cells at LANES = 2 (133,593 at LANES = 4) | synthesis |
-| outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,570 um (8.72 mm2), 1.32:1, 58% start, 64.6% routed | sign-off run |
+| size | about 90,000 cells | 80,724 cells at LANES = 2 (133,593 at LANES = 4) | synthesis |
+| outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,573 um (8.73 mm2), 1.32:1, 58% start, 64.7% routed | sign-off run |
 | pins | packets and clocks west, scan south | all on their edges | `make check-floorplan`, pin order |
-| layers | signals met1 to met4 | no signal wire on met5 | sign-off run (routing) |
-| static IR drop | 3% per rail | 0.93% (14.8 mV) at 228 mW | sign-off run (ir) |
-| DRC and LVS | clean | LVS clean; 4 npc.2 markers | sign-off run |
-| antenna, slew, capacitance | none | 35 antenna nets, 232 slew and 6 capacitance pins | sign-off run |
+| layers | signals met1 to met4 | no signal wire above met4; 0 opens, 0 shorts, 0 router violations | sign-off run (routing) |
+| static IR drop | 3% per rail | 0.91% (14.5 mV) on vccd1, 0.84% on vssd1, at 233 mW (estimate: SRAM power from the model) | sign-off run (ir) |
+| DRC and LVS | clean | LVS clean; DRC: 5 npc.2 markers (and2_0 beside o21ai), listed | sign-off run |
+| antenna | none | no net over the ratio | sign-off run (antenna) |
 | port check, 16 back-to-back hops | bit-identical | identical, 528 words | `make port-compare` on the routed netlist |
 | port check, kits apart | no cell of the other kit | passes | `make port-kits` |
 
 ## State
 
-The block is **not signed off**. The whole sign-off run passed 24 checks
-(bench, gate simulation, coverage, mutants, equivalence, RTL match,
-crossings, structure, placement, grid, macros, routing, LVS, power, IR drop,
-constraints) and failed five, each listed with its figure and cause in
-`signoff/pending`: setup at the slow corner, slew and capacitance, clock slew
-at the typical corner, antennas and one DRC rule (npc.2). The project's own
-checks pass: the scan shift through all 16 chains, the four-state run, the
-floorplan check and both port checks. The equivalence checker gave no answer
-on the whole block within its budget, which is listed too.
+The block is **not signed off**: the whole sign-off run on the routed
+layout of 77ad14f ended SIGNOFF FAIL with 27 checks passed, one open and one
+failed. Setup and hold are met in every mode at every corner, the clock slew,
+antenna, IR drop, LVS, routing, crossings, equivalence and RTL checks pass.
+Two misses stand in `signoff/pending` with their figures and causes:
 
-The worst setup paths are the host reads of the lane banks, which cross the
-die in the half cycle after the SRAM's falling edge. The RTL at commit
-6cf027b registers every macro's read data for the command unit beside the
-macro; it passes the bench, coverage and mutants, and sign-off's timing checks on
-its layout give -0.49 ns (84 slew pins, 96 clock pins over at tt), but it has
-not had a whole sign-off run. RTL
-freeze is therefore not declared. The next work is that run, a repair round
-that closes the remaining setup and slew misses without router shorts, the
-tie-cell padding for npc.2, and the antenna repair after rerouting.
+* electrical (open): one slew pin at ss, `rebuffer106337/A`, 0.79 ns
+  against 0.75 ns, on a 566 um net that the ECO stage's extraction keeps
+  within its margin;
+* drc (failed): five npc.2 markers where an `and2_0` abuts an `o21ai_0` or
+  `o21ai_1`; the placement padding covers only the tie cell `conb_1`.
+
+The project's own checks pass on the final layout: the scan shift through
+all 16 chains, the four-state run, the floorplan check and both port checks.
+The equivalence checker gave no answer on the whole block within its budget,
+which is listed too; sign-off's own equivalence check passes.
+
+RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
+section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
+3,983,539 um2, a core of 3,372.72 x 2,551.36 um and a die of 3,392.96 x
+2,573.12 um at the 58% starting utilization. The closure after it changed the
+layout alone (placement density and mode, macro clock buffers, limit repair,
+the ECO stage, the platform LEF); its runs are in
+[runs/closure.rst](runs/closure.rst).
 
 The locked IR-drop limit gives the block the whole 3% per rail, although the
 chip's grid drops on top of it; the block holds itself to half (integration
@@ -71,10 +77,10 @@ Everything is built under `build/` from a clean checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with coverage and mutants, synthesis, the placed flow at full size, the early constraint check, layout checks and the project's own checks |
+| `make ci` | the test command: function checks with coverage and mutants, synthesis, the flow at full size through the ECO stage and fill, the early constraint check, layout checks, the project's own checks and equivalence |
 | `make synth` | synthesis of the sky130 netlist (`make synth-ihp` for the IHP reference) |
 | `make layout` | floorplan, scan, power grid, placement and scan stitch to `build/layout/6_placed.odb` |
-| `make final` | clock tree, routing, fill and GDS to `build/layout/final.def` and `final.gds` |
+| `make final` | clock tree, routing, the ECO stage, fill and GDS to `build/layout/final.def` and `final.gds` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
 
 ## Contents
