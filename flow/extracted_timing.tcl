@@ -1,6 +1,9 @@
 # Timing on extracted parasitics, max RC at the slow corner and min RC at the fast
 
+source $::env(FLOW_DIR)/cut_resistance.tcl
+
 proc report_extracted_timing {stage} {
+  apply_cut_resistances $::env(KIT_TECH_LEF)
   set reports $::env(LAYOUT_DIR)/reports
   set scratch $::env(LAYOUT_DIR)/spef
   file mkdir $scratch

@@ -4,6 +4,7 @@ set database $::env(HANDOFF_DB)
 set views $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 set design beamformer
+source $::env(FLOW_DIR)/cut_resistance.tcl
 file mkdir $views
 
 # Corners of the timing views, with the extraction rules of each
@@ -63,6 +64,7 @@ foreach source [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
 read_liberty $::env(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$view.lib
 read_liberty $::env(MACRO_LIB)
 read_db $database
+apply_cut_resistances $::env(KIT_TECH_LEF)
 
 # Parasitics
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $view].calibre

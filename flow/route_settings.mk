@@ -4,6 +4,9 @@
 export FAST_LIB          ?= $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export RC_RULES_SLOW     ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RC_RULES_FAST     ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# The kit's own technology LEF, for the cut resistances that the platform's
+# copy leaves out
+export KIT_TECH_LEF      ?= $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export MACRO_ANTENNA_LEF ?= $(LAYOUT_DIR)/kit/$(MACRO_MASTER).antenna.lef
 export DIODE_CELL        ?= sky130_fd_sc_hd__diode_2
 export FILL_CELLS        ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -39,6 +42,16 @@ export ECO_SLEW_MARGIN    ?= 10
 export ECO_CAP_MARGIN     ?= 10
 export ECO_HOLD_MARGIN    ?= 0.08
 export ECO_ANTENNA_ROUNDS ?= 3
+# Long nets at 85% of the cells' 0.75 ns slew limit at ss go to met3 and met4
+export ECO_LAYER_LENGTH   ?= 200
+export ECO_LAYER_SLEW     ?= 0.64
+export ECO_LAYER_RANGE    ?= met3-met4
+# and2_0's npc layer lies within 0.27 um of both its edges, so it breaks
+# npc.2 beside 65 other cells. Every such abutment in the kit involves and2_0
+# or conb_1 (scripts/npc_abutment.py). The ECO turns each and2_0 into an
+# and2_1 of the same outline and uses it no more.
+export ECO_NPC_CELL       ?= sky130_fd_sc_hd__and2_0
+export ECO_NPC_SWAP       ?= sky130_fd_sc_hd__and2_1
 
 # Layer values for global-route estimates, in kohm and pF per um, fitted to
 # the extraction of the routed layout (max RC slow, min RC fast)
