@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source scripts/clock_report.tcl
 source $::env(FLOW_DIR)/extracted_timing.tcl
 open_stage $::env(LAYOUT_DIR)/9_routed.odb
+apply_cut_resistances $::env(KIT_TECH_LEF)
 
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
@@ -11,6 +12,34 @@ set_placement_padding -masters $::env(CELL_PAD_MASTERS) -left 1 -right 1
 
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITER) -droute_time_limit $::env(DRT_TIME_LIMIT)]
+
+# npc.2 abutments
+# Each and2_0 becomes an and2_1 of the same outline. The pins' shapes differ,
+# so the nets on them lose their wires and are routed again.
+set block [ord::get_db_block]
+set swap_master [[ord::get_db] findMaster $::env(ECO_NPC_SWAP)]
+set swapped_nets [dict create]
+set swapped 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(ECO_NPC_CELL)} continue
+  $inst swapMaster $swap_master
+  incr swapped
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set swapped_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $swapped_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "eco: $swapped cells of $::env(ECO_NPC_CELL) swapped, [dict size $swapped_nets] nets routed again"
+detailed_route {*}$route_args -output_drc $reports/9e_swap_drc.rpt -verbose 1
+set_dont_use $::env(ECO_NPC_CELL)
 
 # Rounds of setup, hold and limit repair
 # Each round extracts the changed wires with the slow corner's rules, repairs,
@@ -26,6 +55,45 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) \
   -extract_args [list -ext_model_file $::env(RC_RULES_SLOW)] \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)] \
   -route_args $route_args
+
+# Long nets near the slew limit
+# The sign-off extraction read up to 12% more slew than this one on the same
+# wires (0.79 ns against 0.71 ns on a 566 um net at ss), and the rounds above
+# undo their limit repairs, since each cost 0.8 ns of setup. Long nets whose
+# slew at ss comes within the margin of the limit move to met3 and met4,
+# whose resistance is a ninth of met1's and met2's, and are routed again.
+file mkdir $::env(LAYOUT_DIR)/spef
+extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+write_spef $::env(LAYOUT_DIR)/spef/9e_layers.spef
+read_spef -corner slow $::env(LAYOUT_DIR)/spef/9e_layers.spef
+set slow_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[$wire getLength] < $::env(ECO_LAYER_LENGTH) * [$block getDbUnitsPerMicron]} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst > $::env(ECO_LAYER_SLEW)} {
+    dict set slow_nets [$net getName] $net
+    puts "eco: [$net getName] [format %.0f [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]] um, slew [format %.3f $worst] ns"
+  }
+}
+puts "eco: [dict size $slow_nets] long nets over [expr {$::env(ECO_LAYER_SLEW)}] ns go to $::env(ECO_LAYER_RANGE)"
+if {[dict size $slow_nets]} {
+  global_route -start_incremental
+  set_net_routing -layers $::env(ECO_LAYER_RANGE) [dict keys $slow_nets]
+  dict for {name net} $slow_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $reports/9e_layers_drc.rpt -verbose 1
+}
 
 # Antennas on the new wires
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {

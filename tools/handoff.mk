@@ -51,7 +51,7 @@ handoff-check: $(HANDOFF_CHECKS)
 
 # The database's path is part of the stamp, so that handing off another
 # database reruns every view.
-HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_check.tcl \
+HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_check.tcl $(FLOW_DIR)/cut_resistance.tcl \
   scripts/pin_order.py tools/handoff.mk $(FLOW_DIR)/settings.mk $(wildcard constraints/*.sdc) $(HANDOFF_MACRO_LIB)
 
 $(HANDOFF_DIR)/inputs.sha256: $(HANDOFF_MACRO_LIB) handoff-force

@@ -31,7 +31,7 @@ $(LAYOUT_DIR)/8_groute.sha256: $(FLOW_DIR)/global_route.tcl $(LAYOUT_DIR)/7_cts.
 $(LAYOUT_DIR)/8_groute.odb: $(LAYOUT_DIR)/8_groute.sha256
 	$(call layout_stage,global_route.tcl,8_groute)
 
-$(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/8_groute.odb $(ROUTE_COMMON) stamp-force
+$(LAYOUT_DIR)/9_routed.sha256: $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/extracted_timing.tcl $(FLOW_DIR)/cut_resistance.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/8_groute.odb $(ROUTE_COMMON) stamp-force
 	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/9_routed.odb: $(LAYOUT_DIR)/9_routed.sha256
@@ -43,7 +43,7 @@ FINISH_FROM ?= 9_eco
 FINAL_STAGE ?= 10_final
 export FINISH_FROM
 
-$(LAYOUT_DIR)/9_eco.sha256: tools/eco.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(ECO_FROM).odb $(ROUTE_COMMON) stamp-force
+$(LAYOUT_DIR)/9_eco.sha256: tools/eco.tcl $(FLOW_DIR)/extracted_timing.tcl $(FLOW_DIR)/cut_resistance.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(ECO_FROM).odb $(ROUTE_COMMON) stamp-force
 	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.sha256
@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.sha256
 
 eco: $(LAYOUT_DIR)/9_eco.odb
 
-$(LAYOUT_DIR)/10_final.sha256: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/extracted_timing.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(FINISH_FROM).odb $(ROUTE_COMMON) stamp-force
+$(LAYOUT_DIR)/10_final.sha256: $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/extracted_timing.tcl $(FLOW_DIR)/cut_resistance.tcl scripts/clock_report.tcl $(LAYOUT_DIR)/$(FINISH_FROM).odb $(ROUTE_COMMON) stamp-force
 	$(call content_stamp,$(filter-out stamp-force,$^))
 
 $(LAYOUT_DIR)/10_final.odb: $(LAYOUT_DIR)/10_final.sha256
