@@ -8,6 +8,8 @@ SYNTH_IHP_DIR := build/synth_ihp
 SYNTH_LANES4_DIR := build/synth_lanes4
 SYNTH_UNITS_DIR := build/synth_units
 EQUIV_DIR := $(SYNTH_DIR)/equiv
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+EQUIV_FINAL_KEYS := constants: {scan_en: 0, test_mode: 0}
 SRAM_LIB_NAME := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
@@ -17,7 +19,7 @@ endif
 SYNTH_RTL_IHP := $(subst rtl/sky130/,rtl/ihp/,$(SYNTH_RTL))
 SYNTH_COMMON := design.json tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-ihp synth-lanes4 synth-units equiv
+.PHONY: synth synth-ihp synth-lanes4 synth-units equiv equiv-final
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/beamformer.v
@@ -25,6 +27,7 @@ synth-ihp: $(SYNTH_IHP_DIR)/beamformer.v
 synth-lanes4: $(SYNTH_LANES4_DIR)/beamformer.v
 synth-units: $(SYNTH_UNITS_DIR)/beamformer.v
 equiv: $(EQUIV_DIR)/passed
+equiv-final: $(EQUIV_FINAL_DIR)/passed
 
 # Content stamps
 # The stamp is rewritten only when the hashes differ, so its date moves with
@@ -75,15 +78,42 @@ $(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
 	@grep -q sg13g2_ $@ && ! grep -q 'sky130_' $@
 	@cat $(SYNTH_IHP_DIR)/results.txt
 
-# Equivalence of the sky130 netlist with the RTL
+# Equivalence with the RTL
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with its inputs one level down. Only its exit
 # code 0 is a proof.
+#
+# The reference holds x where the RTL reads past the end of a lane array and
+# in the defaults of its case muxes. The job lets such an x take the value
+# that the netlist has (golden_x: dont_care). Taken as a free value instead,
+# it left the proof without an answer at the end of its budget.
+define equiv_job
+	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv.yaml > $(1)/job.yaml
+	$(if $(2),echo '$(2)' >> $(1)/job.yaml)
+	cd -P $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; test $$status -eq 0
+endef
+
+# synthesized netlist, with the test inputs free
 $(EQUIV_DIR)/passed: $(SYNTH_DIR)/beamformer.v tools/equiv.yaml
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/beamformer.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
 	cp $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; test $$status -eq 0
+	$(call equiv_job,$(EQUIV_DIR))
+	touch $@
+
+# Final netlist of the layout, in the function mode
+# The stitched chains change the function under scan_en and test_mode, so
+# both are held at 0. The scan outputs are taken off the reference and off a
+# copy of the netlist, where they stay as nets. The stages of the synthesis
+# that the layout read still guide the search.
+$(EQUIV_FINAL_DIR)/passed: $(LAYOUT_DIR)/final.v $(SYNTH_DIR)/beamformer.v $(SYNTH_RTL) tools/equiv.yaml tools/equiv_netlist.py
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top beamformer -G LANES=$(SYNTH_LANES) --lib $(SKY130_CELL_LIB) --lib $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) \
+	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/in/reference.findings -o $(EQUIV_FINAL_DIR)/in/reference.v \
+	  $(SYNTH_RTL) > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_FINAL_DIR)/reference.log; exit 1)
+	python3 tools/equiv_netlist.py $(LAYOUT_DIR)/final.v $(EQUIV_FINAL_DIR)/in/beamformer.v scan_out
+	cp $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_FINAL_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_KEYS))
 	touch $@
