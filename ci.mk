@@ -33,9 +33,9 @@ ci-own: ci-flow
 	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 
-# An undecided proof fails unless the pending list holds it.
 ci-equiv: ci-flow
-	$(MAKE) equiv || grep -q '^equivalence_flow ' signoff/pending
+	$(MAKE) equiv
+	$(MAKE) equiv-final
 
 # Whole sign-off: every stage from a clean checkout to GDS, the sign-off
 # command in full, and the project's own checks on the final netlist.
