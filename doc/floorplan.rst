@@ -241,9 +241,18 @@ checks (``10_final``).
 * At global route the limit repair runs again after setup and hold repair,
   with 20% of each slew and capacitance limit in hand, and with ``scan_en``
   and ``test_mode`` let go so that the scan enable's tree is repaired too.
-* The ECO stage repairs setup (to 0.15 ns in hand), hold (0.08 ns) and the
-  limits on extracted wires in rounds that reroute the touched nets, and
-  repeats antenna repair while a net is over the ratio.
+* The ECO stage first turns every ``and2_0`` into an ``and2_1`` of the same
+  outline and reroutes its nets, because ``and2_0`` breaks npc.2 beside 65
+  other cells. It then repairs setup (to 0.15 ns in hand), hold (0.08 ns)
+  and the limits on extracted wires in rounds that reroute the touched nets.
+  Long nets (over 200 um) whose slew at ss is still over 0.64 ns, 85% of the
+  cells' limit, are moved to met3 and met4, whose resistance per micron is a
+  ninth of met1's, and routed again. Antenna repair repeats while a net is
+  over the ratio.
+* Every extraction of routed wires sets the kit's cut resistances first
+  (9.3 ohm a contact, 4.5 ohm on via, 3.41 ohm on via2 and via3, 0.38 ohm on
+  via4), since the platform's technology LEF that the database holds has
+  none.
 
 Check
 -----
