@@ -20,7 +20,7 @@ steady band power of 1,000 the noise estimate leaves the floor (1, 94, 157,
 hop. With the stated signs the update converges, because a reference model of
 one canceller reaches a target gain of 0.6 - 0.3j within 300 hops.
 
-Rows D1 to D7 were found later by runs and measurements. They hold the faults
+Rows D1 to D13 were found later by runs and measurements. They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -128,8 +128,9 @@ mutants found).
      - Synthesis keeps every register. This is a flow setting and is not in
        the specification.
      - first synthesis cell count, sign-off rtl and equivalence checks
-     - 133,593 cells at LANES = 4 and 82,040 at LANES = 2. The rtl and
-       equivalence checks are not run yet.
+     - 133,593 cells at LANES = 4 and 82,040 at LANES = 2. Sign-off's rtl
+       and equiv checks pass, and the equivalence checker proves both the
+       synthesized and the final netlist equal to the RTL (row D13).
    * - B1
      - The noise estimate at its floor saw a band power of 1,000, read it as
        speech and, weighted by an absence of 0, never climbed.
@@ -380,3 +381,38 @@ mutants found).
      - Placement at density 0.40 in the placer's routability mode.
      - closure runs e1 to e3
      - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1)
+   * - D11
+     - The flow platform's technology LEF gives the cut layers no
+       resistance, so the flow's extraction counted every via as a short. It
+       read a 566 um net at 0.66 ns of slew at ss where sign-off read 0.79 ns
+       against the limit of 0.75 ns.
+     - medium
+     - Every extraction of routed wires sets the kit's nominal cut
+       resistances first, and long nets whose slew comes within 15% of the
+       limit move to met3 and met4 at the ECO stage (Beamformer floorplan,
+       Clock tree, routing and ECO).
+     - sign-off electrical check
+     - pass: no pin over a limit in the whole sign-off run of 183ba4f, where
+       setup rose to +0.388 ns (closure run f5)
+   * - D12
+     - and2_0's npc layer lies within 0.27 um of both its edges. Abutted to
+       any of 65 cells it breaks npc.2, and five such pairs failed DRC in
+       the sign-off run of 77ad14f. The padding covered the tie cell alone.
+     - medium
+     - The ECO stage turns every and2_0 into an and2_1 of the same outline
+       and reroutes its nets, and no later step may use and2_0. Every other
+       npc.2 abutment in the kit involves conb_1, which is padded.
+     - sign-off drc check
+     - pass: no npc.2 marker and no ``and2_0`` in the whole sign-off run of
+       183ba4f
+   * - D13
+     - Index registers of the lane can address past the end of four arrays
+       (``history_re``, ``reference_re``, ``steer_re``, ``back_re``) in
+       states that operation never reaches. The reads give x, and the
+       equivalence proof stayed undecided while those x were free values.
+     - low
+     - None in the frozen RTL. The proof lets the x take the netlist's value
+       (Equivalence of the netlists with the RTL). Sizing the arrays to a
+       power of two or bounding the indexes would remove the x.
+     - equivalence proofs of the synthesized and the final netlist
+     - open; both proofs pass (303 s and 94 s)

@@ -131,12 +131,12 @@ other.
 ==============  ==========  =====  ==========================  ====================================
 Clock           Function    Test   Pin capacitance (ss/tt/ff)  Insertion, earliest to latest (ns)
 ==============  ==========  =====  ==========================  ====================================
-``clk_core``    10.0 ns     40 ns  0.050 / 0.045 / 0.041 pF    ss 5.37-6.06, tt 2.91-3.30, ff 1.93-2.15
-``clk_audio``   81.38 ns    40 ns  0.131 / 0.114 / 0.102 pF    ss 1.26-1.31, tt 0.69-0.73, ff 0.46-0.48
+``clk_core``    10.0 ns     40 ns  0.050 / 0.045 / 0.041 pF    ss 5.36-6.09, tt 2.92-3.31, ff 1.94-2.15
+``clk_audio``   81.38 ns    40 ns  0.131 / 0.114 / 0.102 pF    ss 1.26-1.31, tt 0.70-0.73, ff 0.46-0.49
 ==============  ==========  =====  ==========================  ====================================
 
 The insertion delays are those of the views of the closed layout (``make
-handoff`` on the final database of 77ad14f), for a rising edge at the views'
+handoff`` on the final database of 183ba4f), for a rising edge at the views'
 least input slew, from the clock pin to the earliest and the latest sink, SRAM clock pins and gated
 branches included. The views give them over the input slew. The chip's tree
 must allow for them at its registers that talk to the block. The clock ports were closed with
@@ -208,10 +208,8 @@ that the hub leaves.
 Open
 ----
 
-* The routed database meets setup and hold in every mode at every corner in
-  the whole sign-off run of 77ad14f (+0.061 ns at ss, +0.098 ns at ff), but
-  one slew pin and five npc.2 markers stay open, so the views are not those
-  of a signed-off block. They are rebuilt from the database that passes.
+* The views come from the layout of 183ba4f, which passed the whole
+  sign-off run (Whole sign-off run of 183ba4f).
 * The timing model leaves out path exceptions with ``-through`` or ``-to``,
   so its arcs can be tighter than the block's own timing.
 * The SRAMs have a typical view only, which serves at every corner with 10%
@@ -219,6 +217,6 @@ Open
 * Flat timing of the chip with the block's netlist and SPEF, and the
   comparison of the views against it, has not been run.
 * The drop share of 1.5% is not the block's sign-off limit, which the
-  locked limits hold at 3%. The whole sign-off run of 77ad14f measured
-  0.91% (14.5 mV) on vccd1 and 0.84% on vssd1 at the workload's 233 mW,
+  locked limits hold at 3%. The whole sign-off run of 183ba4f measured
+  0.91% (14.5 mV) on vccd1 and 0.83% on vssd1 at the workload's 233 mW,
   inside the share (an estimate, on the SRAMs' typical model).

@@ -79,3 +79,62 @@ What each run showed
 
 The main build (``make synth layout final`` at commit de89630, and again at
 77ad14f) reproduced e7's final DEF byte for byte.
+
+Cut resistances, npc.2 and the last slew pin
+--------------------------------------------
+
+The whole sign-off run of 77ad14f left two misses: ``rebuffer106337/A`` at
+0.79 ns of slew against 0.75 ns, and five npc.2 markers. A session that read
+the final layout and extracted it as the flow does gave that pin 0.66 ns,
+and 0.71 ns once the kit's cut resistances (9.3 ohm a contact, 4.5, 3.41,
+3.41 and 0.38 ohm on via to via4) were set on the database, as sign-off's
+extraction sets them. The flow platform's technology LEF, which the database
+holds since closure run e1, has none, so every via had counted as a short.
+The markers were all an ``and2_0`` beside an ``o21ai``. A scan of the kit's
+layouts (``scripts/npc_abutment.py``: every cell pair abutted in one row,
+either mirrored) finds 140 pairs that break npc.2, each holding ``and2_0``
+or ``conb_1``, and ``and2_0`` has 65 partners. Synthesis gives two
+``and2_0``; repair had added the other 113.
+
+All runs are on the netlist of 6cf027b, on four threads. Flow slack is the
+flow's own extraction with the cut resistances.
+
+====  ====================================================  ==========  ===========  =========  =========
+Run   Change                                                Flow slack  Sign-off     Hold (ff)  Slew pins
+                                                            routed,     setup (ss)              over
+                                                            final
+====  ====================================================  ==========  ===========  =========  =========
+f1    ``and2_0`` dont-use and padded in every stage, cut    -0.19,      not run      +0.10      159 (flow)
+      resistances in every stage from the tree on           +0.18
+f2    f1's placement, cut resistances only where routed     -0.30       not run
+      wires are extracted
+f3    the main build's routed layout, ECO with cut          +0.39       not run
+      resistances                                           (stopped)
+f4    f3 with ``and2_0`` turned into ``and2_1`` at the      +0.39,      not run      +0.12      10 (ECO)
+      ECO and rerouted                                      +0.39
+f5    f4 with long nets over 0.64 ns moved to met3 and      +0.39,      +0.388 ns    +0.101 ns  0
+      met4 after the repair rounds                          +0.42
+====  ====================================================  ==========  ===========  =========  =========
+
+* f1 and f2: the padding and the dont-use changed the placement (+0.33 ns
+  placed against +0.46 ns), and global route then left an overflow of 4,349
+  to 4,414 against 1,007 on the main build. After f1's ECO, 159 pins were
+  over the slew limit, up to 3.06 ns, on nets of about 3 mm whose pins lie
+  400 um apart in the middle channel. The placement was therefore kept as it
+  was, and the cell is dealt with at the ECO.
+* f3: the ECO's limit rounds on the main build's routed layout, now read
+  with the cut resistances, each cost 0.8 ns of setup (-0.47 ns) and were
+  undone, leaving 10 pins over the limit. The stage then stopped in
+  ``check_placement`` at the padding of the placed ``and2_0``, a setting
+  that f4 dropped.
+* f4: the swap of 115 cells and the reroute of their 333 nets left no router
+  violation and changed no slack. The limit rounds were undone as in f3;
+  ``-more_rounds`` on the repair changed nothing (f5 and a copy without it
+  gave the same database).
+* f5: the 22 nets of 200 um or more over 0.64 ns at ss (19 of them 2.0 to
+  2.8 mm long, the worst at 2.13 ns) went to met3 and met4 and were routed
+  again. The flow then read no pin over a limit,
+  and sign-off's slack, electrical, clocks and antenna checks passed on the
+  final DEF (setup +0.388 ns, hold +0.101 ns). The main build at 4509b96
+  reproduced f5's final DEF byte for byte, and its routed database matched
+  the one of 77ad14f.

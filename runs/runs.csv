@@ -38,4 +38,10 @@ e5_case_held,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.072,0.00,0.066,2
 e6_buffer_pairs,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,-0.046,-0.08,0.098,2,0,5568057,"a buffer pair a macro clock pin; sign-off -0.046 ns (2 endpoints, u_ola dout1), 1 slew pin, clocks and antenna pass"
 e7_eco_margin,2026-12-23,6cf027b,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,2,0,,"e6 routed, ECO setup margin 0.15 ns: sign-off setup met, 1 slew pin (0.79 ns), clocks and antenna pass"
 signoff_oom,2026-12-23,77ad14f,"2 lanes, 80,724 cells",final,,,,,,,"whole sign-off run stopped after 24 minutes: out of memory with CI beside it; 23 checks passed, no verdict written"
-signoff_closed,2026-12-23,77ad14f,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,,0,1512100,"whole sign-off run: 27 passed, electrical open (1 slew pin), drc failed (5 npc.2); runs/signoff.rst"
+signoff_closed,2026-12-23,77ad14f,"2 lanes, 80,724 cells",final,0.061,0.00,0.098,,0,1512100,"whole sign-off run: 27 passed, electrical open (1 slew pin), drc failed (5 npc.2); runs/signoff_second.rst"
+f1_cut_resistance,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",final,0.18,0.00,0.10,4349,0,,"and2_0 dont-use and padded in every stage, cut resistances from the tree on; placement changed, 159 slew pins in the flow's extraction; runs/closure.rst"
+f2_routed_only,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",routed,-0.30,-0.57,0.09,4414,0,,"f1's placement with cut resistances only on routed wires; ECO not run"
+f3_eco_cut,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",routed,0.39,0.00,0.08,,0,,"main build's routed layout, ECO with cut resistances: limit rounds undone (-0.47 ns), 10 slew pins; stopped at the and2_0 padding"
+f4_swap,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",final,0.39,0.00,0.12,,0,,"f3 with 115 and2_0 turned into and2_1 at the ECO; 10 slew pins left"
+f5_layers,2026-12-23,4509b96,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,,"f4 with 22 long nets over 0.64 ns moved to met3-met4: sign-off slack, electrical, clocks, antenna pass; same final DEF as the main build"
+signoff_pass,2026-12-24,183ba4f,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,1511210,"whole sign-off run: SIGNOFF PASS, 29 passed; runs/signoff.rst"

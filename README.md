@@ -14,60 +14,59 @@ two lanes (LANES = 2), about 81,000 cells and 14 SRAM macros, laid out flat.
 
 ## Targets and results
 
-The figures come from the whole sign-off run (`signoff run`, record in
-[runs/signoff.rst](runs/signoff.rst), `runs/signoff.csv`) on the routed layout
-of commit 77ad14f (RTL of 6cf027b), unless the row names another run. Figures
-of paths through the SRAMs rest on their typical-only model and are
-estimates.
+The block is **signed off**: the whole sign-off run (`signoff run`, record in
+[runs/signoff.rst](runs/signoff.rst), `runs/signoff.csv`) on the routed
+layout of commit 183ba4f (RTL of 6cf027b) ended SIGNOFF PASS with 29 checks
+passed. The figures come from that run unless the row names another.
+Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.061 ns (every mode and corner met; tt +1.92 ns, ff +2.80 ns) | sign-off run |
-| hold at ff_n40C_1v95 | no negative slack | +0.098 ns (shift +0.100 ns) | sign-off run |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.388 ns (every mode and corner met; tt +2.19 ns, ff +2.99 ns) | sign-off run |
+| hold at ff_n40C_1v95 | no negative slack | +0.101 ns (shift +0.101 ns) | sign-off run |
 | scan shift at 25 MHz, 16 chains | 40 ns | setup +1.90 ns, hold +0.10 ns; chains 0 to 14 of 1,259 to 1,260 flops, chain 15 of 623 | sign-off run, `make scan-shift` |
-| clock slew | 150 ps at tt | no pin over | sign-off run (clocks) |
-| slew and capacitance | cells' limits | 1 slew pin over at ss (0.79 ns against 0.75 ns), no capacitance pin | sign-off run (electrical) |
+| clock slew | 150 ps at tt | 114.6 ps worst; latency 6.16 ns, skew 0.67 ns | sign-off run (clocks) |
+| slew and capacitance | cells' limits | no pin over at any corner | sign-off run (electrical) |
 | hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | bench `+test=workload` |
 | size | about 90,000 cells | 80,724 cells at LANES = 2 (133,593 at LANES = 4) | synthesis |
 | outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,573 um (8.73 mm2), 1.32:1, 58% start, 64.7% routed | sign-off run |
 | pins | packets and clocks west, scan south | all on their edges | `make check-floorplan`, pin order |
 | layers | signals met1 to met4 | no signal wire above met4; 0 opens, 0 shorts, 0 router violations | sign-off run (routing) |
-| static IR drop | 3% per rail | 0.91% (14.5 mV) on vccd1, 0.84% on vssd1, at 233 mW (estimate: SRAM power from the model) | sign-off run (ir) |
-| DRC and LVS | clean | LVS clean; DRC: 5 npc.2 markers (and2_0 beside o21ai), listed | sign-off run |
+| static IR drop | 3% per rail | 0.91% (14.5 mV) on vccd1, 0.83% on vssd1, at 233 mW (estimate) | sign-off run (ir) |
+| DRC and LVS | clean | clean | sign-off run |
 | antenna | none | no net over the ratio | sign-off run (antenna) |
+| equivalence | netlists equal to the RTL | synthesized netlist proved (303 s), final netlist proved with scan held (94 s) | `make equiv equiv-final` |
 | port check, 16 back-to-back hops | bit-identical | identical, 528 words | `make port-compare` on the routed netlist |
 | port check, kits apart | no cell of the other kit | passes | `make port-kits` |
 
 ## State
 
-The block is **not signed off**: the whole sign-off run on the routed
-layout of 77ad14f ended SIGNOFF FAIL with 27 checks passed, one open and one
-failed. Setup and hold are met in every mode at every corner, the clock slew,
-antenna, IR drop, LVS, routing, crossings, equivalence and RTL checks pass.
-Two misses stand in `signoff/pending` with their figures and causes:
+Closed: timing in every mode at every corner, the electrical limits, the
+clocks, DRC, LVS, antenna, routing and IR drop at sign-off, and the
+project's own checks on the final layout (scan shift through all 16 chains,
+the four-state run, the floorplan check, both port checks and both
+equivalence proofs). The last closure steps changed the ECO stage alone:
+extraction with the kit's cut resistances, the swap of `and2_0` (npc.2) for
+`and2_1`, and the move of long nets near the slew limit to met3 and met4
+([runs/closure.rst](runs/closure.rst)).
 
-* electrical (open): one slew pin at ss, `rebuffer106337/A`, 0.79 ns
-  against 0.75 ns, on a 566 um net that the ECO stage's extraction keeps
-  within its margin;
-* drc (failed): five npc.2 markers where an `and2_0` abuts an `o21ai_0` or
-  `o21ai_1`; the placement padding covers only the tie cell `conb_1`.
+Open, each in `signoff/pending` or the design review table:
 
-The project's own checks pass on the final layout: the scan shift through
-all 16 chains, the four-state run, the floorplan check and both port checks.
-The equivalence checker gave no answer on the whole block within its budget,
-which is listed too; sign-off's own equivalence check passes.
+* the locked IR-drop limit gives the block the whole 3% per rail, although
+  the chip's grid drops on top of it; the block holds itself to half
+  (integration notes) and is listed for that reason;
+* in scan shift the SRAM selects follow the shifted state, and nothing holds
+  them;
+* the RTL can read past the end of four lane arrays from index states that
+  operation never reaches, so the equivalence proofs take those reads as
+  don't-care.
 
 RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
 section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
 3,983,539 um2, a core of 3,372.72 x 2,551.36 um and a die of 3,392.96 x
-2,573.12 um at the 58% starting utilization. The closure after it changed the
-layout alone (placement density and mode, macro clock buffers, limit repair,
-the ECO stage, the platform LEF); its runs are in
-[runs/closure.rst](runs/closure.rst).
-
-The locked IR-drop limit gives the block the whole 3% per rail, although the
-chip's grid drops on top of it; the block holds itself to half (integration
-notes) and is listed as pending for that reason.
+2,573.12 um at the 58% starting utilization. Every change after it was to
+the layout flow.
 
 ## Building and testing
 
