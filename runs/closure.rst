@@ -129,8 +129,8 @@ f5    f4 with long nets over 0.64 ns moved to met3 and      +0.39,      +0.388 n
   that f4 dropped.
 * f4: the swap of 115 cells and the reroute of their 333 nets left no router
   violation and changed no slack. The limit rounds were undone as in f3;
-  ``-more_rounds`` on the repair changed nothing (f5 and a copy without it
-  gave the same database).
+  further repair rounds with turns of their own for the limits changed
+  nothing (f5 with them and a copy without them gave the same database).
 * f5: the 22 nets of 200 um or more over 0.64 ns at ss (19 of them 2.0 to
   2.8 mm long, the worst at 2.13 ns) went to met3 and met4 and were routed
   again. The flow then read no pin over a limit,
