@@ -45,3 +45,4 @@ f3_eco_cut,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",routed,0.39,0.00,0.08,,0,,
 f4_swap,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",final,0.39,0.00,0.12,,0,,"f3 with 115 and2_0 turned into and2_1 at the ECO; 10 slew pins left"
 f5_layers,2026-12-23,4509b96,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,,"f4 with 22 long nets over 0.64 ns moved to met3-met4: sign-off slack, electrical, clocks, antenna pass; same final DEF as the main build"
 signoff_pass,2026-12-24,183ba4f,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,1511210,"whole sign-off run: SIGNOFF PASS, 29 passed; runs/signoff.rst"
+equiv_dont_care,2026-12-23,92de517,"2 lanes, 80,724 cells",synth and final,,,,,,,"equivalence proofs: undecided while the reference's x were free values; proved with x as don't-care, synthesized netlist 303 s, final netlist 94 s; a one-cell fault not passed; tools/equivalence.rst"
