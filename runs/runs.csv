@@ -14,7 +14,7 @@ two_lane_first_slots_spine400,2026-12-23,d56e677,"2 lanes, 82,612 cells",placed,
 two_lane_stitch_ties,2026-12-23,e115bd6,"2 lanes, 82,199 cells",placed,0.96,0.00,0.19,1,n/a,5257064,scan outputs lose their tie buffers; netlist of 09:05
 two_lane_density45,2026-12-23,1440da1,"2 lanes, 82,199 cells",placed,0.83,0.00,0.18,0,n/a,5260352,placement density 0.45 in place of 0.55: 6% of the die above what detailed routing fills (9% before)
 two_lane_mode_pins,2026-12-23,0a41586,"2 lanes, 80,514 cells",placed,0.74,0.00,0.17,2,n/a,5256512,mode pins buffered; committed flow
-two_lane_supplies,2026-12-23,74615be,"2 lanes, 80,514 cells",placed,0.74,0.00,0.17,2,n/a,5256512,lockup latches joined to the supplies; sign-off placement, macro and grid checks pass
+two_lane_supplies,2026-12-23,74615be,"2 lanes, 80,514 cells",placed,0.74,0.00,0.17,2,n/a,5256512,"lockup latches joined to the supplies; sign-off placement, macro and grid checks pass"
 four_lane_current_rtl,2026-12-23,11eb50f,"4 lanes, 132,308 cells",placed,0.69,0.00,0.19,2242,n/a,5921461,committed floorplan on a four-lane synthesis of the current RTL
 four_lane_gap80,2026-12-23,11eb50f,"4 lanes, 132,308 cells",placed,0.82,0.00,0.19,14530,n/a,5924534,as four_lane_current_rtl with 80 um gaps: the spine's west mouth at row 1 overflows
 cts_first,2026-12-23,1f1cb85,"2 lanes, 82,199 cells",cts,0.11,0.00,-0.02,,n/a,,"clusters 24 in 60 um: skew 391 ps; SRAM pins 0.53 ns after their capture registers; before repair"
