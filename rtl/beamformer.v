@@ -29,6 +29,10 @@ module beamformer #(
     // chains are stitched after placement
     assign scan_out = 16'd0;
 
+    // Scan shift drives the macro enables from shifted state, so every macro
+    // is deselected while scan_en is high.
+    wire macro_hold = scan_en;
+
     // resets
     wire core_rst_n;
     wire audio_rst_n;
@@ -435,6 +439,7 @@ module beamformer #(
 
     sram_512x32 u_hist0 (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[0] | fb_hist0_p0_en),
         .p0_we    (command_write[0]),
         .p0_addr  (command_mem_en[0] ? command_mem_addr : fb_hist0_p0_addr),
@@ -447,6 +452,7 @@ module beamformer #(
 
     sram_512x32 u_hist1 (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[1] | fb_hist1_p0_en),
         .p0_we    (command_write[1]),
         .p0_addr  (command_mem_en[1] ? command_mem_addr : fb_hist1_p0_addr),
@@ -459,6 +465,7 @@ module beamformer #(
 
     sram_512x32 u_coef (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[2] | fb_coef_p0_en),
         .p0_we    (command_write[2]),
         .p0_addr  (command_mem_en[2] ? command_mem_addr : fb_coef_p0_addr),
@@ -471,6 +478,7 @@ module beamformer #(
 
     sram_512x32 u_spec (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[3] | fb_spec_p0_en),
         .p0_we    (command_write[3] | (fb_spec_p0_en & fb_spec_p0_we)),
         .p0_addr  (command_mem_en[3] ? command_mem_addr : fb_spec_p0_addr),
@@ -483,6 +491,7 @@ module beamformer #(
 
     sram_512x32 u_fbw (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[4] | dispatch_fbw_p0_en),
         .p0_we    (command_write[4]),
         .p0_addr  (command_mem_en[4] ? command_mem_addr : dispatch_fbw_p0_addr),
@@ -495,6 +504,7 @@ module beamformer #(
 
     sram_512x32 u_ola (
         .clk      (root_clk),
+        .hold     (macro_hold),
         .p0_en    (command_mem_en[5] | fb_ola_p0_en),
         .p0_we    (command_write[5] | (fb_ola_p0_en & fb_ola_p0_we)),
         .p0_addr  (command_mem_en[5] ? command_mem_addr : fb_ola_p0_addr),
@@ -659,7 +669,8 @@ module beamformer #(
                 .host_addr          (host_addr),
                 .host_wdata         (host_wdata),
                 .host_rdata         (host_rdata[32*lane_number +: 32]),
-                .host_sweep         (host_sweep)
+                .host_sweep         (host_sweep),
+                .macro_hold         (macro_hold)
             );
         end
     endgenerate

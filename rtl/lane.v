@@ -38,7 +38,8 @@ module lane #(
     input  wire [8:0]   host_addr,
     input  wire [31:0]  host_wdata,
     output wire [31:0]  host_rdata,
-    input  wire         host_sweep
+    input  wire         host_sweep,
+    input  wire         macro_hold
 );
 
     localparam PAIRS = (LANES == 2) ? 2 : 1;
@@ -719,6 +720,7 @@ module lane #(
     // banks
     sram_512x32 u_bank_re (
         .clk      (clk),
+        .hold     (macro_hold),
         .p0_en    (bank_re_en[0]),
         .p0_we    (port_we),
         .p0_addr  (port_addr),
@@ -731,6 +733,7 @@ module lane #(
 
     sram_512x32 u_bank_im (
         .clk      (clk),
+        .hold     (macro_hold),
         .p0_en    (bank_im_en[0]),
         .p0_we    (port_we),
         .p0_addr  (port_addr),
@@ -745,6 +748,7 @@ module lane #(
         if (PAIRS == 2) begin : second_pair
             sram_512x32 u_bank_re_1 (
                 .clk      (clk),
+                .hold     (macro_hold),
                 .p0_en    (bank_re_en[PAIRS-1]),
                 .p0_we    (port_we),
                 .p0_addr  (port_addr),
@@ -757,6 +761,7 @@ module lane #(
 
             sram_512x32 u_bank_im_1 (
                 .clk      (clk),
+                .hold     (macro_hold),
                 .p0_en    (bank_im_en[PAIRS-1]),
                 .p0_we    (port_we),
                 .p0_addr  (port_addr),

@@ -1,6 +1,9 @@
-// 512x32 memory on the IHP two-port macro, port A read/write, port B read
+// 512x32 memory on the IHP two-port macro, port A read/write, port B read.
+// hold deselects both ports whatever the enables, so that scan shift, whose
+// shifted state drives the enables, neither writes nor reads the macro.
 module sram_512x32 (
     input  wire        clk,
+    input  wire        hold,
     input  wire        p0_en,
     input  wire        p0_we,
     input  wire [8:0]  p0_addr,
@@ -11,11 +14,14 @@ module sram_512x32 (
     output wire [31:0] p1_rdata
 );
 
+    wire p0_select = p0_en & ~hold;
+    wire p1_select = p1_en & ~hold;
+
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (p0_en),
-        .A_WEN       (p0_en & p0_we),
-        .A_REN       (p0_en & ~p0_we),
+        .A_MEN       (p0_select),
+        .A_WEN       (p0_select & p0_we),
+        .A_REN       (p0_select & ~p0_we),
         .A_ADDR      (p0_addr),
         .A_DIN       (p0_wdata),
         .A_DLY       (1'b1),
@@ -30,9 +36,9 @@ module sram_512x32 (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (p1_en),
+        .B_MEN       (p1_select),
         .B_WEN       (1'b0),
-        .B_REN       (p1_en),
+        .B_REN       (p1_select),
         .B_ADDR      (p1_addr),
         .B_DIN       (32'd0),
         .B_DLY       (1'b1),

@@ -60,15 +60,15 @@ module filterbank_engine_tb;
         .ola_p0_rdata(ola_p0_rdata), .ola_p1_en(ola_p1_en), .ola_p1_addr(ola_p1_addr), .ola_p1_rdata(ola_p1_rdata)
     );
 
-    sram_512x32 u_hist0 (.clk(clk), .p0_en(hist0_p0_en), .p0_we(1'b0), .p0_addr(hist0_p0_addr), .p0_wdata(32'd0),
+    sram_512x32 u_hist0 (.clk(clk), .hold(1'b0), .p0_en(hist0_p0_en), .p0_we(1'b0), .p0_addr(hist0_p0_addr), .p0_wdata(32'd0),
                          .p0_rdata(hist0_p0_rdata), .p1_en(hist0_p1_en), .p1_addr(hist0_p1_addr), .p1_rdata(hist0_p1_rdata));
-    sram_512x32 u_hist1 (.clk(clk), .p0_en(hist1_p0_en), .p0_we(1'b0), .p0_addr(hist1_p0_addr), .p0_wdata(32'd0),
+    sram_512x32 u_hist1 (.clk(clk), .hold(1'b0), .p0_en(hist1_p0_en), .p0_we(1'b0), .p0_addr(hist1_p0_addr), .p0_wdata(32'd0),
                          .p0_rdata(hist1_p0_rdata), .p1_en(hist1_p1_en), .p1_addr(hist1_p1_addr), .p1_rdata(hist1_p1_rdata));
-    sram_512x32 u_coef (.clk(clk), .p0_en(coef_p0_en), .p0_we(1'b0), .p0_addr(coef_p0_addr), .p0_wdata(32'd0),
+    sram_512x32 u_coef (.clk(clk), .hold(1'b0), .p0_en(coef_p0_en), .p0_we(1'b0), .p0_addr(coef_p0_addr), .p0_wdata(32'd0),
                         .p0_rdata(coef_p0_rdata), .p1_en(coef_p1_en), .p1_addr(coef_p1_addr), .p1_rdata(coef_p1_rdata));
-    sram_512x32 u_spec (.clk(clk), .p0_en(spec_p0_en), .p0_we(spec_p0_we), .p0_addr(spec_p0_addr), .p0_wdata(spec_p0_wdata),
+    sram_512x32 u_spec (.clk(clk), .hold(1'b0), .p0_en(spec_p0_en), .p0_we(spec_p0_we), .p0_addr(spec_p0_addr), .p0_wdata(spec_p0_wdata),
                         .p0_rdata(spec_p0_rdata), .p1_en(1'b0), .p1_addr(9'd0), .p1_rdata(spec_p1_rdata));
-    sram_512x32 u_ola (.clk(clk), .p0_en(ola_p0_en), .p0_we(ola_p0_we), .p0_addr(ola_p0_addr), .p0_wdata(ola_p0_wdata),
+    sram_512x32 u_ola (.clk(clk), .hold(1'b0), .p0_en(ola_p0_en), .p0_we(ola_p0_we), .p0_addr(ola_p0_addr), .p0_wdata(ola_p0_wdata),
                        .p0_rdata(ola_p0_rdata), .p1_en(ola_p1_en), .p1_addr(ola_p1_addr), .p1_rdata(ola_p1_rdata));
 
     // reference arithmetic
