@@ -307,6 +307,10 @@ def trace(arguments):
     for gate in sorted(closed_gates):
         faults.append(f"clock gate {gate} has a test enable not from {arguments.scan_enable}")
 
+    macros = sorted(name for name, master in netlist.cells.items() if master.startswith(arguments.macro_prefix))
+    if not macros:
+        faults.append(f"no macro named {arguments.macro_prefix}* in the netlist")
+
     scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     core_lengths = [len(chain["flops"]) for chain in chains
@@ -317,6 +321,7 @@ def trace(arguments):
         "scan_flops": len(scan_flops),
         "off_chain": off_chain,
         "chains": chains,
+        "macros": macros,
         "faults": faults,
     }
     with open(arguments.output, "w") as handle:
@@ -335,13 +340,17 @@ def trace(arguments):
     if core_lengths:
         print(f"SCAN CORE CHAINS {min(core_lengths)} to {max(core_lengths)} flops")
 
-    # Collision check of the memory model off
-    # Shifted state drives the macro pins at random, so read and write can meet
-    # on one address. That is no fault of the chains, which hold no macro.
-    macros = sorted(name for name, master in netlist.cells.items() if master.startswith(arguments.macro_prefix))
+    # Macro select checks
+    # Each select is sampled before its clock edge, because the flops that
+    # drive it change on that same edge and would race the check.
     with open(arguments.macros, "w") as handle:
-        for name in macros:
-            handle.write(f"force dut.\\{name} .armed = 1'b0;\n")
+        handle.write(f"localparam int MACROS = {len(macros)};\n")
+        names = ", ".join(f'"{name}"' for name in macros)
+        handle.write(f"localparam string MACRO_NAMES [MACROS] = '{{{names}}};\n")
+        for index, name in enumerate(macros):
+            for port in (0, 1):
+                handle.write(f"always @(posedge dut.\\{name} .clk{port}) "
+                             f"sample_select({index}, {port}, $sampled(dut.\\{name} .csb{port}));\n")
 
     # Plusargs of the shift run
     longest = max([len(chain["flops"]) for chain in chains] + [1])
@@ -352,8 +361,13 @@ def trace(arguments):
 
 
 # Shift log
+MACRO_LINE = re.compile(r"SHIFT MACRO (\S+) (csb[01]) (\d+) (\d+) (none|\d+\.\d)$")
+
+
 def read_log(path):
     streams = {"core": [], "audio": []}
+    selects = defaultdict(list)
+    unparsed = []
     exits = []
     passed = False
     with open(path) as handle:
@@ -361,11 +375,20 @@ def read_log(path):
             words = line.split()
             if len(words) == 5 and words[0] == "SHIFT" and words[1] in streams:
                 streams[words[1]].append((words[3][::-1], words[4][::-1]))
+            elif line.startswith("SHIFT MACRO"):
+                match = MACRO_LINE.match(line.strip())
+                if match:
+                    name, pin, edges, misses, first = match.groups()
+                    selects[name, pin].append((int(edges), int(misses), first))
+                else:
+                    unparsed.append(line.strip())
             elif re.match(r"SIM EXIT \d+$", line.strip()):
                 exits.append(int(words[2]))
             elif line.strip() == "SHIFT END":
                 passed = True
-    return streams, exits, passed
+            elif line.startswith("SHIFT"):
+                unparsed.append(line.strip())
+    return streams, selects, unparsed, exits, passed
 
 
 def first_mismatch(stream, source, chain, delay):
@@ -387,7 +410,7 @@ def check(arguments):
     try:
         with open(arguments.chains) as handle:
             report = json.load(handle)
-        streams, exits, finished = read_log(arguments.log)
+        streams, selects, unparsed, exits, finished = read_log(arguments.log)
     except OSError as error:
         print(f"SCAN SHIFT FAIL {error.filename}: {error.strerror}")
         return 1
@@ -438,6 +461,35 @@ def check(arguments):
 
     if report["off_chain"]:
         faults.append(f"{len(report['off_chain'])} scan flops on no chain, first {report['off_chain'][0]}")
+
+    # Macro selects
+    macros = report.get("macros")
+    if not macros:
+        faults.append("the trace lists no macro, so no select was checked")
+        macros = []
+    for line in unparsed:
+        faults.append(f"unparsed log line: {line[:100]}")
+    for name, pin in sorted(set(selects) - {(name, pin) for name in macros for pin in ("csb0", "csb1")}):
+        faults.append(f"macro {name}: {pin} reported, but the trace has no such macro")
+    print()
+    print(f"{'macro':<52} {'pin':>4} {'edges':>6} {'not held':>8} {'first ns':>9}  result")
+    for name in macros:
+        for pin in ("csb0", "csb1"):
+            clock = "clk" + pin[-1]
+            lines = selects.get((name, pin), [])
+            problems = []
+            if len(lines) != 1:
+                problems.append(f"{pin} has {len(lines)} lines in the log, not one")
+                edges, misses, first = 0, 0, "none"
+            else:
+                edges, misses, first = lines[0]
+                if edges == 0:
+                    problems.append(f"{clock} never rose while scan_en was high, so {pin} went unchecked")
+                if misses:
+                    problems.append(f"{pin} not held high at {misses} of {edges} {clock} edges, first at {first} ns")
+            print(f"{name:<52} {pin:>4} {edges:6d} {misses:8d} {first:>9}  {'FAIL' if problems else 'pass'}")
+            faults.extend(f"macro {name}: {problem}" for problem in problems)
+
     for fault in faults:
         print(f"SCAN SHIFT FAIL {fault}")
     if faults:

@@ -15,6 +15,7 @@ module scan_shift_tb;
 
   int cycles = 0;
   logic [CHAINS-1:0] audio_chains = 16'h8000;
+  logic scan_en = 1'b0;
 
   logic clk_core = 1'b0;
   logic clk_audio = 1'b0;
@@ -39,7 +40,7 @@ module scan_shift_tb;
     .tx_ready    (1'b0),
     .tx_data     (tx_data),
     .test_mode   (1'b1),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -53,6 +54,37 @@ module scan_shift_tb;
     #(AUDIO_OFFSET);
     forever #(PERIOD / 2) clk_audio = ~clk_audio;
   end
+
+  // Macro selects
+  // Shifted state reaches the macro pins, so a select that is not held high
+  // while scan_en is high lets the shift write or read that macro.
+`include "scan_macros.svh"
+
+  int select_edges [MACROS][2];
+  int select_misses [MACROS][2];
+  realtime first_miss [MACROS][2];
+
+  task automatic sample_select(input int macro, input int port, input logic select);
+    if (scan_en !== 1'b1) return;
+    select_edges[macro][port]++;
+    if (select !== 1'b1) begin
+      if (select_misses[macro][port] == 0) first_miss[macro][port] = $realtime;
+      select_misses[macro][port]++;
+    end
+  endtask
+
+  task automatic report_selects();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (select_misses[macro][port] == 0) begin
+          $display("SHIFT MACRO %s csb%0d %0d 0 none", MACRO_NAMES[macro], port, select_edges[macro][port]);
+        end else begin
+          $display("SHIFT MACRO %s csb%0d %0d %0d %0.1f", MACRO_NAMES[macro], port, select_edges[macro][port],
+                   select_misses[macro][port], first_miss[macro][port]);
+        end
+      end
+    end
+  endtask
 
   // Pattern
   // Each chain gets a run of ones, a run of zeros, a single one at its own
@@ -89,11 +121,12 @@ module scan_shift_tb;
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || cycles <= 0) $fatal(1, "SHIFT needs +cycles=N");
     void'($value$plusargs("audio_chains=%h", audio_chains));
-`include "scan_macros.svh"
+    scan_en = 1'b1;
     fork
       shift("core", 1'b0);
       shift("audio", 1'b1);
     join
+    report_selects();
     $display("SHIFT END");
     $finish;
   end
