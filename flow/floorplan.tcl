@@ -54,6 +54,15 @@ if {$spine < $::env(SPINE_MIN)} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+
+# Outline held since the RTL freeze
+# A later netlist keeps the outline that the frozen one was given, so the
+# chip's plan of the block stands. Its starting utilization is reported.
+if {$::env(CORE_HEIGHT) ne ""} {
+  set core_height $::env(CORE_HEIGHT)
+  puts [format "floorplan: core height held at %.2f um, %.2f%% starting utilization" \
+    $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < $::env(ASPECT_MIN) - 0.005 || $aspect > $::env(ASPECT_MAX) + 0.005} {
   error "floorplan: aspect [format %.3f $aspect] is outside $::env(ASPECT_MIN) to $::env(ASPECT_MAX)"

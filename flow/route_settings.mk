@@ -46,6 +46,11 @@ export ECO_ANTENNA_ROUNDS ?= 3
 export ECO_LAYER_LENGTH   ?= 200
 export ECO_LAYER_SLEW     ?= 0.64
 export ECO_LAYER_RANGE    ?= met3-met4
+# Long clock nets at 80% of the slew limit get wires of twice the width and spacing
+export ECO_CLOCK_SLEW     ?= 0.60
+export ECO_CLOCK_NDR      ?= eco_clock_wide
+export ECO_CLOCK_NDR_WIDTH   ?= *2
+export ECO_CLOCK_NDR_SPACING ?= *2
 # and2_0's npc layer lies within 0.27 um of both its edges, so it breaks
 # npc.2 beside 65 other cells. Every such abutment in the kit involves and2_0
 # or conb_1 (scripts/npc_abutment.py). The ECO turns each and2_0 into an

@@ -22,6 +22,8 @@ export DONT_USE      ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* s
 export CORE_UTILIZATION ?= 58
 export ASPECT_MIN       ?= 1.0
 export ASPECT_MAX       ?= 1.4
+# Core height of the frozen netlist at 58% (RTL freeze), held for later ones
+export CORE_HEIGHT      ?= 2551.36
 export CORE_MARGIN      ?= 10.12
 export EDGE_MARGIN      ?= 60
 export MACRO_GAP        ?= 60
