@@ -41,6 +41,52 @@ puts "eco: $swapped cells of $::env(ECO_NPC_CELL) swapped, [dict size $swapped_n
 detailed_route {*}$route_args -output_drc $reports/9e_swap_drc.rpt -verbose 1
 set_dont_use $::env(ECO_NPC_CELL)
 
+# Worst slew at a net's pins, read from the slow corner's parasitics
+proc worst_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Long clock nets near the slew limit
+# The tree is built on straight-line wire estimates, and a trunk whose two
+# buffers stand on either side of a macro is routed round it (2.1 mm for a
+# 0.9 mm span), which left the next buffer's input 2% over the slew limit at
+# sign-off. Such nets get wires of twice the width and spacing and are routed
+# again, ahead of the repair rounds so that the rounds see their new latency.
+file mkdir $::env(LAYOUT_DIR)/spef
+extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+write_spef $::env(LAYOUT_DIR)/spef/9e_clocks.spef
+read_spef -corner slow $::env(LAYOUT_DIR)/spef/9e_clocks.spef
+set wide_clocks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[$wire getLength] < $::env(ECO_LAYER_LENGTH) * [$block getDbUnitsPerMicron]} continue
+  set worst [worst_pin_slew $net]
+  if {$worst > $::env(ECO_CLOCK_SLEW)} {
+    dict set wide_clocks [$net getName] $net
+    puts "eco: clock [$net getName] [format %.0f [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]] um, slew [format %.3f $worst] ns"
+  }
+}
+puts "eco: [dict size $wide_clocks] long clock nets over $::env(ECO_CLOCK_SLEW) ns get the rule $::env(ECO_CLOCK_NDR)"
+if {[dict size $wide_clocks]} {
+  create_ndr -name $::env(ECO_CLOCK_NDR) -width $::env(ECO_CLOCK_NDR_WIDTH) -spacing $::env(ECO_CLOCK_NDR_SPACING)
+  global_route -start_incremental
+  dict for {name net} $wide_clocks {
+    assign_ndr -ndr $::env(ECO_CLOCK_NDR) -net $name
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $reports/9e_clocks_drc.rpt -verbose 1
+}
+
 # Rounds of setup, hold and limit repair
 # Each round extracts the changed wires with the slow corner's rules, repairs,
 # routes the touched nets again and is undone if it lost. Hold at the fast
@@ -62,7 +108,6 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) \
 # undo their limit repairs, since each cost 0.8 ns of setup. Long nets whose
 # slew at ss comes within the margin of the limit move to met3 and met4,
 # whose resistance is a ninth of met1's and met2's, and are routed again.
-file mkdir $::env(LAYOUT_DIR)/spef
 extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
 write_spef $::env(LAYOUT_DIR)/spef/9e_layers.spef
 read_spef -corner slow $::env(LAYOUT_DIR)/spef/9e_layers.spef
@@ -72,13 +117,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   if {[$wire getLength] < $::env(ECO_LAYER_LENGTH) * [$block getDbUnitsPerMicron]} continue
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [$iterm getName]]
-    if {$pin eq ""} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
+  set worst [worst_pin_slew $net]
   if {$worst > $::env(ECO_LAYER_SLEW)} {
     dict set slow_nets [$net getName] $net
     puts "eco: [$net getName] [format %.0f [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]] um, slew [format %.3f $worst] ns"
