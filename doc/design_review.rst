@@ -330,10 +330,14 @@ mutants found).
        shifted state, so shift makes random macro accesses. The macro model
        saw a read and a write of one address at 43.7 us of a shift run.
      - medium
-     - Open. The reset sweep after a test clears the memories, and the scan
-       shift check turns off the model's collision check.
-     - scan shift check
-     - pass, 16 of 16 chains
+     - The memory wrapper deselects both ports while its ``hold`` input,
+       tied to ``scan_en``, is high. This is the one RTL change after the
+       freeze. The scan shift check now requires every macro select to stay
+       high through the shift, with the model's collision check on.
+     - scan shift check, with the bad case of one select tied low
+     - pass on the final layout of the change: 28 of 28 selects held at
+       1,661 clock edges each. The check failed the layout before it, with
+       27 selects not held and a collision in ``u_ola`` at 58.5 us
    * - D7
      - Placement and the clock tree estimated wires with the technology LEF's
        met2 and met3 values, under half the extracted capacitance, so the

@@ -40,6 +40,11 @@ aspect at its limit, but it never goes under 200 um, which a netlist of
 starting utilization is never above 58%. At four lanes (1.557 mm2 of cells)
 the core is 9.553 mm2 and the aspect 1.19.
 
+Since the RTL freeze the core height is held at 2551.36 um (``CORE_HEIGHT``
+in the flow settings), so a later netlist keeps the outline and the floorplan
+reports the starting utilization that it gives. The netlist with the macros
+held in scan shift (1.008 mm2 of cells) starts at 58.01%.
+
 After the scan swap and placement repair the utilization is 60.2%, and 61.1%
 with the taps (5.26 mm2 of cells, taps and macros).
 
@@ -243,7 +248,11 @@ checks (``10_final``).
   and ``test_mode`` let go so that the scan enable's tree is repaired too.
 * The ECO stage first turns every ``and2_0`` into an ``and2_1`` of the same
   outline and reroutes its nets, because ``and2_0`` breaks npc.2 beside 65
-  other cells. It then repairs setup (to 0.15 ns in hand), hold (0.08 ns)
+  other cells. Long clock nets (over 200 um) whose slew at ss is over
+  0.60 ns get wires of twice the width and spacing and are routed again.
+  The tree builder places a trunk's buffers on straight-line estimates, so a
+  trunk whose buffers stand on either side of a macro is routed round it.
+  It then repairs setup (to 0.15 ns in hand), hold (0.08 ns)
   and the limits on extracted wires in rounds that reroute the touched nets.
   Long nets (over 200 um) whose slew at ss is still over 0.64 ns, 85% of the
   cells' limit, are moved to met3 and met4, whose resistance per micron is a

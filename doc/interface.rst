@@ -34,7 +34,8 @@ A word moves on a rising edge of ``clk_audio`` at which both ``valid`` and
 ``tx_valid`` is high it stays high, with ``tx_data`` unchanged, until the word
 is taken. The host may raise and drop ``rx_valid`` at any time, and the block
 may drop ``rx_ready`` at any time. ``test_mode`` and ``scan_en`` are held low
-in function.
+in function. While ``scan_en`` is high every memory is deselected on both
+ports, so a scan shift leaves the memories' contents as they were.
 
 Packets
 -------

@@ -351,6 +351,13 @@ die outline                     3,392.96 x 2,573.12 um (8.73 mm2)
 The figures are those of ``make synth`` and of the floorplan stage on that
 netlist (``build/synth/results.txt`` and ``1_floorplan.log``).
 
+One RTL change followed the freeze. The scan shift check showed the macro
+selects following the shifted state, so a shift wrote the memories at random
+(design review, row D6). The memory wrapper now deselects both ports while
+``scan_en`` is high, which adds 191 cells (80,915 cells of 1,008,235.7 um2).
+The floorplan holds the frozen core height (``CORE_HEIGHT``), so the outline
+above stands, at 58.01% starting utilization.
+
 Modes
 -----
 
@@ -363,7 +370,11 @@ capture 1        0       scan capture at 25 MHz
 ====== ========= ======= ====================================================
 
 ``test_mode`` bypasses the reset synchronizers (the pins reset directly) and
-``scan_en`` drives every clock gate's test enable. Sixteen chains are inserted
+``scan_en`` drives every clock gate's test enable. ``scan_en`` also holds
+every macro deselected on both ports (the wrapper's ``hold`` input), because
+the selects come from flops that the shift fills with test data, which would
+otherwise write the memories at random and meet read and write on one
+address. Sixteen chains are inserted
 after the floorplan: chain 15 holds the audio domain and chains 0 to 14 the
 core domain.
 

@@ -27,9 +27,10 @@ The IHP part kept each lane in two-port macros and the shared buffers in
 1024x32 and 512x32 single-port macros. All of them are rebanked onto the
 512x32 1RW+1R shape, so both kits use 14 macros with the memory maps of the
 interface (Beamformer interface, Memory maps). The wrapper interface, with
-read data valid exactly in the cycle after the request and no same-address
-read and write in one cycle, is the part of the contract that both kits'
-macros meet the same way.
+read data valid exactly in the cycle after the request, no same-address
+read and write in one cycle, and both ports deselected while ``hold`` (tied
+to ``scan_en``) is high, is the part of the contract that both kits' macros
+meet the same way.
 
 Synthesis figures
 -----------------
@@ -42,11 +43,11 @@ synthesis estimate before any layout, at each kit's slow corner.
 Figure                     IHP at 110 MHz      sky130 at 100 MHz
 =========================  ==================  ==================
 corner                     slow_1p08V_125C     ss_100C_1v60
-cells                      140,779             80,514
-registers                  19,228              19,228
+cells                      140,264             80,915
+registers                  19,522              19,522
 macro area                 2.109 mm2           3.984 mm2
-cell area                  2.064 mm2           0.999 mm2
-worst slack (estimate)     -1.56 ns            -11.47 ns
+cell area                  2.072 mm2           1.008 mm2
+worst slack (estimate)     -1.60 ns            -11.43 ns
 =========================  ==================  ==================
 
 The sky130 estimate is taken before buffering, and most of its misses are
