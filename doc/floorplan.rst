@@ -186,7 +186,9 @@ turn, keeping each clock-gate branch together, and cuts the core domain into
 chains 0 to 14 of equal length. Chain 15 holds the audio domain. A lockup latch
 (``sky130_fd_sc_hd__dlxtn_1``) goes wherever a chain passes between branches,
 and a chain whose last flop would be a synchronizer's first stage ends one flop
-earlier. The scan outputs lose their tie cells and take the last flop of their
+earlier. A first stage that would be the last flop of its branch before a
+lockup latch changes place with the flop of its branch before it, because the
+latch would be a second load on the stage's output. The scan outputs lose their tie cells and take the last flop of their
 chain. The placement repair gives ``scan_en`` its own buffer tree.
 
 =======  ===========  =========  ==============

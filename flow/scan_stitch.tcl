@@ -128,6 +128,31 @@ foreach chain $chains {
 }
 set chains $checked
 
+# Nor may a first stage be the last flop of its branch in a chain, since the
+# lockup latch that follows would be a second load on its output. The
+# nearest other flop of the same run of the branch takes that place.
+set checked {}
+foreach chain $chains {
+  for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+    set flop [lindex $chain $position]
+    if {![string match $first_stage [[lindex $flop 3] getName]]} continue
+    if {[lindex $chain [expr {$position + 1}] 0] eq [lindex $flop 0]} continue
+    set other [expr {$position - 1}]
+    while {$other >= 0 && [lindex $chain $other 0] eq [lindex $flop 0] &&
+           [string match $first_stage [[lindex $chain $other 3] getName]]} {
+      incr other -1
+    }
+    if {$other < 0 || [lindex $chain $other 0] ne [lindex $flop 0]} {
+      error "scan_stitch: [[lindex $flop 3] getName] ends its branch's run and no other flop of the run can"
+    }
+    set moved [lindex $chain $other]
+    set chain [linsert [lreplace $chain $other $other] $position $moved]
+    puts "scan_stitch: [[lindex $moved 3] getName] moved after [[lindex $flop 3] getName], ahead of a lockup latch"
+  }
+  lappend checked $chain
+}
+set chains $checked
+
 # Stitch
 # A negative-level lockup latch on the launching clock goes wherever a chain
 # passes from one clock branch to another.
