@@ -131,18 +131,18 @@ other.
 ==============  ==========  =====  ==========================  ====================================
 Clock           Function    Test   Pin capacitance (ss/tt/ff)  Insertion, earliest to latest (ns)
 ==============  ==========  =====  ==========================  ====================================
-``clk_core``    10.0 ns     40 ns  0.050 / 0.045 / 0.041 pF    ss 5.36-6.09, tt 2.92-3.31, ff 1.94-2.15
-``clk_audio``   81.38 ns    40 ns  0.131 / 0.114 / 0.102 pF    ss 1.26-1.31, tt 0.70-0.73, ff 0.46-0.49
+``clk_core``    10.0 ns     40 ns  0.063 / 0.056 / 0.052 pF    ss 5.62-6.40, tt 3.07-3.50, ff 2.04-2.29
+``clk_audio``   81.38 ns    40 ns  0.128 / 0.114 / 0.105 pF    ss 1.53-1.59, tt 0.84-0.88, ff 0.56-0.59
 ==============  ==========  =====  ==========================  ====================================
 
 The insertion delays are those of the views of the closed layout (``make
-handoff`` on the final database of 183ba4f), for a rising edge at the views'
+handoff`` on the final database of d831b32), for a rising edge at the views'
 least input slew, from the clock pin to the earliest and the latest sink, SRAM clock pins and gated
 branches included. The views give them over the input slew. The chip's tree
 must allow for them at its registers that talk to the block. The clock ports were closed with
 ``sky130_fd_sc_hd__clkbuf_8`` as their driver, and the chip should drive
 them with a clock buffer of at most drive 8 and a slew within the views'
-``max_transition`` (0.64 ns for ``clk_core`` at the slow corner).
+``max_transition`` (0.74 ns for ``clk_core`` at the slow corner).
 
 Resets
 ------
@@ -208,8 +208,8 @@ that the hub leaves.
 Open
 ----
 
-* The views come from the layout of 183ba4f, which passed the whole
-  sign-off run (Whole sign-off run of 183ba4f).
+* The views come from the layout of d831b32, which passed the whole
+  sign-off run (Whole sign-off run of d831b32).
 * The timing model leaves out path exceptions with ``-through`` or ``-to``,
   so its arcs can be tighter than the block's own timing.
 * The SRAMs have a typical view only, which serves at every corner with 10%
@@ -217,6 +217,6 @@ Open
 * Flat timing of the chip with the block's netlist and SPEF, and the
   comparison of the views against it, has not been run.
 * The drop share of 1.5% is not the block's sign-off limit, which the
-  locked limits hold at 3%. The whole sign-off run of 183ba4f measured
-  0.91% (14.5 mV) on vccd1 and 0.83% on vssd1 at the workload's 233 mW,
+  locked limits hold at 3%. The whole sign-off run of d831b32 measured
+  0.90% (14.5 mV) on vccd1 and 0.84% on vssd1 at the workload's 233 mW,
   inside the share (an estimate, on the SRAMs' typical model).

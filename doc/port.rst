@@ -51,8 +51,8 @@ worst slack (estimate)     -1.60 ns            -11.43 ns
 =========================  ==================  ==================
 
 The sky130 estimate is taken before buffering, and most of its misses are
-nets of high fanout that placement repairs (placed WNS +0.74 ns, Beamformer
-floorplan). The IHP reference is not laid out.
+nets of high fanout that placement repairs (placed WNS +0.51 ns on the layout
+of d831b32). The IHP reference is not laid out.
 
 Port checks
 -----------
@@ -69,10 +69,10 @@ bad inputs in ``tests/cases/`` (``make port-bad``).
 Results
 -------
 
-On the routed sky130 netlist (``build/layout/final.v`` of the first whole
-sign-off run) and the IHP reference netlist, ``make port-compare`` gave 16
+On the routed sky130 netlist (``final.v`` of the layout of d831b32) and the
+IHP reference netlist of the same RTL, ``make port-compare`` gave 16
 output packets of 528 words in all, bit-identical between the two netlists
 and with the reference model's expected words, and ``make port-kits`` passed
-(140,765 IHP cells and the routed netlist's cells each from their own kit,
+(140,264 IHP cells and the routed netlist's cells each from their own kit,
 fill and tap cells included). The IHP netlist was simulated with its kit's
 SRAM model and the sky130 netlist with the project's model of its macro.

@@ -44,5 +44,10 @@ f2_routed_only,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",routed,-0.30,-0.57,0.0
 f3_eco_cut,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",routed,0.39,0.00,0.08,,0,,"main build's routed layout, ECO with cut resistances: limit rounds undone (-0.47 ns), 10 slew pins; stopped at the and2_0 padding"
 f4_swap,2026-12-23,02ee6b1,"2 lanes, 80,724 cells",final,0.39,0.00,0.12,,0,,"f3 with 115 and2_0 turned into and2_1 at the ECO; 10 slew pins left"
 f5_layers,2026-12-23,4509b96,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,,"f4 with 22 long nets over 0.64 ns moved to met3-met4: sign-off slack, electrical, clocks, antenna pass; same final DEF as the main build"
-signoff_pass,2026-12-24,183ba4f,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,1511210,"whole sign-off run: SIGNOFF PASS, 29 passed; runs/signoff.rst"
+signoff_pass,2026-12-24,183ba4f,"2 lanes, 80,724 cells",final,0.388,0.00,0.101,,0,1511210,"whole sign-off run: SIGNOFF PASS, 29 passed; runs/signoff_third.rst"
 equiv_dont_care,2026-12-23,92de517,"2 lanes, 80,724 cells",synth and final,,,,,,,"equivalence proofs: undecided while the reference's x were free values; proved with x as don't-care, synthesized netlist 303 s, final netlist 94 s; a one-cell fault not passed; tools/equivalence.rst"
+h1_macro_hold,2026-12-24,96923aa,"2 lanes, 80,915 cells",final,0.040,0.00,0.090,2755,0,,"RTL with the macro hold, flow of 0d15ed3 (outline one row taller); sign-off slack, clocks, antenna pass; electrical: 2 clock buffer inputs over (0.765 ns), a trunk routed round a macro; runs/scan_hold.rst"
+h2_wide_clocks,2026-12-24,96923aa,"2 lanes, 80,915 cells",final,0.132,0.00,0.086,,0,,"h1 routed, ECO with the wide clock rule on 3 trunks: clock pins pass; electrical: 4 pins of a repair buffer net over (1.075 ns); not followed"
+h3_frozen_outline,2026-12-24,2674e19,"2 lanes, 80,915 cells",final,,,,521,0,,"core height of the freeze held; flow +0.58 ns; whole sign-off run stopped: crossings failed (synchronizer first stage ahead of a lockup latch)"
+h4_stitch_fix,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,544,0,1480590,"h3 with the first stage moved in its chain; flow +0.17 ns"
+signoff_hold,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,,0,1480590,"whole sign-off run of h4: SIGNOFF PASS, 29 passed; runs/signoff.rst"

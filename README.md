@@ -16,27 +16,27 @@ two lanes (LANES = 2), about 81,000 cells and 14 SRAM macros, laid out flat.
 
 The block is **signed off**: the whole sign-off run (`signoff run`, record in
 [runs/signoff.rst](runs/signoff.rst), `runs/signoff.csv`) on the routed
-layout of commit 183ba4f (RTL of 6cf027b) ended SIGNOFF PASS with 29 checks
+layout of commit d831b32 (RTL of 96923aa) ended SIGNOFF PASS with 29 checks
 passed. The figures come from that run unless the row names another.
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.388 ns (every mode and corner met; tt +2.19 ns, ff +2.99 ns) | sign-off run |
-| hold at ff_n40C_1v95 | no negative slack | +0.101 ns (shift +0.101 ns) | sign-off run |
-| scan shift at 25 MHz, 16 chains | 40 ns | setup +1.90 ns, hold +0.10 ns; chains 0 to 14 of 1,259 to 1,260 flops, chain 15 of 623 | sign-off run, `make scan-shift` |
-| clock slew | 150 ps at tt | 114.6 ps worst; latency 6.16 ns, skew 0.67 ns | sign-off run (clocks) |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.051 ns (every mode and corner met; tt +2.26 ns, ff +3.04 ns) | sign-off run |
+| hold at ff_n40C_1v95 | no negative slack | +0.084 ns (shift +0.084 ns) | sign-off run |
+| scan shift at 25 MHz, 16 chains | 40 ns | setup +2.36 ns, hold +0.084 ns; chains 0 to 14 of 1,259 to 1,260 flops, chain 15 of 623; all 28 macro selects held high | sign-off run, `make scan-shift` |
+| clock slew | 150 ps at tt | 107.3 ps worst; latency 6.51 ns, skew 0.89 ns | sign-off run (clocks) |
 | slew and capacitance | cells' limits | no pin over at any corner | sign-off run (electrical) |
 | hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | bench `+test=workload` |
-| size | about 90,000 cells | 80,724 cells at LANES = 2 (133,593 at LANES = 4) | synthesis |
-| outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,573 um (8.73 mm2), 1.32:1, 58% start, 64.7% routed | sign-off run |
+| size | about 90,000 cells | 80,915 cells at LANES = 2 (133,593 at LANES = 4, before the macro hold) | synthesis |
+| outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,573 um (8.73 mm2), 1.32:1, 58% start (held since the RTL freeze, 58.01% now), 64.4% routed | sign-off run |
 | pins | packets and clocks west, scan south | all on their edges | `make check-floorplan`, pin order |
 | layers | signals met1 to met4 | no signal wire above met4; 0 opens, 0 shorts, 0 router violations | sign-off run (routing) |
-| static IR drop | 3% per rail | 0.91% (14.5 mV) on vccd1, 0.83% on vssd1, at 233 mW (estimate) | sign-off run (ir) |
+| static IR drop | 3% per rail | 0.90% (14.5 mV) on vccd1, 0.84% on vssd1, at 233 mW (estimate) | sign-off run (ir) |
 | DRC and LVS | clean | clean | sign-off run |
 | antenna | none | no net over the ratio | sign-off run (antenna) |
-| equivalence | netlists equal to the RTL | synthesized netlist and final netlist (scan held) proved | `make equiv equiv-final` in the CI run of 183ba4f (whole CI 53 min, clean checkout, same final DEF) |
+| equivalence | netlists equal to the RTL | synthesized netlist and final netlist (scan held) proved | `make equiv equiv-final` on the netlists of d831b32 |
 | port check, 16 back-to-back hops | bit-identical | identical, 528 words | `make port-compare` on the routed netlist |
 | port check, kits apart | no cell of the other kit | passes | `make port-kits` |
 
@@ -44,20 +44,18 @@ typical-only model and are estimates.
 
 Closed: timing in every mode at every corner, the electrical limits, the
 clocks, DRC, LVS, antenna, routing and IR drop at sign-off, and the
-project's own checks on the final layout (scan shift through all 16 chains,
-the four-state run, the floorplan check, both port checks and both
-equivalence proofs). The last closure steps changed the ECO stage alone:
-extraction with the kit's cut resistances, the swap of `and2_0` (npc.2) for
-`and2_1`, and the move of long nets near the slew limit to met3 and met4
-([runs/closure.rst](runs/closure.rst)).
+project's own checks on the final layout (scan shift through all 16 chains
+with every macro held deselected, the four-state run, the floorplan check,
+both port checks and both equivalence proofs). The last change deselects
+every SRAM while `scan_en` is high, so a scan shift no longer writes the
+memories at random ([runs/scan_hold.rst](runs/scan_hold.rst)). Setup at ss
+is met by 0.051 ns, against 0.388 ns on the layout before that change.
 
 Open, each in `signoff/pending` or the design review table:
 
 * the locked IR-drop limit gives the block the whole 3% per rail, although
   the chip's grid drops on top of it; the block holds itself to half
   (integration notes) and is listed for that reason;
-* in scan shift the SRAM selects follow the shifted state, and nothing holds
-  them;
 * the RTL can read past the end of four lane arrays from index states that
   operation never reaches, so the equivalence proofs take those reads as
   don't-care.
@@ -65,8 +63,9 @@ Open, each in `signoff/pending` or the design review table:
 RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
 section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
 3,983,539 um2, a core of 3,372.72 x 2,551.36 um and a die of 3,392.96 x
-2,573.12 um at the 58% starting utilization. Every change after it was to
-the layout flow.
+2,573.12 um at the 58% starting utilization. One RTL change followed, at
+96923aa, for the scan shift check's finding (design review, row D6): 80,915
+cells of 1,008,236 um2, in the same outline, which the floorplan now holds.
 
 ## Building and testing
 
