@@ -59,6 +59,10 @@ Open, each in `signoff/pending` or the design review table:
 * the RTL can read past the end of four lane arrays from index states that
   operation never reaches, so the equivalence proofs take those reads as
   don't-care.
+* the ECO stage reads no slew after its last reroute, so a net that the
+  router lengthens there is seen first at sign-off (a repair buffer's net at
+  1.075 ns in run h2 of [runs/scan_hold.rst](runs/scan_hold.rst)); the
+  signed-off layout has no such net.
 
 RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
 section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
