@@ -58,8 +58,11 @@ before the repair rounds. On h1's routed database (h2) three trunks took it
 (0.699, 0.677 and 0.616 ns in the flow) and no clock pin was over at
 sign-off. h2 still failed electrical, on a signal net driven by a repair
 buffer (``rebuffer14546``, 1.075 ns), which the ECO had not listed as near
-the limit. The ECO reads no slew after its last reroute, in which the router
-can lengthen a neighbour's wire, so such a net is seen first at sign-off.
+the limit. Its two pins lie 192 um apart, and its wire was 191 um in the
+routed database and 554 um after the ECO, which did not list it when it read
+the slews before its long-net move. The ECO reads no slew after its last
+reroute, in which the router lengthened this neighbour's wire, so such a net
+is seen first at sign-off.
 That net was not followed further, because h3 replaced the layout.
 
 h3 holds the core height of the RTL freeze (``CORE_HEIGHT``), so the outline
