@@ -36,7 +36,7 @@ typical-only model and are estimates.
 | static IR drop | 3% per rail | 0.90% (14.5 mV) on vccd1, 0.84% on vssd1, at 233 mW (estimate) | sign-off run (ir) |
 | DRC and LVS | clean | clean | sign-off run |
 | antenna | none | no net over the ratio | sign-off run (antenna) |
-| equivalence | netlists equal to the RTL | synthesized netlist and final netlist (scan held) proved | `make equiv equiv-final` on the netlists of d831b32 |
+| equivalence | netlists equal to the RTL | synthesized netlist and final netlist (scan held) proved | `make equiv equiv-final` in the CI run of d831b32 (whole CI 56 min, clean checkout, same final DEF as the sign-off run) |
 | port check, 16 back-to-back hops | bit-identical | identical, 528 words | `make port-compare` on the routed netlist |
 | port check, kits apart | no cell of the other kit | passes | `make port-kits` |
 
