@@ -5,8 +5,11 @@ kit = "sky130hd"
 # Planned size, as a ceiling: twice the estimate of 90,000 cells
 cells = 180000
 
+# Static drop per rail: the block's share of the specification's 3%, since
+# the chip's grid drops on top of it between its supply and the block's
+# strap ends (Beamformer integration notes, Supplies)
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 # Functional clocks
 [[timing.clock]]
@@ -58,3 +61,9 @@ max = 3500
 
 [[goal]]
 figure = "bench_hop_cycles"
+
+# Outline of the RTL freeze: the frozen netlist's cells and the 14 macros at
+# the 58% starting utilization, 3,392.96 x 2,573.12 um of die
+[[goal]]
+figure = "die_area_um2"
+max = 8731000
