@@ -23,13 +23,103 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates at their registers
+# The placer leaves every gate in the spine beside the logic of its enable,
+# 1 mm from a lane's registers, and the builder then spans that distance
+# below the gate twice (root to lane gate, lane gate to lane). Each gate goes
+# to the register nearest the mean position of its loads, the innermost
+# gates first, so that the distance lies above the gates where every path
+# shares it. The root gate stays beside its enable logic (ROOT_GATE_PLACE =
+# kept): moved to the mean of all the registers below it (sinks), its tree
+# came out 0.6 ns later at the lane ends (layout ec1 against ec2).
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
+}
+
+proc is_gate {inst} {
+  set name [[$inst getMaster] getName]
+  foreach pattern $::env(CLOCK_GATE_MASTERS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc register_spread {gate} {
+  set registers {}
+  foreach load [gate_loads $gate] {
+    if {[is_gate $load]} {
+      lappend registers {*}[register_spread $load]
+    } elseif {[is_register $load]} {
+      lappend registers $load
+    }
+  }
+  return $registers
+}
+
+proc move_to_registers {gate registers} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set mean_x [expr {$sum_x / [llength $registers]}]
+  set mean_y [expr {$sum_y / [llength $registers]}]
+  set nearest ""
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  lassign [$nearest getLocation] x y
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "cts: %s from %.0f %.0f to %.0f %.0f, %d registers" [$gate getName] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $registers]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} { lappend gates $inst }
+}
+set outer {}
+foreach gate $gates {
+  set inner 1
+  foreach load [gate_loads $gate] {
+    if {[is_gate $load]} { set inner 0 }
+  }
+  if {$inner} {
+    set registers {}
+    foreach load [gate_loads $gate] {
+      if {[is_register $load]} { lappend registers $load }
+    }
+    move_to_registers $gate $registers
+  } else {
+    lappend outer $gate
+  }
+}
+if {$::env(ROOT_GATE_PLACE) eq "sinks"} {
+  foreach gate $outer { move_to_registers $gate [register_spread $gate] }
+}
+detailed_placement
+
 # Trees of clk_core and clk_audio
 # Gated branches (root, engine, command, lanes) are balanced against the
 # free-running registers by the builder.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO)
 estimate_parasitics -placement
 
 # Leaf nets below a clock net, through the tree's buffers but never through

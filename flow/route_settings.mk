@@ -13,6 +13,9 @@ export FILL_CELLS        ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky1
 export DECAP_CELLS       ?= sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
 # Clock tree
+export CLOCK_GATE_MASTERS ?= sky130_fd_sc_hd__sdlclkp_*
+export CLOCK_GATE_OUTPUT  ?= GCLK
+export ROOT_GATE_PLACE    ?= kept
 export CTS_BUFFERS       ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW      ?= 0.15
 export CTS_MAX_SLEW      ?= 0.2
@@ -20,6 +23,10 @@ export CTS_MACRO_BUFFER  ?= sky130_fd_sc_hd__clkbuf_8
 export CTS_MACRO_DRIVER  ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE  ?= 20
 export CTS_CLUSTER_SPAN  ?= 80
+# Slew aim of the tree's inner levels at 0.8/0.6 of the default: fewer
+# levels below the lane gates (layout ec5 against ec2 at the tree: 0.65 ns
+# of flow setup slack after the ECO against 0.50)
+export CTS_LOAD_RATIO    ?= 0.8
 export HOLD_MARGIN       ?= 0.1
 export CTS_SETUP_MARGIN  ?= 0.1
 
@@ -42,6 +49,11 @@ export ECO_SLEW_MARGIN    ?= 10
 export ECO_CAP_MARGIN     ?= 10
 export ECO_HOLD_MARGIN    ?= 0.08
 export ECO_ANTENNA_ROUNDS ?= 3
+# Final limit check: the 0.75 ns slew limit of the constraints, tightened by
+# the 12% more slew that sign-off's extraction read on the same wires
+export MAX_TRANSITION        ?= 0.75
+export ECO_FINAL_SLEW_MARGIN ?= 12
+export ECO_LIMIT_ROUNDS      ?= 2
 # Long nets at 85% of the cells' 0.75 ns slew limit at ss go to met3 and met4
 export ECO_LAYER_LENGTH   ?= 200
 export ECO_LAYER_SLEW     ?= 0.64
@@ -51,12 +63,6 @@ export ECO_CLOCK_SLEW     ?= 0.60
 export ECO_CLOCK_NDR      ?= eco_clock_wide
 export ECO_CLOCK_NDR_WIDTH   ?= *2
 export ECO_CLOCK_NDR_SPACING ?= *2
-# and2_0's npc layer lies within 0.27 um of both its edges, so it breaks
-# npc.2 beside 65 other cells. Every such abutment in the kit involves and2_0
-# or conb_1 (scripts/npc_abutment.py). The ECO turns each and2_0 into an
-# and2_1 of the same outline and uses it no more.
-export ECO_NPC_CELL       ?= sky130_fd_sc_hd__and2_0
-export ECO_NPC_SWAP       ?= sky130_fd_sc_hd__and2_1
 
 # Layer values for global-route estimates, in kohm and pF per um, fitted to
 # the extraction of the routed layout (max RC slow, min RC fast)

@@ -87,6 +87,43 @@ proc macro_capture_pins {inst port} {
   lmap register $registers { clock_pin_name $register }
 }
 
+# Branches of the clocks: each clock port's own net and each clock gate's
+# output, as name, net and gate
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach port {clk_core clk_audio} {
+    lappend branches $port [$block findNet $port] ""
+  }
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend branches [$inst getName] [$output getNet] $inst
+  }
+  return $branches
+}
+
+# Registers clocked from a net through the tree's buffers and inverters,
+# never through a gate
+proc branch_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
+      if {[is_register $inst]} { lappend registers $inst; continue }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+      }
+    }
+  }
+  return $registers
+}
+
 proc write_clock_report {file_name scenes} {
   set stream [open $file_name w]
   set block [ord::get_db_block]
@@ -108,6 +145,23 @@ proc write_clock_report {file_name scenes} {
         puts $stream [format "%-44s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $label $scene $count $mean $min $max [expr {$max - $min}]]
       }
     }
+  }
+
+  puts $stream ""
+  puts $stream [format "%-44s %6s %8s %8s %8s %8s %8s" "branch (late slow, early fast)" count gate slow_min slow_max fast_min fast_max]
+  foreach {name net gate} [clock_branches] {
+    set late {}
+    set early {}
+    foreach register [branch_registers $net] {
+      set pin [get_pins [clock_pin_name $register]]
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} continue
+    set gate_time "-"
+    if {$gate ne ""} { set gate_time [format %.3f [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]] }
+    puts $stream [format "%-44s %6d %8s %8.3f %8.3f %8.3f %8.3f" $name [llength $late] $gate_time \
+      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
   }
 
   puts $stream ""
