@@ -13,33 +13,7 @@ set_placement_padding -masters $::env(CELL_PAD_MASTERS) -left 1 -right 1
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITER) -droute_time_limit $::env(DRT_TIME_LIMIT)]
 
-# npc.2 abutments
-# Each and2_0 becomes an and2_1 of the same outline. The pins' shapes differ,
-# so the nets on them lose their wires and are routed again.
 set block [ord::get_db_block]
-set swap_master [[ord::get_db] findMaster $::env(ECO_NPC_SWAP)]
-set swapped_nets [dict create]
-set swapped 0
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(ECO_NPC_CELL)} continue
-  $inst swapMaster $swap_master
-  incr swapped
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set swapped_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $swapped_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-puts "eco: $swapped cells of $::env(ECO_NPC_CELL) swapped, [dict size $swapped_nets] nets routed again"
-detailed_route {*}$route_args -output_drc $reports/9e_swap_drc.rpt -verbose 1
-set_dont_use $::env(ECO_NPC_CELL)
 
 # Worst slew at a net's pins, read from the slow corner's parasitics
 proc worst_pin_slew {net} {
@@ -142,6 +116,39 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_args -output_drc $reports/9e_drc.rpt -verbose 1
 }
+# Slew and capacitance on the final wires
+# The layer move and the antenna rounds route nets again after the repair
+# rounds, and a rerouted net can come out longer (run h2: 191 to 554 um at
+# 1.075 ns). The stage ends on the timer's own limit report at the slow
+# corner, on its last extraction, with the slew limit tightened by the gap
+# measured between this extraction and sign-off's. Pins over it get one more
+# round of repair and routing, and the stage fails if any is left.
+proc limit_violations {name} {
+  global reports
+  extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+  write_spef $::env(LAYOUT_DIR)/spef/$name.spef
+  read_spef -corner slow $::env(LAYOUT_DIR)/spef/$name.spef
+  report_check_types -max_slew -max_capacitance -violators > $reports/$name.rpt
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# The repair rounds here see the tightened limit as the limit itself.
+set_max_transition [expr {$::env(MAX_TRANSITION) * (1.0 - $::env(ECO_FINAL_SLEW_MARGIN) / 100.0)}] [current_design]
+for {set round 1} {1} {incr round} {
+  set over [limit_violations 9e_limits_$round]
+  puts "eco: limit check $round, $over pins over slew or capacitance"
+  if {$over == 0 || $round > $::env(ECO_LIMIT_ROUNDS)} break
+  repair_routed_timing -rounds 1 \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RC_RULES_SLOW)] \
+    -design_args [list -slew_margin 0 -cap_margin $::env(ECO_CAP_MARGIN)] \
+    -route_args $route_args
+}
+set_max_transition $::env(MAX_TRANSITION) [current_design]
+if {$over} {
+  error "eco: $over pins over slew or capacitance after $::env(ECO_LIMIT_ROUNDS) rounds, see $reports/9e_limits_$round.rpt"
+}
+
 check_placement
 check_antennas -report_file $reports/9e_antenna.rpt
 detailed_route -check_only -output_drc $reports/9e_drc_check.rpt

@@ -31,25 +31,25 @@ equiv-final: $(EQUIV_FINAL_DIR)/passed
 
 # Content stamps
 # The stamp is rewritten only when the hashes differ, so its date moves with
-# the content of the inputs alone.
-define content_stamp
+# the content of the inputs alone. Its scratch copy is named by the shell's
+# process, since the CI lanes may stamp at the same time.
+define synth_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@echo "$(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$; echo "$(2)" >> $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
+	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
 
 $(SYNTH_LANES4_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 4)
+	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 4)
 
 $(SYNTH_UNITS_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
+	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
 
 $(SYNTH_IHP_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_COMMON) $(SYNTH_RTL_IHP),lanes $(SYNTH_LANES))
+	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL_IHP),lanes $(SYNTH_LANES))
 
 FORCE:
 
@@ -83,10 +83,8 @@ $(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
 # so it runs in the real folder with its inputs one level down. Only its exit
 # code 0 is a proof.
 #
-# The reference holds x where the RTL reads past the end of a lane array and
-# in the defaults of its case muxes. The job lets such an x take the value
-# that the netlist has (golden_x: dont_care). Taken as a free value instead,
-# it left the proof without an answer at the end of its budget.
+# The RTL reads no array past its end (design review D13), so an x in the
+# reference is a free value (golden_x: free), never the netlist's.
 define equiv_job
 	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv.yaml > $(1)/job.yaml
 	$(if $(2),echo '$(2)' >> $(1)/job.yaml)
