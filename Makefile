@@ -41,11 +41,12 @@ $(MACRO_LIB): scripts/sram_liberty.sh
 LAYOUT_COMMON := $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE) $(wildcard constraints/*.sdc) $(MACRO_LIB)
 
 # $(call content_stamp,INPUTS): sha256 of a stage's inputs, rewritten only
-# when it differs, so that a stage reruns on new content and not on new dates
+# when it differs, so that a stage reruns on new content and not on new dates.
+# The scratch copy is named by the shell's process, since CI runs lanes side
+# by side.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(FLOW_DIR)/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) stamp-force

@@ -1,41 +1,60 @@
 # Continuous integration: the function checks, the flow at full size as far as
 # it goes, the early constraint check on the placed layout, equivalence of the
 # flow's last netlist, and the project's own floorplan and kit checks.
+#
+# Three lanes run side by side within the 15 cores, each with its thread
+# count fixed: the function checks (7), the layout lane (synthesis, the flow
+# at 4 threads, then the checks on its results) and the side lane (the proof
+# of the synthesized netlist at 4 threads, the reference synthesis and the
+# kit checks), which starts once synthesis is done.
 
 CI_DIR := $(BUILD)/ci
 CI_PLACED ?= 6_placed
 CI_FINAL ?= 10_final
+CI_FUNCTION_JOBS ?= 7
+CI_CHECK_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout ci-own ci-equiv
+.PHONY: ci ci-build ci-function ci-flow ci-early ci-layout ci-own ci-equiv ci-side ci-after-flow
 
-ci: ci-function ci-flow ci-early ci-layout ci-own ci-equiv
+ci:
+	@mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/began
+	$(MAKE) -j2 ci-function ci-build
+	@echo "CI SECONDS $$(( $$(date +%s) - $$(cat $(CI_DIR)/began) ))"
 
 ci-function:
-	signoff run signoff/beamformer.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+	signoff run signoff/beamformer.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/function
 
-ci-flow:
+ci-build:
 	$(MAKE) synth
+	$(MAKE) -j2 ci-flow ci-side
+
+# Layout lane
+ci-flow:
 	$(MAKE) layout
 	$(MAKE) final
 	python3 scripts/check_pending.py $(LAYOUT_DIR)/$(CI_FINAL).log signoff/pending
 	@mkdir -p $(CI_DIR)
 	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def $(CI_DIR)/power_sources.toml
 	cmp $(CI_DIR)/power_sources.toml signoff/power_sources.toml
+	$(MAKE) -j3 ci-early ci-layout ci-after-flow
 
-ci-early: ci-flow
-	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_PLACED).def -j 8 --out $(CI_DIR)/early
+ci-early:
+	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_PLACED).def -j $(CI_CHECK_JOBS) --out $(CI_DIR)/early
 
-ci-layout: ci-flow
-	signoff run signoff/beamformer.toml --only placement,macros,grid,routing,antenna -j 8 --out $(CI_DIR)/layout
+ci-layout:
+	signoff run signoff/beamformer.toml --only placement,macros,grid,routing,antenna -j $(CI_CHECK_JOBS) --out $(CI_DIR)/layout
 
-ci-own: ci-flow
-	$(MAKE) synth-ihp
-	$(MAKE) check-floorplan check-floorplan-bad port-kits port-kits-bad
-	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
-
-ci-equiv: ci-flow
-	$(MAKE) equiv
+ci-after-flow:
+	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equiv-final
+
+# Side lane, beside the layout
+ci-side:
+	$(MAKE) equiv
+	$(MAKE) synth-ihp
+	$(MAKE) port-kits port-kits-bad
+	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 
 # Whole sign-off: every stage from a clean checkout to GDS, the sign-off
 # command in full, and the project's own checks on the final netlist.
