@@ -51,3 +51,4 @@ h2_wide_clocks,2026-12-24,96923aa,"2 lanes, 80,915 cells",final,0.132,0.00,0.086
 h3_frozen_outline,2026-12-24,2674e19,"2 lanes, 80,915 cells",final,,,,521,0,,"core height of the freeze held; flow +0.58 ns; whole sign-off run stopped: crossings failed (synchronizer first stage ahead of a lockup latch)"
 h4_stitch_fix,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,544,0,1480590,"h3 with the first stage moved in its chain; flow +0.17 ns"
 signoff_hold,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,,0,1480590,"whole sign-off run of h4: SIGNOFF PASS, 29 passed; runs/signoff.rst"
+paths_h4,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,,0,1480590,"h4 timed path by path with sign-off's parasitics, worst paths by class; the flow's extraction read +0.168 ns from 9% less coupling capacitance; runs/worst_paths.rst"

@@ -84,6 +84,7 @@ Everything is built under `build/` from a clean checkout.
 | `make layout` | floorplan, scan, power grid, placement and scan stitch to `build/layout/6_placed.odb` |
 | `make final` | clock tree, routing, the ECO stage, fill and GDS to `build/layout/final.def` and `final.gds` |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
+| `make worst-paths` | the worst setup and hold paths of every mode by class, on a routed layout with a sign-off run's parasitics ([runs/worst_paths.rst](runs/worst_paths.rst)) |
 
 ## Contents
 
