@@ -63,6 +63,12 @@ export ECO_CLOCK_SLEW     ?= 0.60
 export ECO_CLOCK_NDR      ?= eco_clock_wide
 export ECO_CLOCK_NDR_WIDTH   ?= *2
 export ECO_CLOCK_NDR_SPACING ?= *2
+# and2_0's npc layer lies within 0.27 um of both its edges, so it breaks
+# npc.2 beside 65 other cells. Every such abutment in the kit involves and2_0
+# or conb_1 (scripts/npc_abutment.py). The ECO turns each and2_0 into an
+# and2_1 of the same outline and uses it no more.
+export ECO_NPC_CELL       ?= sky130_fd_sc_hd__and2_0
+export ECO_NPC_SWAP       ?= sky130_fd_sc_hd__and2_1
 
 # Layer values for global-route estimates, in kohm and pF per um, fitted to
 # the extraction of the routed layout (max RC slow, min RC fast)

@@ -16,10 +16,7 @@ export MACRO_MASTER  ?= sky130_sram_2kbyte_1rw1r_32x512_8
 export SITE          ?= unithd
 export TAP_CELL      ?= sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL      ?= sky130_fd_sc_hd__conb_1
-# and2_0's npc layer lies within 0.27 um of both its edges, so it breaks
-# npc.2 beside 65 other cells; every such abutment in the kit involves and2_0
-# or conb_1 (scripts/npc_abutment.py). Synthesis and every repair leave it out.
-export DONT_USE      ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__and2_0
+export DONT_USE      ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
 
 # Floorplan
 export CORE_UTILIZATION ?= 58
