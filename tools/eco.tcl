@@ -13,7 +13,33 @@ set_placement_padding -masters $::env(CELL_PAD_MASTERS) -left 1 -right 1
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITER) -droute_time_limit $::env(DRT_TIME_LIMIT)]
 
+# npc.2 abutments
+# Each and2_0 becomes an and2_1 of the same outline. The pins' shapes differ,
+# so the nets on them lose their wires and are routed again.
 set block [ord::get_db_block]
+set swap_master [[ord::get_db] findMaster $::env(ECO_NPC_SWAP)]
+set swapped_nets [dict create]
+set swapped 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(ECO_NPC_CELL)} continue
+  $inst swapMaster $swap_master
+  incr swapped
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set swapped_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $swapped_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "eco: $swapped cells of $::env(ECO_NPC_CELL) swapped, [dict size $swapped_nets] nets routed again"
+detailed_route {*}$route_args -output_drc $reports/9e_swap_drc.rpt -verbose 1
+set_dont_use $::env(ECO_NPC_CELL)
 
 # Worst slew at a net's pins, read from the slow corner's parasitics
 proc worst_pin_slew {net} {

@@ -19,8 +19,7 @@ if {$kit eq "sky130"} {
     # The macro's view comes last, from the copy without its 0.04 ns pin limit.
     read_liberty $out/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
     read_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-    # and2_0 breaks the n-well rule npc.2 beside 65 other cells (design review D12)
-    set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__and2_0}
+    set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
     set block_sdc constraints/func.sdc
 } elseif {$kit eq "ihp"} {
     set cell_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
