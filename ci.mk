@@ -3,7 +3,7 @@
 # flow's last netlist, and the project's own floorplan and kit checks.
 #
 # Three lanes run side by side within the 15 cores, each with its thread
-# count fixed: the function checks (7), the layout lane (synthesis, the flow
+# count fixed: the function checks (6), the layout lane (synthesis, the flow
 # at 4 threads, then the checks on its results) and the side lane (the proof
 # of the synthesized netlist at 4 threads, the reference synthesis and the
 # kit checks), which starts once synthesis is done.
@@ -11,7 +11,7 @@
 CI_DIR := $(BUILD)/ci
 CI_PLACED ?= 6_placed
 CI_FINAL ?= 10_final
-CI_FUNCTION_JOBS ?= 7
+CI_FUNCTION_JOBS ?= 6
 CI_CHECK_JOBS ?= 4
 
 .PHONY: ci ci-build ci-function ci-flow ci-early ci-layout ci-own ci-equiv ci-side ci-after-flow
