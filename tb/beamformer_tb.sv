@@ -16,6 +16,12 @@ module beamformer_tb;
   localparam int REG_PACKET_ERRORS = 'hC;
   localparam int REG_FRAMING_ERRORS = 'hD;
 
+  // Core cycles of a hop from its start to the end of its overlap-add. Every
+  // phase has a fixed length whatever the data, so with tx_ready high the
+  // count changes only with the schedule. Back-pressure on tx lengthens it.
+  localparam int SCHEDULE_CYCLES_2 = 3209;
+  localparam int SCHEDULE_CYCLES_4 = 2583;
+
   localparam int TX_LOOSE = 0;
   localparam int TX_EXACT = 1;
   localparam int TX_PAD = 2;
@@ -163,6 +169,10 @@ module beamformer_tb;
   int case_tx_count;
   string case_name;
   int lanes = 4;
+
+  function automatic int schedule_cycles();
+    return lanes == 2 ? SCHEDULE_CYCLES_2 : SCHEDULE_CYCLES_4;
+  endfunction
 
   function automatic bit file_exists(string path);
     int handle;
@@ -787,6 +797,8 @@ module beamformer_tb;
     read_registers(what);
     if (registers[REG_HOP_COUNT] != 32'(hops))
       fail($sformatf("%s: HOP_COUNT is %0d, expected %0d", what, registers[REG_HOP_COUNT], hops));
+    if (hops > 0 && tx_stall_percent == 0 && registers[REG_HOP_CYCLES] != 32'(schedule_cycles()))
+      fail($sformatf("%s: HOP_CYCLES is %0d, the schedule takes %0d", what, registers[REG_HOP_CYCLES], schedule_cycles()));
   endtask
 
   task automatic run_case(string name, int slow_factor);
