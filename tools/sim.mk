@@ -91,3 +91,50 @@ four-state-bad:
 	@echo "four_state rejected the netlist with the rx cut toggle's reset cut, as it must"
 
 port-bad: port-kits-bad port-compare-bad four-state-bad
+
+# The whole testbench on the RTL in the simulator, one run for each plusargs
+# entry of design.json, each writing the activity of every net of the block.
+# The lane index check is bound in here, because sign-off's runs of the bench
+# take the block at its pins only.
+BENCH_DIR ?= build/bench
+BENCH_CHECKS := tb/lane_index_check.sv
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+RTL_FILES = $(call design_field,*design["files"])
+BENCH_FILES = $(call design_field,*design["bench"]["files"])
+BENCH_TOP = $(call design_field,design["bench"]["top"])
+BENCH_PERIOD = $(call design_field,design["clocks"][0]["period_ns"])
+BENCH_SIM := poppy sim --threads 3 --build-threads 3 --cache $(BENCH_DIR)/cache
+BENCH_CELLS := -DFUNCTIONAL -DUNIT_DELAY= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(SKY130_MODELS)/primitives.v $(SKY130_MODELS)/sky130_fd_sc_hd.v
+
+.PHONY: bench-sim toggle-coverage index-check-bad
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d + | tr ' ' ,); \
+	  $(BENCH_SIM) $(BENCH_CELLS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) \
+	    --activity $(BENCH_DIR)/$$name.saif --activity-scope $(BENCH_TOP).dut > $(BENCH_DIR)/$$name.log 2>&1 || status=1; \
+	  echo "$$name: $$(grep -h '^BENCH' $(BENCH_DIR)/$$name.log | tail -1)"; \
+	done < $(BENCH_DIR)/runs.txt; exit $$status
+
+# Bits of the block's nets that rose and fell in some run
+toggle-coverage: bench-sim
+	python3 scripts/toggle_coverage.py $(BENCH_DIR)/*.saif --rtl $(RTL_FILES) --uncovered $(BENCH_DIR)/untoggled.txt | tee $(BENCH_DIR)/toggle.txt
+
+# The lane index check must stop a lane that writes past its history.
+INDEX_BAD_DIR := $(BENCH_DIR)/index_bad
+
+index-check-bad:
+	@mkdir -p $(INDEX_BAD_DIR)
+	sed -f tests/cases/lane_history_index_past_end.sed rtl/lane.v > $(INDEX_BAD_DIR)/lane.v
+	@! cmp -s rtl/lane.v $(INDEX_BAD_DIR)/lane.v || \
+	  (echo "lane_history_index_past_end.sed changed nothing in rtl/lane.v"; exit 1)
+	@if $(BENCH_SIM) $(BENCH_CELLS) $(filter-out rtl/lane.v,$(RTL_FILES)) $(INDEX_BAD_DIR)/lane.v $(BENCH_FILES) $(BENCH_CHECKS) \
+	    --top $(BENCH_TOP) +test=malformed +period_ns=$(BENCH_PERIOD) > $(INDEX_BAD_DIR)/run.log 2>&1; then \
+	  echo "the bench passed a lane that writes past its history"; exit 1; fi
+	@grep -q 'lane index check: .*history\[1[2-5]\] written' $(INDEX_BAD_DIR)/run.log || \
+	  (grep -v warning $(INDEX_BAD_DIR)/run.log | head -20; echo "the bench failed without the lane index check"; exit 1)
+	@grep -m 1 'lane index check' $(INDEX_BAD_DIR)/run.log
+	@echo "the lane index check rejected the lane that writes past its history, as it must"
