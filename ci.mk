@@ -5,8 +5,9 @@
 # Three lanes run side by side within the 15 cores, each with its thread
 # count fixed: the function checks (7), the layout lane (synthesis, the flow
 # at 4 threads, then the checks on its results) and the side lane (the proof
-# of the synthesized netlist at 4 threads, the reference synthesis and the
-# kit checks), which starts once synthesis is done.
+# of the synthesized netlist at 4 threads, the reference synthesis, the kit
+# checks and the bench on the RTL in the simulator with the lane index check
+# at 3 threads), which starts once synthesis is done.
 
 CI_DIR := $(BUILD)/ci
 CI_PLACED ?= 6_placed
@@ -55,6 +56,7 @@ ci-side:
 	$(MAKE) synth-ihp
 	$(MAKE) port-kits port-kits-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
+	$(MAKE) bench-sim index-check-bad
 
 # Whole sign-off: every stage from a clean checkout to GDS, the sign-off
 # command in full, and the project's own checks on the final netlist.
