@@ -10,10 +10,10 @@ module lane_index_check (
   input logic [1:0] tap_from_re,
   input logic [1:0] tap_from_im,
   input logic [1:0] power_ref,
-  input logic [3:0] filter_entry,
+  input logic [4:0] filter_index,
   input logic [1:0] reference_new,
   input logic [1:0] reference_index,
-  input logic [3:0] update_entry,
+  input logic [4:0] update_index,
   input logic [1:0] write_ref,
   input logic       write_history
 );
@@ -29,8 +29,11 @@ module lane_index_check (
              array, index, access, phase, words);
   endtask
 
-  // Each access is checked in the cycles in which the lane's own condition
-  // selects it, the same for the _re and _im array of a pair.
+  // Each access is checked in the phases whose value the lane uses, the same
+  // for the _re and _im array of a pair. The operand muxes hold their branch
+  // beyond those phases, and there a lane without index bounds points past
+  // an array (reference_re[3] in phase 39, steer_re[3] in phases 7, 35 and
+  // 39), but the operands taken there are dropped before any result.
   always @(posedge clk) begin
     if (rst_n) begin
       // history written from the bank
@@ -44,11 +47,11 @@ module lane_index_check (
         check("history", "read for the old power", {power_ref, 2'd0}, HISTORY_WORDS);
       if (phase >= 6'd12 && phase <= 6'd14)
         check("reference", "read for the new power", power_ref, REFERENCE_WORDS);
-      if (phase >= 6'd15) begin
-        if (filter_entry[1:0] == 2'd0)
-          check("reference", "read as tap 0", filter_entry[3:2], REFERENCE_WORDS);
+      if (phase >= 6'd15 && phase <= 6'd38) begin
+        if (filter_index[1:0] == 2'd0)
+          check("reference", "read as tap 0", filter_index[3:2], REFERENCE_WORDS);
         else
-          check("history", "read as a filter tap", filter_entry, HISTORY_WORDS);
+          check("history", "read as a filter tap", filter_index[3:0], HISTORY_WORDS);
       end
 
       // new references
@@ -56,10 +59,10 @@ module lane_index_check (
         check("reference", "written", reference_new, REFERENCE_WORDS);
 
       // update operands: steering vectors, then the back taps
-      if (phase >= 6'd11 && phase <= 6'd34)
-        check("back", "read for an update", update_entry, BACK_WORDS);
-      else if (phase != 6'd3 && phase != 6'd4)
+      if (phase <= 6'd2)
         check("steer", "read", reference_index, STEER_WORDS);
+      if (phase >= 6'd11 && phase <= 6'd34)
+        check("back", "read for an update", update_index[3:0], BACK_WORDS);
       if (write_history)
         check("back", "read for the history write", {write_ref, 2'd0}, BACK_WORDS);
     end
@@ -75,10 +78,10 @@ bind lane lane_index_check u_index_check (
   .tap_from_re     (tap_from_re),
   .tap_from_im     (tap_from_im),
   .power_ref       (power_ref),
-  .filter_entry    (filter_entry),
+  .filter_index    (filter_index),
   .reference_new   (reference_new),
   .reference_index (reference_index),
-  .update_entry    (update_entry),
+  .update_index    (update_index),
   .write_ref       (write_ref),
   .write_history   (write_history)
 );
