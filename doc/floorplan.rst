@@ -238,6 +238,12 @@ antenna repair (``8_groute``), detailed route on met1 to met4 (``9_routed``),
 the ECO stage on the routed database (``9_eco``) and fill with the final
 checks (``10_final``).
 
+* Before the tree is built, each clock gate below the root (engine, command
+  and the two lane gates) is moved to the register nearest the mean position
+  of the registers that it drives. The placer had left all four in the
+  spine beside their enable logic, 1 mm from a lane's registers, so the
+  tree spanned that distance below each lane gate. The root gate stays
+  beside its enable logic (see Clock insertion delay below).
 * The tree builder clocks the registers. Each SRAM clock pin is then taken
   off the builder's trees and given a pair of clock buffers of its own: the
   first beside the buffer that drives the feed net of the leaf whose
@@ -259,11 +265,68 @@ checks (``10_final``).
   Long nets (over 200 um) whose slew at ss is still over 0.64 ns, 85% of the
   cells' limit, are moved to met3 and met4, whose resistance per micron is a
   ninth of met1's, and routed again. Antenna repair repeats while a net is
-  over the ratio.
+  over the ratio. The stage ends on the timer's own slew and capacitance
+  report on its last extraction, with the 0.75 ns slew limit tightened by
+  12%, the most that sign-off's extraction was seen to read above this one.
+  A pin over it gets up to two more rounds of repair and routing, and the
+  stage fails if one is left.
 * Every extraction of routed wires sets the kit's cut resistances first
   (9.3 ohm a contact, 4.5 ohm on via, 3.41 ohm on via2 and via3, 0.38 ohm on
   via4), since the platform's technology LEF that the database holds has
   none.
+
+Clock insertion delay
+---------------------
+
+The core clock enters on the west edge (y = 1,306 um) and reaches every
+register through the root gate, and all but 1,234 of them through a second
+gate: the engine's (7,729 registers in the two west columns), the command
+unit's (790) and one gate for each lane (4,576 each, over the east half,
+about 1.4 x 1.1 mm). The farthest register lies about 3.3 mm east and 1.2 mm
+north of the pin.
+
+The insertion delay follows from the distances and the buffers. At
+ss_100C_1v60 a ``clkbuf_16`` takes about 0.2 ns on a short load and 0.35 to
+0.45 ns driving 300 to 600 um of met3 and met4 with its branch loads, and a
+gate about 0.4 ns. The trunk to the far lane end is 4.5 mm, or about eight
+stages of 0.45 ns (3.6 ns), and the two gates add 0.8 ns, so no tree of
+these cells reaches the far registers in less than about 4.4 ns. Every
+other register is then delayed to the same time, since the builder
+balances the branches. A lane needs its own levels to split 4,576 registers
+into clusters of 20: 229 clusters, joined in twos to fours, take six levels
+above the leaf buffers.
+
+With every gate in the spine, each lane gate was clocked at the depth of the
+root's registers (2.8 to 3.3 ns) and its tree then spanned the 1 mm from the
+spine to the lane (3.2 ns in eight levels). The registers were clocked at
+6.08 to 6.63 ns at the tree stage and 6.51 ns at sign-off. With the gates at
+their registers and the inner levels built at a load ratio of 0.8, the tree
+stage gives (netlist of d831b32):
+
+===============================  =========  ============  ==============
+Branch (slow corner, estimate)   Registers  Gate clocked  Registers
+===============================  =========  ============  ==============
+root gate                        1,194      1.22 ns       5.88-6.11 ns
+engine gate                      7,729      3.09 ns       6.03-6.15 ns
+command gate                     790        3.83 ns       6.01-6.13 ns
+lane 0 gate                      4,576      3.40 ns       6.01-6.17 ns
+lane 1 gate                      4,575      3.06 ns       6.01-6.10 ns
+clk_core without a gate          40         -             5.80-5.86 ns
+clk_audio                        623        -             2.34-2.36 ns
+===============================  =========  ============  ==============
+
+Sign-off read 6.00 ns of latency and 0.81 ns of skew on that layout, against
+6.51 and 0.89 ns (runs/closure_tree.rst). That is still 1.6 ns over the
+floor above, because the builder splits each lane in twos to fours and
+balances every branch against the slowest. The load ratio gave 0.2 ns more
+latency than the default (5.48 to 5.87 ns at the tree stage) but 0.15 ns
+more setup slack after the ECO stage, and it raised the worst clock slew
+from 107 to 134 ps (limit 150 ps at tt). Moving the root gate to the mean
+position of all its registers made the tree 0.6 ns later (layout ec1),
+since the trunk to the engine's west columns then ran below the gate.
+``make cts`` writes the
+branch table above to ``reports/7_clocks.rpt``, and each later stage to its
+own clock report.
 
 Check
 -----

@@ -115,8 +115,9 @@ the floorplan description (Beamformer floorplan, Power grid).
 The specification allows 3% of static drop per rail, and the drops of the
 chip and the block add. We take half, 1.5% (24 mV at 1.60 V), for the block,
 measured from its strap ends, and leave 1.5% to the chip between its supply
-and those strap ends. The block's estimate (1.1% at 200 mW) and OpenROAD's
-analysis of the placed block (0.33% at 67 mW) lie within that share.
+and those strap ends. Sign-off holds the block to that share, and the whole
+sign-off run of d831b32 measured 0.90% (14.5 mV) on vccd1 and 0.84% on vssd1
+at the workload's 233 mW (an estimate, on the SRAMs' typical model).
 
 Clocks
 ------
@@ -216,7 +217,3 @@ Open
   derates. Every figure through an SRAM is an estimate.
 * Flat timing of the chip with the block's netlist and SPEF, and the
   comparison of the views against it, has not been run.
-* The drop share of 1.5% is not the block's sign-off limit, which the
-  locked limits hold at 3%. The whole sign-off run of d831b32 measured
-  0.90% (14.5 mV) on vccd1 and 0.84% on vssd1 at the workload's 233 mW,
-  inside the share (an estimate, on the SRAMs' typical model).
