@@ -20,7 +20,8 @@ steady band power of 1,000 the noise estimate leaves the floor (1, 94, 157,
 hop. With the stated signs the update converges, because a reference model of
 one canceller reaches a target gain of 0.6 - 0.3j within 300 hops.
 
-Rows D1 to D13 were found later by runs and measurements. They hold the faults
+Rows D1 to D13 were found later by runs and measurements, and rows E1 to E8
+by the closure work that followed the first signed-off layout. They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -411,12 +412,85 @@ mutants found).
        183ba4f
    * - D13
      - Index registers of the lane can address past the end of four arrays
-       (``history_re``, ``reference_re``, ``steer_re``, ``back_re``) in
-       states that operation never reaches. The reads give x, and the
-       equivalence proof stayed undecided while those x were free values.
+       (``history_re``, ``reference_re``, ``steer_re``, ``back_re``). Most
+       such states are never reached, but at phase 39 the filter operand
+       reads ``reference_re[3]`` and loads x into registers that no output
+       uses. The equivalence proof stayed undecided while those x were free
+       values.
      - low
-     - None in the frozen RTL. The proof lets the x take the netlist's value
-       (Equivalence of the netlists with the RTL). Sizing the arrays to a
-       power of two or bounding the indexes would remove the x.
+     - A fix that maps each reference index 3 to 2 and each tap index 12 to
+       15 to 8 to 11 was written and its netlist proved equal to it with x
+       free (295 s). Its netlist crowded the lane channels at placement
+       (runs/closure_tree.rst), so the RTL of d831b32 stands and the proofs
+       let the x take the netlist's value.
      - equivalence proofs of the synthesized and the final netlist
-     - open; both proofs pass (303 s and 94 s)
+     - open; both proofs pass with don't-care x
+   * - E1
+     - Setup at ss was met by 0.051 ns on a clock gate's enable: the
+       register that launches it is clocked 5.85 ns after the gate's own
+       clock pin, because the tree below the gates was 6.5 ns deep.
+     - medium
+     - The worst paths of each mode are read by class on sign-off's
+       parasitics (``make worst-paths``). The gate enables lose the tree
+       below their gate, so the tree was rebuilt (E2). The flow's extraction
+       reads 0.117 to 0.16 ns more slack than sign-off's, from 9% less
+       coupling capacitance, so the ECO stage keeps 0.15 ns in hand.
+     - runs/worst_paths.rst, runs/closure_tree.rst
+     - r1: setup +0.628 ns at ss (was +0.051), hold +0.107 ns; the gate enable is still the worst class. Open: the closure is shown on one netlist only, and the flow's figure still reads over sign-off's
+   * - E2
+     - The four inner clock gates stood in the spine, 1 mm from a lane's
+       registers. Each lane gate was clocked at the depth of the root's
+       registers and its tree then spanned the distance again, 9 to 15
+       levels in all.
+     - medium
+     - Each inner gate is moved to its registers before the tree is built,
+       and the inner levels are built at a load ratio of 0.8. The expected
+       insertion delay is derived in the floorplan (Clock insertion delay).
+     - branch table of the clock report; sign-off clocks and slack
+     - r1: clk_core at the registers 5.57 to 6.36 ns at ss (mean 6.00, was 6.51), sign-off clocks check passed. Open: 1.6 ns over the derived floor
+   * - E3
+     - Row D13 (out-of-range reads).
+     - low
+     - See D13.
+     - equivalence proofs
+     - open, see D13
+   * - E4
+     - and2_0 was kept out only by a swap after routing (D12).
+     - low
+     - Leaving it out at synthesis and every repair changed the netlist, and
+       that netlist crowded the lane channels (runs/closure_tree.rst), so
+       the swap at the ECO stage stays.
+     - sign-off drc check
+     - open: the swap stays; no npc.2 marker in the sign-off run of d831b32; drc not run on r1
+   * - E5
+     - The ECO stage read no slew after its last reroute, and a net
+       lengthened there (191 to 554 um, 1.075 ns) was seen first at
+       sign-off.
+     - medium
+     - The stage ends on the timer's slew and capacitance report on its last
+       extraction with the limit tightened by 12%, repairs and reroutes up
+       to two rounds, and fails if a pin is left over.
+     - ECO stage of every flow run
+     - pass on r1: 4 pins over the tightened limit found and repaired in one round; the check failed the layouts of the held-back netlists (runs/closure_tree.rst)
+   * - E6
+     - The mutant run left survivors within the bars, among them a stuck-at
+       on the audio link synchronizer's second stage and one on the lane
+       enable.
+     - low
+     - The testbench holds every hop to the schedule's cycle count, which
+       kills survivor 93. No test at the ports can kill the other eight
+       (tb/README.rst gives each reason), and the design is not changed.
+     - sign-off mutants check
+     - survivor 93 killed by the hop-cycle check; the other eight are argued equivalent or invisible at the ports (tb/README.rst); control mutants 16 of 20
+   * - E7
+     - CI ran its parts one after another, 48 to 56 minutes.
+     - low
+     - Three lanes side by side with fixed thread counts (``make ci``).
+     - CI run from a clean clone
+     - open: the replica from a clean clone took 44 min beside other runs and its proof ran out of budget under that load (passed in 4 min when run again)
+   * - E8
+     - The README gave no coverage figures.
+     - low
+     - Lines, branches and mutants caught stand in the targets table.
+     - sign-off coverage and mutants checks
+     - lines 99.41%, branches 99.16%, toggles 92.38%, mutants 26 of 30 and 16 of 20 (tb/README.rst)
