@@ -52,3 +52,7 @@ h3_frozen_outline,2026-12-24,2674e19,"2 lanes, 80,915 cells",final,,,,521,0,,"co
 h4_stitch_fix,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,544,0,1480590,"h3 with the first stage moved in its chain; flow +0.17 ns"
 signoff_hold,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,,0,1480590,"whole sign-off run of h4: SIGNOFF PASS, 29 passed; runs/signoff.rst"
 paths_h4,2026-12-24,d831b32,"2 lanes, 80,915 cells",final,0.051,0.00,0.084,,0,1480590,"h4 timed path by path with sign-off's parasitics, worst paths by class; the flow's extraction read +0.168 ns from 9% less coupling capacitance; runs/worst_paths.rst"
+ec5_gates_at_registers,2026-12-24,4b56c79,"2 lanes, 80,915 cells",final,0.493,0.00,0.111,2,0,,"h4 placement; inner clock gates at their registers, load ratio 0.8; no and2_0 swap; flow +0.65 ns; sign-off slack, electrical, clocks only; runs/closure_tree.rst"
+n1_bounded_lane,2026-12-24,4b56c79,"2 lanes, 81,361 cells (lane indexes bounded, no and2_0)",eco,,,,,,,"lane channels crowded at global route (6,411 tracks over after the first passes); ECO limit check failed, 174 pins over 0.66 ns, worst 1.40 ns; held back"
+n2_no_and2_0,2026-12-24,4b56c79,"2 lanes, 81,136 cells (no and2_0)",groute,,,,,,,"lane channels crowded at global route (8,800 tracks over after the first passes); stopped there; held back"
+r1_tree,2026-12-24,35ce296,"2 lanes, 80,915 cells",final,0.628,0.00,0.107,1,0,,"make synth layout final at this commit; ECO limit check repaired 4 pins in one round; sign-off slack, electrical, clocks, power, ir, antenna, routing; runs/closure_tree.rst"

@@ -14,55 +14,78 @@ two lanes (LANES = 2), about 81,000 cells and 14 SRAM macros, laid out flat.
 
 ## Targets and results
 
-The block is **signed off**: the whole sign-off run (`signoff run`, record in
-[runs/signoff.rst](runs/signoff.rst), `runs/signoff.csv`) on the routed
-layout of commit d831b32 (RTL of 96923aa) ended SIGNOFF PASS with 29 checks
-passed. The figures come from that run unless the row names another.
-Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
-typical-only model and are estimates.
+The block was **signed off** on the layout of commit d831b32: the whole
+sign-off run (`signoff run`, record in [runs/signoff.rst](runs/signoff.rst),
+`runs/signoff.csv`) ended SIGNOFF PASS with 29 checks passed. Since then the
+clock tree has been rebuilt with each clock gate at its registers, and the
+layout that commit 35ce296 builds (run r1, the same netlist bit for bit;
+later commits change only the testbench, CI and documents) has been timed
+by sign-off's slack, electrical, clocks, power, IR-drop, antenna and routing
+checks only (`signoff run --only ...`, [runs/closure_tree.rst](runs/closure_tree.rst)).
+No whole sign-off run has been made on it yet. Figures of paths through the
+SRAMs, power and IR drop rest on the SRAMs' typical-only model and are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Signed off (d831b32, whole run) | Current commit (r1, checks named above) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.051 ns (every mode and corner met; tt +2.26 ns, ff +3.04 ns) | sign-off run |
-| hold at ff_n40C_1v95 | no negative slack | +0.084 ns (shift +0.084 ns) | sign-off run |
-| scan shift at 25 MHz, 16 chains | 40 ns | setup +2.36 ns, hold +0.084 ns; chains 0 to 14 of 1,259 to 1,260 flops, chain 15 of 623; all 28 macro selects held high | sign-off run, `make scan-shift` |
-| clock slew | 150 ps at tt | 107.3 ps worst; latency 6.51 ns, skew 0.89 ns | sign-off run (clocks) |
-| slew and capacitance | cells' limits | no pin over at any corner | sign-off run (electrical) |
-| hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | bench `+test=workload` |
-| size | about 90,000 cells | 80,915 cells at LANES = 2 (133,593 at LANES = 4, before the macro hold) | synthesis |
-| outline | rectangle, 1:1 to 1.4:1, 58% start | 3,393 x 2,573 um (8.73 mm2), 1.32:1, 58% start (held since the RTL freeze, 58.01% now), 64.4% routed | sign-off run |
-| pins | packets and clocks west, scan south | all on their edges | `make check-floorplan`, pin order |
-| layers | signals met1 to met4 | no signal wire above met4; 0 opens, 0 shorts, 0 router violations | sign-off run (routing) |
-| static IR drop | 3% per rail | 0.90% (14.5 mV) on vccd1, 0.84% on vssd1, at 233 mW (estimate) | sign-off run (ir) |
-| DRC and LVS | clean | clean | sign-off run |
-| antenna | none | no net over the ratio | sign-off run (antenna) |
-| equivalence | netlists equal to the RTL | synthesized netlist and final netlist (scan held) proved | `make equiv equiv-final` in the CI run of d831b32 (whole CI 56 min, clean checkout, same final DEF as the sign-off run) |
-| port check, 16 back-to-back hops | bit-identical | identical, 528 words | `make port-compare` on the routed netlist |
-| port check, kits apart | no cell of the other kit | passes | `make port-kits` |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.051 ns (tt +2.26, ff +3.04 ns) | +0.628 ns (tt +2.41, ff +3.06 ns) |
+| hold at ff_n40C_1v95 | no negative slack | +0.084 ns | +0.107 ns (every mode) |
+| scan shift at 25 MHz, 16 chains | 40 ns | setup +2.36 ns, hold +0.084 ns; all 28 macro selects held high (`make scan-shift`) | setup +2.65 ns, hold +0.107 ns; all 28 macro selects held high (`make scan-shift`) |
+| clock slew | 150 ps at tt | 107.3 ps; latency 6.51 ns, skew 0.89 ns | 133.2 ps worst; latency 6.00 ns (5.57 to 6.36 ns), skew 0.79 ns, port skew 0.19 ns |
+| slew and capacitance | cells' limits | no pin over at any corner | no pin over at any corner |
+| hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles), bench `+test=workload` | same RTL |
+| size | about 90,000 cells | 80,915 cells at LANES = 2 | same netlist |
+| outline | rectangle, 1:1 to 1.4:1, 58% start; die at most 8,731,000 um2 | 3,393 x 2,573 um (8,730,493 um2), 1.32:1, 58.01% start, 64.4% routed | same outline (8,730,493 um2); 65% at global route by the flow's own report (sign-off's placement check not run) |
+| layers | signals met1 to met4 | no signal wire above met4; 0 opens, 0 shorts, 0 router violations | no signal wire above met4; 0 opens, 0 shorts, 0 router violations |
+| static IR drop | 1.5% per rail (the block's share of 3%) | 0.90% on vccd1, 0.84% on vssd1, at 233 mW (estimate) | 0.91% on vccd1, 0.83% on vssd1 (estimate) |
+| DRC and LVS | clean | clean | not run |
+| antenna | none | no net over the ratio | no net over the ratio |
+| equivalence | netlists equal to the RTL | synthesized and final netlist (scan held) proved | final netlist (scan held) proved (`make equiv-final`); synthesized netlist proved in the CI replica, on its second try |
+| port check, 16 back-to-back hops | bit-identical | identical, 528 words (`make port-compare`) | identical, 528 words (`make port-compare`); `make four-state` 0 unknowns |
+| port check, kits apart | no cell of the other kit | passes (`make port-kits`) | passes (CI replica) |
+| lines and branches covered | 90% | 99.41% of lines (1,179 of 1,186), 99.16% of branches (590 of 595), sign-off coverage check | same RTL and bench |
+| toggles covered | none set | not measured then | 92.38% of bits (21,252 of 23,005), `make toggle-coverage` over the bench's 12 runs; 122 of the lanes' 256 fixed-beam input bits never move |
+| mutants caught | 85% of all, 70% of control | 86.7% of all (26 of 30), 75% of control (15 of 20), sign-off mutants check | 26 of 30 and 16 of 20 with the hop-cycle check (`signoff run --only mutants`, tb/README.rst) |
+| CI time | 30 minutes aimed | 56 minutes, one part after another | 44 min for `make ci` from a clean clone, run beside a layout run and a partial sign-off run on the same cores; under that load the synthesized netlist's proof ran out of its budget, and it passed in 4 min when run again. Not yet timed alone |
 
 ## State
 
-Closed: timing in every mode at every corner, the electrical limits, the
-clocks, DRC, LVS, antenna, routing and IR drop at sign-off, and the
-project's own checks on the final layout (scan shift through all 16 chains
-with every macro held deselected, the four-state run, the floorplan check,
-both port checks and both equivalence proofs). The last change deselects
-every SRAM while `scan_en` is high, so a scan shift no longer writes the
-memories at random ([runs/scan_hold.rst](runs/scan_hold.rst)). Setup at ss
-is met by 0.051 ns, against 0.388 ns on the layout before that change.
+Closed: the whole sign-off run of d831b32 and the project's own checks on
+that layout (scan shift through all 16 chains with every macro held
+deselected, the four-state run, the floorplan check, both port checks and
+both equivalence proofs). Since then:
 
-Open, each in `signoff/pending` or the design review table:
+* The worst paths are read by class on sign-off's parasitics (`make
+  worst-paths`, [runs/worst_paths.rst](runs/worst_paths.rst)). The limit was
+  a clock gate's enable, whose launching register was clocked 5.85 ns after
+  the gate, and the flow's extraction read 0.117 ns more slack than
+  sign-off's, from 9% less coupling capacitance.
+* Each inner clock gate is placed at its registers before the tree is built
+  (Beamformer floorplan, Clock insertion delay). On the same netlist, sign-off
+  setup at ss rose from +0.051 to +0.493 ns (run ec5) and the latency fell
+  from 6.51 to 6.00 ns.
+* The ECO stage ends on the timer's own slew and capacitance report with the
+  limit tightened by 12%, repairs, and fails if a pin stays over.
+* CI runs three lanes side by side.
 
-* the locked IR-drop limit gives the block the whole 3% per rail, although
-  the chip's grid drops on top of it; the block holds itself to half
-  (integration notes) and is listed for that reason;
-* the RTL can read past the end of four lane arrays from index states that
-  operation never reaches, so the equivalence proofs take those reads as
-  don't-care.
-* the ECO stage reads no slew after its last reroute, so a net that the
-  router lengthens there is seen first at sign-off (a repair buffer's net at
-  1.075 ns in run h2 of [runs/scan_hold.rst](runs/scan_hold.rst)); the
-  signed-off layout has no such net.
+Open, each in the design review table (rows D13 and E1 to E8):
+
+* The lane can read past four arrays (row D13). A fix that bounds every
+  index was proved equal to its netlist without don't-care x, but that
+  netlist, and the one without and2_0, crowded the lane channels at
+  placement and failed the ECO stage's limit check (107 nets rerouted over
+  2 mm, slews up to 1.40 ns). Both are held back; the proofs still take the
+  x as don't-care, and and2_0 is still swapped after routing.
+* The placement of the lane channels swings with any netlist change.
+* The flow's own extraction reads 0.12 to 0.16 ns more setup slack than
+  sign-off's, so the ECO stage keeps 0.15 ns in hand rather than the flow
+  reading sign-off's figure.
+* Of the mutant run's nine survivors, a check of the hop's cycle count kills
+  one (control mutants 16 of 20); the other eight change nothing at the
+  ports within the specification, each argued in [tb/README.rst](tb/README.rst),
+  and one of them (the audio link synchronizer's second stage) only a reset
+  shorter than the specified length could show.
+* No whole sign-off run has been made on the layout of the current commit.
 
 RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
 section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
