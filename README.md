@@ -62,7 +62,7 @@ both equivalence proofs). Since then:
   sign-off's, from 9% less coupling capacitance.
 * Each inner clock gate is placed at its registers before the tree is built
   (Beamformer floorplan, Clock insertion delay). On the same netlist, sign-off
-  setup at ss rose from +0.051 to +0.493 ns (run ec5) and the latency fell
+  setup at ss rose from +0.051 to +0.628 ns (run r1) and the latency fell
   from 6.51 to 6.00 ns.
 * The ECO stage ends on the timer's own slew and capacitance report with the
   limit tightened by 12%, repairs, and fails if a pin stays over.
