@@ -58,18 +58,32 @@ ci-side:
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 	$(MAKE) bench-sim index-check-bad
 
-# Whole sign-off: every stage from a clean checkout to GDS, the sign-off
-# command in full, and the project's own checks on the final netlist.
+# Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
+# command at its release bars beside the project's own checks on the final
+# netlist and the hand-off views. The sign-off command's drawn-layout decks
+# run on one core for most of an hour and a half, so the own checks cost no
+# time beside it. Run it alone: the sign-off command takes about 30 GB.
 SIGNOFF_DIR := $(BUILD)/signoff/beamformer
+SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-command signoff-own
 
-signoff: signoff-own
-	signoff run signoff/beamformer.toml -j 8
+signoff:
+	@mkdir -p $(BUILD)
+	@date +%s > $(BUILD)/signoff.began
+	$(MAKE) synth layout final
+	$(MAKE) -j2 signoff-command signoff-own
+	@echo "SIGNOFF SECONDS $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.began) ))"
+
+signoff-command:
+	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)
 
 signoff-own:
-	$(MAKE) synth synth-ihp layout final handoff
+	$(MAKE) synth-ihp handoff handoff-pins-bad
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) equiv-final
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-compare port-compare-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) bench-sim index-check-bad
