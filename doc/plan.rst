@@ -176,50 +176,75 @@ hop's buffer.
 Hop schedule
 ------------
 
-A hop runs its phases in order on one engine, with two overlaps. The lanes
-start on band b as soon as the second pair's unpack has written X_2[b] and
-X_3[b], and the lanes' outputs are packed into the frame buffer as they
-arrive, so the inverse transform can start as soon as the last band is in.
-The pack writes F[bitrev7(k)] and F[bitrev7(128 - k)], which the second
-pair's unpack may still have to read (band 2 writes F[32] and F[63], read at
-k = 32 and k = 63). So the filterbank refuses pack writes until that unpack
-has finished, and the bands that finish earlier wait in the lanes' output
+A hop runs its phases in order on one engine, with two overlaps. The window
+of the second pair runs inside the first pair's unpack, writing each frame
+word just after the unpack has read it. The lanes start on band b as soon as
+the second pair's unpack has written X_2[b] and X_3[b], and the lanes'
+outputs are packed into the frame buffer as they arrive, so the inverse
+transform can start as soon as the last band is in. The pack writes
+F[bitrev7(k)] and F[bitrev7(128 - k)], which the second pair's unpack may
+still have to read (band 2 writes F[32] and F[63], read at k = 32 and
+k = 63). So the filterbank refuses pack writes until that unpack has
+finished, and the bands that finish earlier wait in the lanes' output
 registers and the dispatcher.
 
-=================================  =========  =========  ===================================
-Phase                              LANES = 4  LANES = 2  Note
-=================================  =========  =========  ===================================
-last sample to the history         30         30         FIFO synchronizer and sample write
-analysis window, two pairs         260        260        4 MACs a cycle, 256 points
-forward transforms, two pairs      980        980        448 butterflies each, stage hazards
-first pair's unpack                130        130        one spectrum word a cycle
-lanes (second unpack overlapped)   680        1,320      16 or 32 bands a lane, about 40 cycles a band
-last pack                          10         10         the last band into the frame
-inverse transform                  490        490        448 butterflies
-first 16 samples per ear           40         40         window and overlap-add
-output word to ``tx``              40         40         header, FIFO synchronizer, handshake
-total                              2,660      3,300
-margin to 3,500                    840 (24%)  200 (6%)
-=================================  =========  =========  ===================================
+Every phase has a fixed length whatever the data. The table gives the
+latency, from the last sample accepted on ``rx`` to the first output sample
+accepted on ``tx``, in ``clk_core`` cycles. The counts of the filterbank
+phases follow from the RTL (128 window steps, 448 butterflies, 2 + 128 unpack
+steps, 256 overlap-add steps). The lane phase and the crossings were read
+from workload runs of the testbench on the RTL of the release, the second
+with LANES set to 4 in the top.
 
-The figures are the plan's budgets; the workload run measures the real
-latency (``hop_latency_cycles``) and ``HOP_CYCLES``. The lanes' phase starts
-about 10 cycles into the second unpack, so the second unpack's 130 cycles lie
-inside it.
+==============================================  ===========  ===========  ==========================================
+Phase                                           LANES = 2    LANES = 4    Note
+==============================================  ===========  ===========  ==========================================
+last sample through the receive FIFO            5            5            synchronizer, sample write, hop start
+analysis window, first pair                     129          129          one start cycle and 128 fold points
+forward transform, first pair                   448          448          one butterfly a cycle
+first unpack, with the second pair's window     130          130          two cycles for the last butterflies
+forward transform, second pair                  448          448
+second unpack, until a lane takes band 0        15           15           the dispatcher's four-cycle fetch
+lanes, to the last band packed                  1,323        697          32 or 16 bands a lane, 40 cycles a band
+to the inverse transform                        4            4            pack of the last band
+inverse transform                               448          448
+overlap-add, to the first output sample         12           12           ear 0 of slot 0 into the packet builder
+output header and first sample to ``tx``        49           49           transmit FIFO, synchronizer, handshake
+latency, worst hop of the workload run          3,012        2,385
+margin to 3,500                                 488 (14%)    1,115 (32%)
+``HOP_CYCLES``                                  3,209        2,583
+==============================================  ===========  ===========  ==========================================
+
+The phase rows are those of a typical hop. The two crossings between the
+clocks move by a few cycles with the phase of the clocks (the output crossing
+took 41 to 50 cycles), so the worst hop of the run is one cycle over their
+sum at LANES = 2. The lane phase is 33
+band periods of 40 cycles at LANES = 2 (one front period per band and the last
+band's back period), and 17 at LANES = 4, plus the dispatcher's start of the
+later lanes. ``HOP_CYCLES`` runs from the hop's start to the end of the
+filterbank's work, which at either value of LANES is the overlap-add's last
+write, 7 cycles after its last step: 3,209 = 1 + 128 + 448 + 130 + 448 + 130 +
+1,212 (pack) + 448 + 257 + 7 at LANES = 2, with 586 cycles of pack at
+LANES = 4. The testbench checks ``HOP_CYCLES`` against these counts after
+every case run with ``tx_ready`` high. The release run will confirm the
+figures for LANES = 2.
 
 With hops sent back to back, the next hop's header and first 15 samples wait
-in the receive FIFO while a hop runs. Once the hop completes, the other 49
-words arrive at one word per ``clk_audio`` cycle (8.14 core cycles), so the
-next hop's last sample is accepted about 415 cycles later and the FIFO is
-then nearly empty. Its latency is therefore the sum above, and a hop takes
-about 2,660 + 415 cycles at LANES = 4. The host must not hold ``tx_ready``
-low until it can send the next hop: the 33-word output packet does not fit
-the 16-word transmit FIFO, so that hop would never complete.
+in the receive FIFO while a hop runs. The command unit takes the header in
+the cycle after the hop completes, and the other 49 words arrive at one word
+per ``clk_audio`` cycle (8.14 core cycles). So the next hop starts about 428
+cycles after the last one completed, with the FIFO nearly empty, and its
+latency is the sum above. A hop then takes 3,637 or 3,638 cycles at
+LANES = 2 and 3,011 or 3,012 at LANES = 4. The host must not hold
+``tx_ready`` low until it can send the next hop: the 33-word output packet
+does not fit the 16-word transmit FIFO, so that hop would never complete.
 
 A new hop starts only when the previous one is complete: its overlap-add has
 finished and each of its output words is in the transmit FIFO or was dropped by
 a link reset. The command unit takes no packet out of the receive FIFO before
-that.
+that. With ``tx_ready`` low the filterbank waits in its last phase until the
+packet builder has taken all 32 samples, and ``HOP_CYCLES`` grows by the
+wait.
 
 Clocks and clock gating
 -----------------------
@@ -235,11 +260,15 @@ The two clocks are asynchronous. One root clock gate stops the core between
 hops; below it, one gate each serves the filterbank engine, each lane and the
 command unit. The root gate's enable, the reset synchronizers and the read side
 of the receive FIFO run on the free clock, so that a word arriving in the FIFO
-starts the core. The root gate opens while the FIFO holds a word, a hop or
-packet is in progress, the sweep runs or output is pending. Every gate is open
-while the core's own reset or its link reset is asserted, because the FIFO
-pointers and the sweep clear on clock edges. Clock gates are the
-only cells instantiated by hand, through the ``clock_gate`` wrapper.
+starts the core. The write side of the transmit FIFO runs on the command
+unit's clock. The root gate opens while the FIFO holds a word, a hop or
+packet is in progress, the sweep runs, output is pending or a cut event
+arrives. Every gate is open while the core's own reset is asserted. While
+only the core's link reset is asserted, the root and command-unit gates are
+open (the link reset clears ``link_ready``, which holds them), because the
+transmit FIFO's write pointer clears on that clock's edges. The engine and
+lane gates then follow their own work. Clock gates are the only cells
+instantiated by hand, through the ``clock_gate`` wrapper.
 
 Resets and the link
 -------------------
@@ -255,14 +284,15 @@ the core side takes the audio side's link reset, so the core side is always
 released last.
 
 The link reset clears the port qualifiers and, in the core, the command
-unit's parser. The packet builder and its drop state follow the core's own
-reset, so that a hop in progress can finish while its output is dropped. A FIFO side clears its pointers only while
+unit's parser and ``link_ready``. The read pipeline, the packet builder and
+its drop state follow the core's own reset, so that a hop in progress can
+finish while its output is dropped. A FIFO side clears its pointers only while
 its own link reset is asserted and the other side's link reset, brought back
 through a synchronizer, is asserted too. Otherwise one side could see the
 other's pointer jump to 0 a cycle before it sees the reset, and pop a stale
 word (an rx word written into a memory that an audio reset must keep, or a tx
 word sent as a header). The pointer registers therefore have no asynchronous
-reset, and the minimum reset length covers the round trip. ``rx_ready``
+reset. ``rx_ready``
 rises only when the audio link reset is released and a synchronized flag from
 the core says that its link reset is released and the sweep has ended.
 
@@ -284,9 +314,28 @@ write to the transmit FIFO, so a hop completes normally. An output or
 response packet that lost a word this way is dropped from that word to its
 end.
 
-The minimum reset length of 8 ``clk_audio`` cycles covers one cycle of
-asynchrony, two synchronizer stages into the other domain, two back, and the
-release of both own synchronizers.
+The minimum reset length is 8 ``clk_audio`` cycles (651 ns) for either
+pin, with both clocks running. A core reset must last until the audio side
+has seen it, which takes up to three ``clk_audio`` cycles (two synchronizer
+stages and one of asynchrony). A shorter one could end unseen, and the port
+would then keep the framing of a packet that the core's parser has lost. An
+audio reset clears the port at once, and its link reset holds for at least
+six ``clk_audio`` edges after the release (two for the own synchronizer, two
+to read the core's reset again, two for the link synchronizer), which the
+core sees however short the pulse was. Once both link resets are asserted,
+the core's holds until the audio side's has been released, and the audio
+side's holds at least four ``clk_audio`` edges past the release of the
+core's own reset. So both FIFO clears complete whatever the pin's length.
+Eight cycles are more than twice what a core reset needs, and the testbench
+applies resets of exactly that length.
+
+After the release, ``rx_ready`` rises when both link resets are released and
+the sweep has ended. For an audio reset alone that is about 10 ``clk_audio``
+cycles: six edges until the audio link reset is released, a few core cycles
+for the core's link reset and ``link_ready``, and three edges through the
+port's synchronizer and ``rx_ready``. For a core reset it is the sweep (2 to
+3 cycles of the own synchronizer, 512 cycles and 3 cycles of flags, about 518
+``clk_core`` cycles), then 3 or 4 ``clk_audio`` cycles.
 
 Ports and modes
 ---------------
@@ -361,13 +410,13 @@ above stands, at 58.01% starting utilization.
 Modes
 -----
 
-====== ========= ======= ====================================================
-Mode   test_mode scan_en Use
-====== ========= ======= ====================================================
-func   0         0       function
-shift  1         1       scan shift at 25 MHz on both clock ports
-capture 1        0       scan capture at 25 MHz
-====== ========= ======= ====================================================
+=======  =========  =======  ====================================================
+Mode     test_mode  scan_en  Use
+=======  =========  =======  ====================================================
+func     0          0        function
+shift    1          1        scan shift at 25 MHz on both clock ports
+capture  1          0        scan capture at 25 MHz
+=======  =========  =======  ====================================================
 
 ``test_mode`` bypasses the reset synchronizers (the pins reset directly) and
 ``scan_en`` drives every clock gate's test enable. ``scan_en`` also holds
@@ -381,25 +430,25 @@ core domain.
 Units
 -----
 
-============== ================================================================== ==========================
-Module         Job                                                                Clock
-============== ================================================================== ==========================
-beamformer     top: resets, clock gates, macros and their port selection          both
-packet_port    rx and tx handshakes, packet framing, cut-packet drop and padding   clk_audio
-async_fifo     16-word FIFO between the clocks, Gray pointers                     both
-sync_cell      two-stage synchronizer                                             receiving clock
-reset_sync     asynchronous assertion, synchronous release                        own clock
-command_unit   parser, sample writes, register and memory access, sweep, builder  core (gated)
-config_regs    registers and counters                                             core (root)
-hop_control    hop phases, completion, hop counter, clock-gate enables            core (root)
-filterbank     windows, forward and inverse FFT, unpack, pack, overlap-add        core (engine gate)
-lane_dispatch  band fetch from u_spec, u_fbw, u_ola; lane outputs to the pack     core (root)
-lane           beams, references, cancellers, presence, divider, weight update   core (lane gate)
-divider        restoring digit-recurrence divider, RADIX 2 or 4                   in lane
-cmac           24x16 complex multiply-accumulate, 3 stages                         in users
-sram_512x32    kit wrapper of the 512x32 1RW+1R macro                             in users
-clock_gate     kit wrapper of the clock-gate cell                                 -
-============== ================================================================== ==========================
+==============  ===================================================================  ==========================
+Module          Job                                                                  Clock
+==============  ===================================================================  ==========================
+beamformer      top: resets, clock gates, macros and their port selection            both
+packet_port     rx and tx handshakes, packet framing, cut-packet drop and padding    clk_audio
+async_fifo      16-word FIFO between the clocks, Gray pointers                       both
+sync_cell       two-stage synchronizer                                               receiving clock
+reset_sync      asynchronous assertion, synchronous release                          own clock
+command_unit    parser, sample writes, register and memory access, sweep, builder    core (gated)
+config_regs     registers and counters                                               core (root)
+hop_control     hop phases, completion, hop counter, clock-gate enables              core (root)
+filterbank      windows, forward and inverse FFT, unpack, pack, overlap-add          core (engine gate)
+lane_dispatch   band fetch from u_spec, u_fbw, u_ola; lane outputs to the pack       core (root)
+lane            beams, references, cancellers, presence, divider, weight update      core (lane gate)
+divider         restoring digit-recurrence divider, RADIX 2 or 4                     in lane
+cmac            24x16 complex multiply-accumulate, 3 stages                          in users
+sram_512x32     kit wrapper of the 512x32 1RW+1R macro                               in users
+clock_gate      kit wrapper of the clock-gate cell                                   -
+==============  ===================================================================  ==========================
 
 Memory ports
 ~~~~~~~~~~~~
@@ -413,16 +462,37 @@ writes, because the two kits' macros resolve that differently.
 
 Every macro port has one user at a time. While no hop runs, the command unit
 drives port 0 of every macro (sample writes, register-space packets and the
-sweep); during a hop the units below drive them, and the top selects the unit
-whose enable is high.
+sweep); during a hop the units below drive them. The top gives the command
+unit's address and data to port 0 whenever its enable is high, and on
+``u_ola`` port 1 the dispatcher's address wins over the filterbank's. Neither
+priority is ever used, because the two users are never enabled in one cycle.
 
-========== ============================== ======================================
-Macro      Port 0 during a hop            Port 1 during a hop
-========== ============================== ======================================
-u_hist0/1  filterbank (reads)             filterbank (reads)
-u_coef     filterbank (reads)             filterbank (reads)
-u_spec     filterbank (unpack writes)     lane_dispatch (reads)
-u_fbw      lane_dispatch (reads)          lane_dispatch (reads)
-u_ola      filterbank (overlap-add)       filterbank, or lane_dispatch (steering)
-lane banks lane                           lane
-========== ============================== ======================================
+========== ===================================== ==========================================
+Macro      Port 0 during a hop                   Port 1 during a hop
+========== ===================================== ==========================================
+u_hist0/1  filterbank (window reads, tap n)      filterbank (window reads, tap n + 128)
+u_coef     filterbank (windows and twiddles)     not used
+u_spec     filterbank (unpack writes)            lane_dispatch (spectrum reads)
+u_fbw      lane_dispatch (weights of mic 0, 2)   lane_dispatch (weights of mic 1, 3)
+u_ola      filterbank (overlap-add writes)       lane_dispatch (steering reads), then
+                                                 filterbank (overlap-add reads)
+lane banks lane (writes of the back band)        lane (reads of the front band)
+========== ===================================== ==========================================
+
+A read and a write of one address never meet on the two ports of a macro:
+
+* ``u_hist0/1``, ``u_coef`` and ``u_fbw`` are only read during a hop. Their
+  two ports read different words (taps n and n + 128, or odd and even
+  microphones), and the command unit writes them only between hops. The last
+  sample of a hop is written three cycles before the window's first read.
+* ``u_spec``: the dispatcher reads band b only after ``bands_ready`` counts
+  it, which is two cycles after the unpack wrote X_3[b]. The writes that
+  follow are for later bands.
+* ``u_ola``: the steering reads (words 256 to 447) end before the pack
+  finishes, and the overlap-add starts after the inverse transform. The
+  overlap-add reads each slot once, in order, and writes it six cycles
+  later, so a write never meets a read of its own word.
+* Lane banks: in one band period port 1 reads band q (the front band) and port
+  0 writes band q - LANES (the back band) of the same lane. Their rows differ,
+  and a hop's bands never overlap the next hop's. The host uses port 0 only
+  between hops, so the lane and the host never meet either.
