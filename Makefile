@@ -109,3 +109,25 @@ check-floorplan-bad:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# Ports and registers of the interface description held to the RTL
+.PHONY: check-interface check-interface-bad
+
+INTERFACE_DIR := $(BUILD)/interface
+INTERFACE_BAD := tests/cases/interface_tables_wrong.sed
+
+check-interface:
+	python3 scripts/check_interface.py --document doc/interface.rst
+
+# Each edit of the bad copy must fail with its own line.
+check-interface-bad:
+	@mkdir -p $(INTERFACE_DIR)
+	sed -f $(INTERFACE_BAD) doc/interface.rst > $(INTERFACE_DIR)/bad.rst
+	@if python3 scripts/check_interface.py --document $(INTERFACE_DIR)/bad.rst > $(INTERFACE_DIR)/bad.log 2>&1; then \
+	  cat $(INTERFACE_DIR)/bad.log; echo "check_interface passed a wrong interface description"; exit 1; fi
+	@for fault in 'port rx_data: width 31' 'port tx_ready is in the RTL but not in the document' \
+	    'register STEP_SIZE: reset 0x100' 'register FRAMING_ERRORS: access read only'; do \
+	  grep -q "^INTERFACE FAIL $$fault" $(INTERFACE_DIR)/bad.log || \
+	    (cat $(INTERFACE_DIR)/bad.log; echo "check_interface did not name: $$fault"; exit 1) || exit 1; \
+	done
+	@echo "check_interface rejected $(INTERFACE_BAD)'s four faults, as it must"

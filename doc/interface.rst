@@ -184,7 +184,9 @@ counter in the cycle in which it counts leaves 0, and that count is lost. Two
 cut packets that reach the core in one cycle add 2 to ``FRAMING_ERRORS``. All
 registers are in the core domain and return to their reset values on a core
 reset only. The settings take effect at the next hop, since no packet is
-executed during a hop.
+executed during a hop. ``make check-interface`` holds the names, directions
+and widths of the port table, and the addresses, names, bits, access and
+reset values of the register table, to the RTL.
 
 ``HOP_CYCLES`` counts core cycles from a hop's start to the end of its
 filterbank work. That end is reached when the overlap-add has drained and the
