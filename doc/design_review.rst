@@ -31,12 +31,27 @@ where the documents leave an outcome open. A layout fault is high when the
 block cannot be routed or timed with it. "Open" means that the design has no
 fix for the case yet. The results are those of runs at LANES = 2 on the RTL
 of commit 78986e3 or later. Coverage and the two mutant runs, which belong to
-no single row, pass as well (90% of lines and branches, 26 of 30 and 15 of 20
-mutants found).
+no single row, pass as well (99.41% of lines, 99.16% of branches, 26 of 30 and
+16 of 20 mutants found at eda76cb).
+
+The last column gives each row's state at release 1.0, whose layout is that
+of run r1: the netlist of d831b32, bit for bit, laid out by the flow that
+commit c21ef91 keeps. A row is closed when its test or run passes on the
+release's RTL, netlist or layout, open and listed when the README names it
+among the open items, and accepted when the case stays possible for the
+reason given. A test=NAME entry is a run of the testbench (Top-level
+testbench, Runs). Every such run passed on the release's RTL in sign-off's
+bench check at c21ef91 (``signoff run --only lock,design,bench``, 16 of 16
+items, ``hop_latency_cycles`` 3,012 and ``hop_cycles`` 3,209). Coverage,
+mutants and ``make bench-sim`` last ran at eda76cb, whose RTL and testbench
+c21ef91 keeps unchanged, and passed. Run signoff_hold is the whole sign-off
+run of d831b32 on its own layout (h4), and run w1 is the whole sign-off run
+of c21ef91. Where a check has passed on the layout of d831b32 but no run has
+made it on r1, the row waits for w1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 7 30 15 12
+   :widths: 5 26 6 26 15 13 11
 
    * - Item
      - Failing case
@@ -44,6 +59,7 @@ mutants found).
      - Fix, or reason for none
      - Test or run
      - Result
+     - State at the release
    * - A1
      - The rx FIFO was drained while the engine idled in the lane phase, so
        back-to-back hops stacked and hop N+1 waited about 3,860 cycles. A
@@ -54,6 +70,7 @@ mutants found).
        interface, Order).
      - test=workload, test=queued
      - pass
+     - closed
    * - A2
      - A reset of one domain left the two ends counting packets differently,
        so a header was taken as a sample and a cut tx packet reached the hub
@@ -64,6 +81,7 @@ mutants found).
        ``FRAMING_ERRORS`` (specification, Resets and the link).
      - test=reset_core, test=reset_audio, test=reset_both
      - pass
+     - closed
    * - A3
      - One reset synchronizer per clock could not clear both FIFO sides
        without a pointer race or an unbounded crossing.
@@ -71,8 +89,10 @@ mutants found).
      - Each domain has an own and a link reset, ``rx_ready`` waits for both
        sides and the sweep, and the minimum length is 8 ``clk_audio`` cycles
        (specification, Resets and the link).
-     - test=reset_mixed, test=reset_both, sign-off crossings check
-     - pass
+     - test=reset_mixed, test=reset_both; crossings check of signoff_hold and
+       of w1
+     - pass (bench); crossings 11 of 11 in signoff_hold
+     - closed for the bench; crossings on r1 to be confirmed by w1
    * - A4
      - Reset and status paths between the clocks had no bound and were timed
        as synchronous, with edges 0.02 ns apart.
@@ -80,9 +100,12 @@ mutants found).
      - The specification names every crossing (FIFO pointers and words, link
        resets, the ready flag, the framing count). Their bounds and reasons
        belong to the constraints.
-     - early sign-off check in CI, sign-off crossings check
+     - early sign-off check of CI on the placed layout of 35ce296 (sdc,
+       constrained, exceptions); crossings check of signoff_hold and of w1
      - pass (sdc, constrained, exceptions and taps on the placed layout,
        crossings on the placed netlist)
+     - closed for the early check (CI of 35ce296: sdc 30, constrained 26,
+       exceptions 3 items passed); crossings on r1 to be confirmed by w1
    * - A5
      - At 2 lanes the plain sequence reached about 3,490 of 3,500 cycles.
      - high at LANES = 2
@@ -90,6 +113,7 @@ mutants found).
        3,300 cycles at LANES = 2 and 2,660 at LANES = 4.
      - test=workload (``hop_latency_cycles``)
      - pass, 3,012 cycles
+     - closed
    * - A6
      - The pack wrote Z[k] and Z[128-k] into one frame bank for 42 of 63
        bins, which took about 106 cycles rather than 64.
@@ -97,8 +121,10 @@ mutants found).
      - No fix needed now. The pack writes each band as the lanes deliver it,
        8 words per 40-cycle slot at LANES = 4, so bank conflicts cost at most
        a few cycles after the last band.
-     - test=workload (``hop_cycles``, energy in every band)
+     - test=workload (``hop_cycles``, energy in every band), test=stalls (case
+       every_band)
      - pass, 3,209 cycles
+     - closed
    * - A7
      - A noise power of zero read every band as speech and never left zero.
      - medium
@@ -106,6 +132,7 @@ mutants found).
        into every noise word (specification, Lanes).
      - test=silence_noise, test=reset_core
      - pass
+     - closed
    * - A8
      - The R port's address pins lie on three macro edges, about 420 um from
        a register in the top channel.
@@ -113,25 +140,34 @@ mutants found).
      - The plan places each bank's R-port address registers at its east end.
        The floorplan is now given in Beamformer floorplan (Macro grid and
        Channels).
-     - placement run (orientation check, R-port address slack)
-     - pass, ``addr1`` +6.97 ns, ``csb1`` +5.63 ns
+     - floorplan check (``make check-floorplan``) on the placed layout of
+       35ce296 in CI, whose final netlist is r1's; sign-off slack on r1
+     - pass, ``addr1`` +6.97 ns, ``csb1`` +5.63 ns at placement; the floorplan
+       check passes on the release's placement, and r1 meets setup at ss with
+       +0.628 ns
+     - closed
    * - A9
      - Two radix-2 restoring steps take about 9.9 ns a cycle.
      - medium
      - The divisor is normalized to 24 bits and the divider has a radix
        parameter of 2 or 4 (specification, Lanes and Units).
-     - test=divider (``divider_min``), placement run (divider paths at ss)
-     - pass. Setup is met with +0.74 ns, and no divider path is among the
-       worst.
+     - test=divider (``divider_min``); worst paths by class on r1 with
+       sign-off's parasitics
+     - pass. On r1 no divider path is among the 20 worst at ss, and the worst
+       has +1.420 ns.
+     - closed
    * - A10
      - Flat synthesis merged the lockstep lanes' registers into one copy.
      - medium
      - Synthesis keeps every register. This is a flow setting and is not in
        the specification.
-     - first synthesis cell count, sign-off rtl and equivalence checks
+     - synthesis at c21ef91 (Beamformer port record); ``make equiv-final`` on
+       r1; sign-off rtl and equiv checks of signoff_hold and of w1
      - 133,593 cells at LANES = 4 and 82,040 at LANES = 2. Sign-off's rtl
        and equiv checks pass, and the equivalence checker proves both the
        synthesized and the final netlist equal to the RTL (row D13).
+     - closed: 80,915 cells and 19,522 registers at c21ef91, and the final
+       netlist of r1 proved equal to the RTL (``make equiv-final``)
    * - B1
      - The noise estimate at its floor saw a band power of 1,000, read it as
        speech and, weighted by an absence of 0, never climbed.
@@ -141,6 +177,7 @@ mutants found).
        (specification, Lanes).
      - test=silence_noise (recovery from the floor and from a noise step)
      - pass
+     - closed
    * - B2
      - A core reset cleared ``rx_ready`` between two ``clk_audio`` edges, so
        the hub and the port disagreed on one word. An audio reset cleared the
@@ -149,9 +186,10 @@ mutants found).
      - Each domain takes the other's reset through a two-stage synchronizer
        on its own clock, for assertion and release (specification, Resets
        and the link).
-     - test=reset_mixed, test=reset_core, test=reset_audio, sign-off
-       crossings check
-     - pass
+     - test=reset_mixed, test=reset_core, test=reset_audio; crossings check of
+       signoff_hold and of w1
+     - pass (bench); crossings 11 of 11 in signoff_hold
+     - closed for the bench; crossings on r1 to be confirmed by w1
    * - B3
      - An audio reset during output dropped words that the completion rule
        waited for, so the block hung.
@@ -162,6 +200,7 @@ mutants found).
      - test=reset_audio (at every output word and held across the start of
        output)
      - pass
+     - closed
    * - C1
      - The pack writes lane outputs into the frame buffer while the second
        pair's unpack still reads it. Band 2 arrives about 50 cycles into the
@@ -174,6 +213,7 @@ mutants found).
        registers and the dispatcher (specification, Hop schedule).
      - test=workload (bit-exact output, energy in every band)
      - pass
+     - closed
    * - C2
      - A domain's link reset clears its own FIFO pointers at assertion, and
        the other domain sees the jump through a synchronizer as fast as it
@@ -189,8 +229,9 @@ mutants found).
        no asynchronous reset, and the 8-cycle minimum covers the round trip
        (specification, Resets and the link).
      - test=reset_mixed, test=reset_audio (a reset in each cycle of a word's
-       way through the FIFO), sign-off crossings check
-     - pass
+       way through the FIFO); crossings check of signoff_hold and of w1
+     - pass (bench); crossings 11 of 11 in signoff_hold
+     - closed for the bench; crossings on r1 to be confirmed by w1
    * - C3
      - With ``tx_valid`` high and ``tx_ready`` low, a core reset alone drops
        ``tx_valid`` before the word is taken. The interface says that an
@@ -202,6 +243,7 @@ mutants found).
        and the link).
      - test=reset_core (with tx back-pressure)
      - pass
+     - closed
    * - C4
      - After ``rst_core_n`` falls, ``rx_ready`` stays high until the second
        or third ``clk_audio`` edge, so one or two words are accepted while the
@@ -213,6 +255,7 @@ mutants found).
        Resets).
      - test=reset_core, test=reset_mixed
      - pass
+     - closed
    * - C5
      - An audio reset during a hop clears both sides of the rx FIFO. A write
        to ``CONTROL`` and a read queued there behind the hop are never
@@ -225,6 +268,7 @@ mutants found).
        write already written stay (interface, Resets).
      - test=reset_audio, test=queued
      - pass
+     - closed
    * - C6
      - Twiddle W^0 has a real part of +1.0, which Q1.15 cannot hold. The
        inverse transform negates W^32's imaginary part of -1.0 (0x8000) to
@@ -236,6 +280,7 @@ mutants found).
        the product terms, not of W.im (specification, Analysis).
      - test=config, test=workload
      - pass
+     - closed
    * - C7
      - The specification does not derive the latency or its margins. From the
        plan's table and the two overlaps it is about 2,650 cycles at
@@ -249,6 +294,7 @@ mutants found).
        back-to-back hops (specification, Hop schedule).
      - test=workload (``hop_latency_cycles``, ``hop_cycles``)
      - pass, 3,012 and 3,209 cycles
+     - closed
    * - C8
      - The interface does not say when a cut rx packet is counted in
        ``FRAMING_ERRORS``. If the count is made when the dropped rest ends,
@@ -260,6 +306,7 @@ mutants found).
        (specification, Resets and the link).
      - test=reset_core (read of ``FRAMING_ERRORS`` behind the dropped rest)
      - pass
+     - closed
    * - C9
      - A write or read of length 0 to space 7, or at an address past the end
        of its space, is both rejected and "not an error" under the packet
@@ -269,6 +316,7 @@ mutants found).
        passes them is not an error (interface, Packets).
      - test=malformed
      - pass
+     - closed
    * - C10
      - A hub that holds ``tx_ready`` low until it has sent the next hop
        deadlocks. Hop N's 33 output words do not fit the 16-word tx FIFO, so
@@ -278,6 +326,9 @@ mutants found).
        hop (specification, Hop schedule).
      - test=stalls
      - pass
+     - accepted: the rule binds the host, because a 33-word output packet
+       cannot fit the 16-word transmit FIFO (specification, Hop schedule);
+       test=stalls keeps to it
    * - D1
      - At LANES = 2 each lane took a band only every 80 cycles rather than 40.
        A lane raised ``in_ready`` for one cycle at its period boundary and
@@ -289,6 +340,7 @@ mutants found).
        boundary until the band comes.
      - test=workload (``hop_latency_cycles``)
      - pass, 3,012 cycles
+     - closed
    * - D2
      - The plan's 200 um dispatcher spine overflowed global routing by
        11,333 tracks at two lanes, and by 26,616 at four lanes with
@@ -296,16 +348,19 @@ mutants found).
      - high
      - The spine is 400 um wide and ``u_fbw`` and ``u_spec`` stand beside its
        middle (Beamformer floorplan, Macro grid and Channels).
-     - placement run (global-route overflow)
-     - pass, 12 tracks
+     - global route and sign-off routing check of r1
+     - pass, 12 tracks on the first two-lane floorplan; r1: 1 track at global
+       route, routing check clean
+     - closed
    * - D3
      - The plan puts one lane in each macro row, which cannot hold at
        LANES = 2, where a lane has four banks.
      - low
      - Each lane takes two rows, one bank pair to a row (Beamformer
        floorplan, Macro grid).
-     - placement run
+     - floorplan check on the placed layout of 35ce296 in CI; r1
      - pass
+     - closed
    * - D4
      - The plan's estimate of 15,000 cells a lane was low, since a lane is
        about 25,800. Four lanes came to 133,593 cells, so the block was built
@@ -316,6 +371,7 @@ mutants found).
        counts (specification, Size).
      - test=workload (``hop_latency_cycles``)
      - pass, 3,012 cycles (margin 14%)
+     - closed
    * - D5
      - The port-exclusivity assertions in the top fired before the first
        reset from a random or all-ones start, which stopped every gate-level
@@ -324,8 +380,10 @@ mutants found).
      - The assertions were removed. Exclusivity holds by construction,
        because the command unit owns port 0 only between hops, and the macro
        model flags any read and write of one address in one cycle.
-     - gate-level simulation of the synthesized netlist
-     - pass, 12 of 12 runs
+     - gate-level simulation of the synthesized netlist (sign-off gatesim of
+       signoff_hold, whose synthesized netlist the release keeps bit for bit)
+     - pass, 12 of 12 runs; gatesim 24 of 24 items in signoff_hold
+     - closed
    * - D6
      - In scan shift the SRAMs' chip selects and write enables follow the
        shifted state, so shift makes random macro accesses. The macro model
@@ -335,10 +393,13 @@ mutants found).
        tied to ``scan_en``, is high. This is the one RTL change after the
        freeze. The scan shift check now requires every macro select to stay
        high through the shift, with the model's collision check on.
-     - scan shift check, with the bad case of one select tied low
+     - scan shift check (``make scan-shift``) on r1, with the bad case
+       ``scan_macro_select_not_held.sed``
      - pass on the final layout of the change: 28 of 28 selects held at
        1,661 clock edges each. The check failed the layout before it, with
        27 selects not held and a collision in ``u_ola`` at 58.5 us
+     - closed: on r1 all 16 chains shifted, 28 of 28 selects held through 1,661
+       edges, and the four bad netlists rejected
    * - D7
      - Placement and the clock tree estimated wires with the technology LEF's
        met2 and met3 values, under half the extracted capacitance, so the
@@ -350,10 +411,11 @@ mutants found).
      - The estimates are calibrated to the extraction (0.21 fF/um and
        1.4 ohm/um for signals at the slow corner), and repair runs on the
        extracted routes.
-     - routed layout (setup and slew at ss on extracted wires)
-     - first sign-off run: -1.47 ns, 232 slew pins; after the read registers
-       and the closure runs, setup met at every corner in the sign-off run of
-       the closed layout, one slew pin left (open, listed)
+     - sign-off slack and electrical checks on r1 (setup and slew at ss on
+       extracted wires)
+     - first sign-off run: -1.47 ns, 232 slew pins. r1: setup +0.628 ns at ss,
+       no pin over a limit, worst slew 0.58 ns against 0.75 ns
+     - closed
    * - D8
      - Each SRAM clock pin hung on a register leaf whose buffer stood up to
        1.2 mm away, so the wire out to the macro slowed every register on
@@ -364,9 +426,11 @@ mutants found).
      - Each macro clock pin has a pair of clock buffers of its own, fed from
        the net above the chosen leaf's feed (Beamformer floorplan, Clock
        tree, routing and ECO).
-     - sign-off clocks and electrical checks
-     - no clock pin over the limit, no slew miss on a tree net (closure runs
-       e6 and e7, and the sign-off run of the closed layout)
+     - sign-off clocks and electrical checks on r1
+     - no clock pin over the limit, no slew miss on a tree net (closure runs e6
+       and e7). r1: clocks 24 of 24 items and electrical passed, worst clock
+       slew 133.2 ps against 150 ps
+     - closed
    * - D9
      - The flow read the kit's cell LEF, in which the antenna diode has a gate
        area; sign-off's export reads the flow platform's copy, in which it has
@@ -374,9 +438,9 @@ mutants found).
        failed (35 in the first sign-off run, 25 on the layout of 6cf027b).
      - medium
      - The flow reads the platform's technology and cell LEF.
-     - sign-off antenna check
-     - pass in closure runs e3 to e7 and in the sign-off run of the closed
-       layout
+     - sign-off antenna check on r1
+     - pass in closure runs e3 to e7, in signoff_hold and on r1
+     - closed
    * - D10
      - At a placement density of 0.45 the lanes' logic packed at the spine
        ends of its channels and in the 60 um gaps beside the lane banks; the
@@ -384,8 +448,10 @@ mutants found).
        held a 250 um net of 402 fF.
      - high
      - Placement at density 0.40 in the placer's routability mode.
-     - closure runs e1 to e3
-     - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1)
+     - closure runs e1 to e3; r1, placed at density 0.40
+     - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1); r1
+       meets setup at ss with +0.628 ns
+     - closed
    * - D11
      - The flow platform's technology LEF gives the cut layers no
        resistance, so the flow's extraction counted every via as a short. It
@@ -396,9 +462,10 @@ mutants found).
        resistances first, and long nets whose slew comes within 15% of the
        limit move to met3 and met4 at the ECO stage (Beamformer floorplan,
        Clock tree, routing and ECO).
-     - sign-off electrical check
-     - pass: no pin over a limit in the whole sign-off run of 183ba4f, where
-       setup rose to +0.388 ns (closure run f5)
+     - sign-off electrical check on r1
+     - pass: no pin over a limit in the whole sign-off run of 183ba4f (closure
+       run f5), in signoff_hold and on r1 (worst slew 0.58 ns)
+     - closed
    * - D12
      - and2_0's npc layer lies within 0.27 um of both its edges. Abutted to
        any of 65 cells it breaks npc.2, and five such pairs failed DRC in
@@ -407,9 +474,11 @@ mutants found).
      - The ECO stage turns every and2_0 into an and2_1 of the same outline
        and reroutes its nets, and no later step may use and2_0. Every other
        npc.2 abutment in the kit involves conb_1, which is padded.
-     - sign-off drc check
-     - pass: no npc.2 marker and no ``and2_0`` in the whole sign-off run of
-       183ba4f
+     - sign-off drc check of signoff_hold and of w1; the ECO stage's swap in r1
+     - pass: no npc.2 marker and no ``and2_0`` in the whole sign-off runs of
+       183ba4f and d831b32 (drc 3 of 3 items in signoff_hold); drc not run on
+       r1
+     - to be confirmed by w1
    * - D13
      - Index registers of the lane can address past the end of four arrays
        (``history_re``, ``reference_re``, ``steer_re``, ``back_re``). Most
@@ -423,8 +492,11 @@ mutants found).
        free (295 s). Its netlist crowded the lane channels at placement
        (runs/closure_tree.rst), so the RTL of d831b32 stands and the proofs
        let the x take the netlist's value.
-     - equivalence proofs of the synthesized and the final netlist
+     - equivalence proofs of the synthesized and the final netlist; the lane
+       index check in ``make bench-sim``, with its bad case
+       ``lane_history_index_past_end.sed``
      - open; both proofs pass with don't-care x
+     - open, listed in the README
    * - E1
      - Setup at ss was met by 0.051 ns on a clock gate's enable: the
        register that launches it is clocked 5.85 ns after the gate's own
@@ -435,8 +507,9 @@ mutants found).
        below their gate, so the tree was rebuilt (E2). The flow's extraction
        reads 0.117 to 0.16 ns more slack than sign-off's, from 9% less
        coupling capacitance, so the ECO stage keeps 0.15 ns in hand.
-     - runs/worst_paths.rst, runs/closure_tree.rst
+     - worst paths by class on h4 (paths_h4) and on r1; sign-off slack on r1
      - r1: setup +0.628 ns at ss (was +0.051), hold +0.107 ns; the gate enable is still the worst class. Open: the closure is shown on one netlist only, and the flow's figure still reads over sign-off's
+     - open, listed in the README
    * - E2
      - The four inner clock gates stood in the spine, 1 mm from a lane's
        registers. Each lane gate was clocked at the depth of the root's
@@ -446,22 +519,29 @@ mutants found).
      - Each inner gate is moved to its registers before the tree is built,
        and the inner levels are built at a load ratio of 0.8. The expected
        insertion delay is derived in the floorplan (Clock insertion delay).
-     - branch table of the clock report; sign-off clocks and slack
+     - branch table of the clock report; sign-off clocks and slack on r1
      - r1: clk_core at the registers 5.57 to 6.36 ns at ss (mean 6.00, was 6.51), sign-off clocks check passed. Open: 1.6 ns over the derived floor
+     - accepted: the clocks check passes on r1 and setup is met with +0.628 ns;
+       the 1.6 ns above the floor comes from the tree builder balancing every
+       branch against the slowest (Beamformer floorplan, Clock insertion delay)
    * - E3
      - Row D13 (out-of-range reads).
      - low
      - See D13.
-     - equivalence proofs
+     - equivalence proofs (see D13)
      - open, see D13
+     - open, listed in the README
    * - E4
      - and2_0 was kept out only by a swap after routing (D12).
      - low
      - Leaving it out at synthesis and every repair changed the netlist, and
        that netlist crowded the lane channels (runs/closure_tree.rst), so
        the swap at the ECO stage stays.
-     - sign-off drc check
+     - sign-off drc check of signoff_hold and of w1; the netlist without and2_0
+       (n2)
      - open: the swap stays; no npc.2 marker in the sign-off run of d831b32; drc not run on r1
+     - accepted: the swap stays, because the netlist without and2_0 crowded the
+       lane channels (n2). DRC on r1 to be confirmed by w1
    * - E5
      - The ECO stage read no slew after its last reroute, and a net
        lengthened there (191 to 554 um, 1.075 ns) was seen first at
@@ -470,8 +550,9 @@ mutants found).
      - The stage ends on the timer's slew and capacitance report on its last
        extraction with the limit tightened by 12%, repairs and reroutes up
        to two rounds, and fails if a pin is left over.
-     - ECO stage of every flow run
+     - ECO stage of r1; the held-back netlist n1 as the failing case
      - pass on r1: 4 pins over the tightened limit found and repaired in one round; the check failed the layouts of the held-back netlists (runs/closure_tree.rst)
+     - closed
    * - E6
      - The mutant run left survivors within the bars, among them a stuck-at
        on the audio link synchronizer's second stage and one on the lane
@@ -480,17 +561,23 @@ mutants found).
      - The testbench holds every hop to the schedule's cycle count, which
        kills survivor 93. No test at the ports can kill the other eight
        (tb/README.rst gives each reason), and the design is not changed.
-     - sign-off mutants check
+     - sign-off mutants check at eda76cb; the ``HOP_CYCLES`` check of every
+       bench run with ``tx_ready`` high
      - survivor 93 killed by the hop-cycle check; the other eight are argued equivalent or invisible at the ports (tb/README.rst); control mutants 16 of 20
+     - accepted: the eight survivors change nothing at the ports within the
+       specification (Top-level testbench, Surviving mutants)
    * - E7
      - CI ran its parts one after another, 48 to 56 minutes.
      - low
      - Three lanes side by side with fixed thread counts (``make ci``).
-     - CI run from a clean clone
+     - ``make ci`` from a clean clone of 35ce296
      - open: the replica from a clean clone took 44 min beside other runs and its proof ran out of budget under that load (passed in 4 min when run again)
+     - open, listed in the README (targets table)
    * - E8
      - The README gave no coverage figures.
      - low
      - Lines, branches and mutants caught stand in the targets table.
-     - sign-off coverage and mutants checks
+     - sign-off coverage and mutants checks at eda76cb; ``make
+       toggle-coverage``
      - lines 99.41%, branches 99.16%, toggles 92.38%, mutants 26 of 30 and 16 of 20 (tb/README.rst)
+     - closed
