@@ -507,7 +507,8 @@ made it on r1, the row waits for w1.
        below their gate, so the tree was rebuilt (E2). The flow's extraction
        reads 0.117 to 0.16 ns more slack than sign-off's, from 9% less
        coupling capacitance, so the ECO stage keeps 0.15 ns in hand.
-     - worst paths by class on h4 (paths_h4) and on r1; sign-off slack on r1
+     - runs/worst_paths.rst, runs/closure_tree.rst: worst paths by class on
+       h4 (paths_h4) and on r1; sign-off slack on r1
      - r1: setup +0.628 ns at ss (was +0.051), hold +0.107 ns; the gate enable is still the worst class. Open: the closure is shown on one netlist only, and the flow's figure still reads over sign-off's
      - open, listed in the README
    * - E2
@@ -550,7 +551,8 @@ made it on r1, the row waits for w1.
      - The stage ends on the timer's slew and capacitance report on its last
        extraction with the limit tightened by 12%, repairs and reroutes up
        to two rounds, and fails if a pin is left over.
-     - ECO stage of r1; the held-back netlist n1 as the failing case
+     - ECO stage of every flow run: r1, and the held-back netlist n1 as the
+       failing case
      - pass on r1: 4 pins over the tightened limit found and repaired in one round; the check failed the layouts of the held-back netlists (runs/closure_tree.rst)
      - closed
    * - E6
@@ -570,7 +572,7 @@ made it on r1, the row waits for w1.
      - CI ran its parts one after another, 48 to 56 minutes.
      - low
      - Three lanes side by side with fixed thread counts (``make ci``).
-     - ``make ci`` from a clean clone of 35ce296
+     - CI run from a clean clone (``make ci`` at 35ce296)
      - open: the replica from a clean clone took 44 min beside other runs and its proof ran out of budget under that load (passed in 4 min when run again)
      - open, listed in the README (targets table)
    * - E8
