@@ -57,6 +57,7 @@ ci-side:
 	$(MAKE) port-kits port-kits-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 	$(MAKE) bench-sim index-check-bad
+	$(MAKE) check-interface check-interface-bad
 
 # Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
 # command at its release bars beside the project's own checks on the final
@@ -80,7 +81,7 @@ signoff-command:
 
 signoff-own:
 	$(MAKE) synth-ihp handoff handoff-pins-bad
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad
 	$(MAKE) equiv-final
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
