@@ -59,11 +59,11 @@ ci-side:
 	$(MAKE) bench-sim index-check-bad
 	$(MAKE) check-interface check-interface-bad
 
-# Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
-# command at its release bars beside the project's own checks on the final
-# netlist and the hand-off views. The sign-off command's drawn-layout decks
-# run on one core for most of an hour and a half, so the own checks cost no
-# time beside it. Run it alone: the sign-off command takes about 30 GB.
+# Whole sign-off: every stage from a clean checkout to GDS, the sign-off
+# command at its release bars, then the project's own checks on the final
+# netlist and the hand-off views. The figures go to runs/signoff.csv
+# (--record). Run it alone: the sign-off command takes about 35 GB, and a run
+# with other jobs beside it was stopped by the kernel for want of memory.
 SIGNOFF_DIR := $(BUILD)/signoff/beamformer
 SIGNOFF_JOBS ?= 8
 
@@ -73,16 +73,16 @@ signoff:
 	@mkdir -p $(BUILD)
 	@date +%s > $(BUILD)/signoff.began
 	$(MAKE) synth layout final
-	$(MAKE) -j2 signoff-command signoff-own
+	$(MAKE) signoff-command; status=$$?; $(MAKE) signoff-own && exit $$status
 	@echo "SIGNOFF SECONDS $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.began) ))"
 
 signoff-command:
-	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)
+	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_DIR)
 
 signoff-own:
 	$(MAKE) synth-ihp handoff handoff-pins-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad
-	$(MAKE) equiv-final
+	$(MAKE) equiv equiv-final
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
