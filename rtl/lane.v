@@ -87,6 +87,18 @@ module lane #(
         end
     endfunction
 
+    // Entry of one of the three references, with 3 taken as 2. The index
+    // wires reach 3 in phases that use no such read, but a read past the end
+    // of an array gives x, which a proof against the RTL must take as free.
+    // Reads split the index at the last reference, so that synthesis sees it
+    // stay inside the array.
+    function [1:0] reference_entry;
+        input [1:0] index;
+        begin
+            reference_entry = {index[1], index[0] & ~index[1]};
+        end
+    endfunction
+
     // band sequence
     reg  [5:0] phase;
     reg        front_valid;
@@ -180,7 +192,7 @@ module lane #(
     reg signed [15:0] history_re [0:11];
     reg signed [15:0] history_im [0:11];
     wire [5:0] history_read = phase - 6'd2;
-    wire [1:0] history_ref = (history_read >= 6'd3) ? history_read[1:0] - 2'd3 : history_read[1:0];
+    wire [1:0] history_ref = reference_entry((history_read >= 6'd3) ? history_read[1:0] - 2'd3 : history_read[1:0]);
     wire       history_offset = slot[0] ^ (history_read >= 6'd3);
     wire [1:0] tap_from_re = slot - {1'b0, history_offset};
     wire [1:0] tap_from_im = slot - {1'b1, history_offset};
@@ -240,9 +252,14 @@ module lane #(
     reg               filter_clear;
     wire [5:0]        filter_tap = phase - 6'd15;
     wire [4:0]        filter_index = (filter_tap >= 6'd12) ? filter_tap[4:0] - 5'd12 : filter_tap[4:0];
+    wire [3:0]        filter_entry = {reference_entry(filter_index[3:2]), filter_index[1:0]};
     wire [1:0]        beam_mic = phase[1:0];
     wire [3:0]        beam_index = {1'b0, phase[2:0]};
-    wire [1:0]        power_ref = (phase >= 6'd12) ? phase[1:0] : phase[1:0] - 2'd1;
+    wire [1:0]        power_ref = reference_entry((phase >= 6'd12) ? phase[1:0] : phase[1:0] - 2'd1);
+    wire signed [15:0] power_history_re = power_ref[1] ? history_re[8] : history_re[{power_ref[0], 2'd0}];
+    wire signed [15:0] power_history_im = power_ref[1] ? history_im[8] : history_im[{power_ref[0], 2'd0}];
+    wire signed [15:0] power_reference_re = power_ref[1] ? reference_re[2] : reference_re[power_ref[0]];
+    wire signed [15:0] power_reference_im = power_ref[1] ? reference_im[2] : reference_im[power_ref[0]];
     wire signed [40:0] filter_prod_re;
     wire signed [40:0] filter_prod_im;
     wire signed [47:0] filter_acc_re;
@@ -263,24 +280,24 @@ module lane #(
             filter_conj = 1'b0;
             filter_clear = (beam_mic == 2'd0);
         end else if (phase >= 6'd9 && phase <= 6'd11) begin
-            filter_a_re = {{8{history_re[{power_ref, 2'd0}][15]}}, history_re[{power_ref, 2'd0}]};
-            filter_a_im = {{8{history_im[{power_ref, 2'd0}][15]}}, history_im[{power_ref, 2'd0}]};
-            filter_b_re = history_re[{power_ref, 2'd0}];
-            filter_b_im = history_im[{power_ref, 2'd0}];
+            filter_a_re = {{8{power_history_re[15]}}, power_history_re};
+            filter_a_im = {{8{power_history_im[15]}}, power_history_im};
+            filter_b_re = power_history_re;
+            filter_b_im = power_history_im;
         end else if (phase >= 6'd12 && phase <= 6'd14) begin
-            filter_a_re = {{8{reference_re[power_ref][15]}}, reference_re[power_ref]};
-            filter_a_im = {{8{reference_im[power_ref][15]}}, reference_im[power_ref]};
-            filter_b_re = reference_re[power_ref];
-            filter_b_im = reference_im[power_ref];
+            filter_a_re = {{8{power_reference_re[15]}}, power_reference_re};
+            filter_a_im = {{8{power_reference_im[15]}}, power_reference_im};
+            filter_b_re = power_reference_re;
+            filter_b_im = power_reference_im;
         end else if (phase >= 6'd15) begin
             filter_a_re = weight_re;
             filter_a_im = weight_im;
             if (filter_index[1:0] == 2'd0) begin
-                filter_b_re = reference_re[filter_index[3:2]];
-                filter_b_im = reference_im[filter_index[3:2]];
+                filter_b_re = filter_entry[3] ? reference_re[2] : reference_re[filter_entry[2]];
+                filter_b_im = filter_entry[3] ? reference_im[2] : reference_im[filter_entry[2]];
             end else begin
-                filter_b_re = history_re[filter_index[3:0]];
-                filter_b_im = history_im[filter_index[3:0]];
+                filter_b_re = filter_entry[3] ? history_re[{2'b10, filter_entry[1:0]}] : history_re[filter_entry[2:0]];
+                filter_b_im = filter_entry[3] ? history_im[{2'b10, filter_entry[1:0]}] : history_im[filter_entry[2:0]];
             end
             filter_conj = 1'b0;
             filter_clear = (filter_index == 5'd0);
@@ -377,7 +394,8 @@ module lane #(
     reg               update_conj;
     wire [5:0]        update_tap = phase - 6'd11;
     wire [4:0]        update_index = (update_tap >= 6'd12) ? update_tap[4:0] - 5'd12 : update_tap[4:0];
-    wire [1:0]        reference_index = phase[1:0];
+    wire [3:0]        update_entry = {reference_entry(update_index[3:2]), update_index[1:0]};
+    wire [1:0]        reference_index = reference_entry(phase[1:0]);
     wire [14:0]       gain;
     wire signed [40:0] update_prod_re;
     wire signed [40:0] update_prod_im;
@@ -387,8 +405,8 @@ module lane #(
     always @* begin
         update_a_re = {{8{spec_re[0][15]}}, spec_re[0]};
         update_a_im = {{8{spec_im[0][15]}}, spec_im[0]};
-        update_b_re = steer_re[reference_index];
-        update_b_im = steer_im[reference_index];
+        update_b_re = reference_index[1] ? steer_re[2] : steer_re[reference_index[0]];
+        update_b_im = reference_index[1] ? steer_im[2] : steer_im[reference_index[0]];
         update_conj = 1'b0;
         if (phase == 6'd3 || phase == 6'd4) begin
             update_a_re = error_re[phase[0] ? 1'b0 : 1'b1];
@@ -398,8 +416,8 @@ module lane #(
         end else if (phase >= 6'd11 && phase <= 6'd34) begin
             update_a_re = step_error_re[update_tap >= 6'd12];
             update_a_im = step_error_im[update_tap >= 6'd12];
-            update_b_re = back_re[update_index[3:0]];
-            update_b_im = back_im[update_index[3:0]];
+            update_b_re = update_entry[3] ? back_re[{2'b10, update_entry[1:0]}] : back_re[update_entry[2:0]];
+            update_b_im = update_entry[3] ? back_im[{2'b10, update_entry[1:0]}] : back_im[update_entry[2:0]];
             update_conj = 1'b1;
         end
     end
@@ -438,7 +456,7 @@ module lane #(
     );
 
     // blocking-matrix references, X_j+1 - rnd(A_j X_0, 15) in one adder
-    wire [1:0]         reference_new = phase[1:0] - 2'd3;
+    wire [1:0]         reference_new = reference_entry(phase[1:0] - 2'd3);
     wire signed [26:0] reference_sum_re = {{11{spec_re[reference_new + 2'd1][15]}}, spec_re[reference_new + 2'd1]} + {~update_prod_re[40], ~update_prod_re[40:15]} + {26'd0, ~update_prod_re[14]};
     wire signed [26:0] reference_sum_im = {{11{spec_im[reference_new + 2'd1][15]}}, spec_im[reference_new + 2'd1]} + {~update_prod_im[40], ~update_prod_im[40:15]} + {26'd0, ~update_prod_im[14]};
 
@@ -648,7 +666,9 @@ module lane #(
     reg  [8:0] write_addr;
     reg  [31:0] write_data_re;
     reg  [31:0] write_data_im;
-    wire [1:0] write_ref = phase_next[1:0] - 2'd3;
+    wire [1:0] write_ref = reference_entry(phase_next[1:0] - 2'd3);
+    wire [15:0] write_reference_re = write_ref[1] ? back_re[8] : back_re[{write_ref[0], 2'd0}];
+    wire [15:0] write_reference_im = write_ref[1] ? back_im[8] : back_im[{write_ref[0], 2'd0}];
     wire [5:0] write_weight = phase_next - 6'd16;
     wire [23:0] updated_re = saturate24({{21{weight_sum_re[27]}}, weight_sum_re[27:1]});
     wire [23:0] updated_im = saturate24({{21{weight_sum_im[27]}}, weight_sum_im[27:1]});
@@ -673,8 +693,8 @@ module lane #(
             write_data_im <= (phase_next == 6'd2) ? {26'd0, power[37:32]} : power[31:0];
         end else if (write_history) begin
             write_addr <= 9'd384 + 9'd6 * back_row + {6'd0, write_ref, slot[0]};
-            write_data_re <= {back_im[{write_ref, 2'd0}], back_re[{write_ref, 2'd0}]};
-            write_data_im <= {back_im[{write_ref, 2'd0}], back_re[{write_ref, 2'd0}]};
+            write_data_re <= {write_reference_im, write_reference_re};
+            write_data_im <= {write_reference_im, write_reference_re};
         end else begin
             write_addr <= 9'd24 * back_row + {3'd0, write_weight};
             write_data_re <= {{8{updated_re[23]}}, updated_re};
@@ -684,6 +704,7 @@ module lane #(
 
     // host access and sweep
     reg  [1:0] host_select;
+    wire       host_side = (PAIRS == 2) ? host_select[1] : 1'b0;
     wire       sweep_noise = host_addr >= 9'd480 && !host_addr[0];
     wire [31:0] sweep_data = sweep_noise ? cfg_floor : 32'd0;
     wire       host_pair = (PAIRS == 2) ? host_bank[1] : 1'b0;
@@ -696,7 +717,7 @@ module lane #(
         end
     end
 
-    assign host_rdata = host_select[0] ? host_im[host_select[1]] : host_re[host_select[1]];
+    assign host_rdata = host_select[0] ? host_im[host_side] : host_re[host_side];
 
     // bank enables, the host taking port 0 while the lane is idle
     wire [PAIRS-1:0] bank_re_en;
