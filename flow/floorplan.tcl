@@ -192,6 +192,24 @@ dict for {name slot} $slots {
   puts [format "floorplan: %-44s column %d row %d at %.2f %.2f %s" $name $column $row $x $y [lindex $orients $row]]
 }
 
+# Column gaps
+# The placer packs logic into the 60 um gaps between the columns of each
+# half, where the macros' side pins need the tracks, and global route then
+# overflows where a gap opens into a channel. Soft blockages keep the first
+# placement out of the gaps beside each macro row; repair may still use them.
+if {$::env(GAP_BLOCKAGES)} {
+  foreach left {0 2} {
+    set x0 [expr {[lindex $column_x $left] + $macro_width}]
+    set x1 [lindex $column_x [expr {$left + 1}]]
+    foreach bottom $row_y {
+      set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$bottom + $macro_height}]]]
+      $blockage setSoft
+    }
+  }
+  puts "floorplan: soft blockages over the column gaps beside [llength $row_y] macro rows"
+}
+
 # Pins
 # Packet ports and resets face the two free slots of the west column, the
 # clocks sit at the middle of the west edge, and the scan pins on the south

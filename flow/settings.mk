@@ -29,6 +29,7 @@ export EDGE_MARGIN      ?= 60
 export MACRO_GAP        ?= 60
 export SPINE_WIDTH      ?= 400
 export SPINE_MIN        ?= 200
+export GAP_BLOCKAGES    ?= 1
 export MACRO_HALO       ?= 5
 export MACRO_ROW_PITCH  ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
