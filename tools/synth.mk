@@ -83,10 +83,8 @@ $(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
 # so it runs in the real folder with its inputs one level down. Only its exit
 # code 0 is a proof.
 #
-# The reference holds x where the RTL reads past the end of a lane array and
-# in the defaults of its case muxes. The job lets such an x take the value
-# that the netlist has (golden_x: dont_care). Taken as a free value instead,
-# it left the proof without an answer at the end of its budget.
+# The RTL reads no array past its end (design review D13), so an x in the
+# reference is a free value (golden_x: free), never the netlist's.
 define equiv_job
 	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv.yaml > $(1)/job.yaml
 	$(if $(2),echo '$(2)' >> $(1)/job.yaml)
