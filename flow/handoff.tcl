@@ -14,9 +14,7 @@ set rc_rules {
   ff_n40C_1v95 min
 }
 
-# Abstract, netlist and constraints
-# This session runs after the slow corner's and reads its parasitics, so the
-# written constraints pick their reference registers as sign-off does.
+# Abstract and netlist
 if {$view eq "abstract"} {
   read_liberty $::env(SLOW_LIB)
   read_liberty $::env(MACRO_LIB)
@@ -27,17 +25,27 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   write_verilog $views/$design.v
+  exit
+}
 
+# Constraints of each mode
+# These sessions run after the slow corner's and read its parasitics, so the
+# written constraints pick their reference registers as sign-off does.
+set modes {func shift capture}
+if {$view in $modes} {
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(MACRO_LIB)
+  read_db $database
   read_spef $views/${design}_ss_100C_1v60.spef
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+  read_sdc [file dirname $::env(SDC_FILE)]/$view.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/$design.sdc
+  write_sdc -no_timestamp $views/${design}_$view.sdc
   exit
 }
 
 if {![dict exists $rc_rules $view]} {
-  error "handoff: no corner $view, only [dict keys $rc_rules]"
+  error "handoff: no view $view, only abstract, $modes and [dict keys $rc_rules]"
 }
 
 # Constraints without the port drivers

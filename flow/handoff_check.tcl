@@ -72,6 +72,30 @@ if {$check eq "model"} {
   exit
 }
 
+# Constraints of one mode
+# The written file must read onto the hand-off netlist with every name found,
+# and hold both clocks.
+if {$check eq "constraints"} {
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(MACRO_LIB)
+  read_verilog $views/$design.v
+  link_design $design
+  set transcript $scratch/constraints_$view.read
+  log_begin $transcript
+  read_sdc $views/${design}_$view.sdc
+  log_end
+  set stream [open $transcript]
+  set messages [regexp -all -line -inline {^(Warning|Error).*$} [read $stream]]
+  close $stream
+  foreach message $messages { puts "handoff_check: $message" }
+  if {[llength $messages]} { fail "${design}_$view.sdc gave [llength $messages] messages on the netlist" }
+  set clocks [lsort [lmap object [all_clocks] {get_name $object}]]
+  if {$clocks ne {clk_audio clk_core}} { fail "${design}_$view.sdc defines the clocks {$clocks}" }
+  foreach clock $clocks { puts "handoff_check: $clock period [get_property [get_clocks $clock] period] ns" }
+  puts "handoff_check: ${design}_$view.sdc read, every name found"
+  exit
+}
+
 # Parasitics
 # The corner's cells and the SRAM view are linked with the hand-off netlist.
 # Every driver with a load must then be annotated from the SPEF. Drivers
