@@ -80,7 +80,7 @@ signoff-command:
 	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_DIR)
 
 signoff-own:
-	$(MAKE) synth-ihp handoff handoff-pins-bad
+	$(MAKE) synth-ihp handoff handoff-pins-bad handoff-liberty-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad
 	$(MAKE) equiv equiv-final
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
