@@ -109,6 +109,15 @@ macro, the read address on its east edge). The west and
 east columns stand 60 um (59.3 um after snapping) inside the core, so the
 rows beside them are long enough for taps and their side pins can be reached.
 
+Those pins need the gap's tracks, so a soft placement blockage covers each
+gap beside each macro row (``GAP_BLOCKAGES``). Global placement keeps its
+cells out, and repair may still put buffers there. Without it the placer
+filled the gaps of lane 1 whenever the netlist changed, and global route
+overflowed where a gap opens into a channel (139% at the mouth between lane
+1's columns for the bounded lane). With it the same netlist routed with 864
+tracks of overflow after the first passes, against 1,254 for the netlist of
+d831b32 without it (``runs/column_gaps.rst``).
+
 The spine is 400 um wide, twice the plan's 200 um. At 200 um the dispatcher's
 broadcast to the lanes and the lanes' outputs needed more vertical tracks than
 the spine has beside the middle rows, and global routing overflowed there, at
