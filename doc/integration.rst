@@ -1,185 +1,212 @@
 Beamformer integration notes
 ============================
 
-The beamformer is handed to the chip as one hard block in sky130_fd_sc_hd,
-3392.96 x 2570.40 um. It holds the whole binaural beamformer at two lanes, about
-82,000 cells and 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``), laid out
-flat. The chip sees two packet ports on ``clk_audio``, two clocks, two
-resets, the scan pins and one supply pair. What the ports carry is in the
-interface description (Beamformer interface). These notes give what the
-chip needs to place, join and time the block.
+The beamformer reaches the chip as one hard block in sky130_fd_sc_hd,
+3392.96 x 2573.12 um. It holds the whole binaural beamformer at two lanes,
+80,915 synthesized cells and 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``),
+laid out flat. The chip sees two packet ports on ``clk_audio``, two clocks,
+two resets, the scan pins and one supply pair. What the ports carry is
+specified in the interface description (Beamformer interface). These notes
+give what the chip needs to place, join, supply and time the block.
+
+The release is the layout that ``make synth layout final`` builds at commit
+c21ef91 (run r1 in Clock gates at their registers, the netlist of d831b32 bit
+for bit). Unless a figure names another source, it comes from ``make
+handoff`` at commit 5d0d423 on copies of that run's ``final.odb``, ``final.def``
+and ``final.gds`` (the hand-off run below). The release run, made later from a
+clean clone, writes the views that the chip takes and must give the same
+figures.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed
-database ``build/layout/final.odb``. Another database can be handed off with
-``make handoff HANDOFF_DB=build/layout/11_eco.odb``, for example. The views
-are written by the router, in OpenROAD's commands (``flow/handoff.tcl``), and
-read back by OpenSTA (``flow/handoff_check.tcl``). They are rebuilt when the
-content of the database, the DEF, the GDS, the constraints or the scripts
-changes. The tools and their versions are listed in ``tools/README.rst``.
+``make handoff`` writes the views into ``build/handoff/`` from
+``build/layout/final.odb`` (``HANDOFF_DB`` picks another database). Views are
+built and never committed. They are rebuilt when the content of the database,
+the DEF, the GDS, the constraints or the hand-off scripts changes, and the
+layout itself is never rebuilt by this target.
 
 ================================  ===================================================================
 File                              Contents
 ================================  ===================================================================
-``beamformer.lef``                abstract: outline, every pin with its shapes and antenna data,
+``beamformer.gds``                layout, a copy of ``final.gds``
+``beamformer.lef``                abstract: outline, pins with their shapes and antenna data,
                                   every layer up to met5 blocked over the whole block
 ``beamformer_ss_100C_1v60.lib``   timing view at the slow corner, with max RC
 ``beamformer_tt_025C_1v80.lib``   timing view at the typical corner, with nominal RC
 ``beamformer_ff_n40C_1v95.lib``   timing view at the fast corner, with min RC
+``beamformer_<corner>.spef``      parasitics of each corner, for flat timing of the chip
 ``beamformer.v``                  final netlist, with taps and fill cells
-``beamformer_<corner>.spef``      parasitics of the three corners, for flat timing
-``beamformer.sdc``                the block's functional constraints as sign-off reads them,
-                                  with port budgets resolved to reference registers
-``beamformer.gds``                layout, a copy of ``build/layout/final.gds``
+``beamformer_func.sdc``           constraints of each mode as sign-off reads them, with the
+``beamformer_shift.sdc``          port budgets resolved to reference registers
+``beamformer_capture.sdc``
 ``beamformer.pins``               edge, order, layer and position of every pin
 ================================  ===================================================================
 
-Each timing view is written in a session of its own, with only that
-corner's cell library loaded. With several corners loaded, every view would
-get the slow corner's clock-to-output times and hide hold misses at the chip.
-The parasitics come from the extraction rules that the PDK derives from its
-Calibre rules (``rules.openrcx.sky130A.{max,nom,min}.calibre``). The kit's
-``spef_extractor`` rules give about half that capacitance and are not used.
+Each corner is written by the router in a session of its own, with only that
+corner's cell library loaded, because with several corners loaded every view
+would get the slow corner's clock-to-output times and hide hold misses at the
+chip. The parasitics come from the PDK's extraction rules derived from its
+Calibre rules (``rules.openrcx.sky130A.{max,nom,min}.calibre``), with the kit's
+cut resistances. The timing views are written from the functional
+constraints without their ``set_driving_cell`` lines, since the timing model
+adds a port's driving cell to every arc from that port and the chip's own
+drivers would then be counted twice. The written SDC files keep the drivers,
+because they describe how the block was closed. The SRAMs have a typical
+view only, which serves at every corner with 10% derates, so every figure
+through an SRAM is an estimate.
 
-The timing views are timed from a copy of the constraints without the
-``set_driving_cell`` lines. The timing model adds a port's driving cell to
-every arc from that port, so a view written with the block's assumed clock
-driver would count that delay again on top of the chip's own driver. The
-written ``beamformer.sdc`` keeps the drivers, since it describes how the
-block was closed.
+``make handoff`` fails unless every view passes these checks:
 
-The hand-off checks are part of ``make handoff`` and fail the target:
+* the LEF's size and every pin shape equal the DEF's, and every pin is on
+  its side (``scripts/pin_order.py``; ``make handoff-pins-bad`` shows it
+  rejecting ``tests/cases/bad_pin_order.def``),
+* each Liberty view reads into OpenSTA in a wrapper and shows 106 signal
+  pins with the packet, scan and reset arcs,
+* each SPEF annotates every driver that has a load,
+* each mode's SDC reads onto the hand-off netlist with every name found and
+  both clocks defined,
+* each Liberty view agrees with the timer on the same layout within 0.02 ns
+  (Liberty against the timer, below; ``make handoff-liberty-bad`` shows the
+  comparison rejecting the slow view with one arc edited).
 
-* the LEF's size and every pin shape must equal the DEF's
-  (``scripts/pin_order.py --lef``),
-* every timing view is read by OpenSTA, linked in a wrapper, and must show
-  106 signal pins, clock-to-output arcs on ``tx_data``, ``tx_valid`` and
-  ``rx_ready``, setup and hold on ``rx_data`` and ``rx_valid``, and the scan and
-  reset arcs (``build/handoff/check/model_<corner>.log``),
-* every SPEF is read by OpenSTA onto the netlist, and every driver that has
-  a load must be annotated (``build/handoff/check/parasitics_<corner>.log``).
-  Drivers without a load (unused carry outputs and SRAM outputs, antenna load
-  cells) have no wire and no entry.
+The hand-off run took 1,243 s on four threads and at most 1.42 GB. Each
+corner's view session took 31 to 35 s (1.41 GB), each mode's constraints 5
+to 6 s and the abstract 2 s. The three timer sessions of the comparison took
+271 to 313 s each and are most of the run. On the router's own extraction,
+without port drivers and with the functional constraints, the corner
+sessions read this worst slack:
+
+===============  ===========  ===========
+Corner           Setup (ns)   Hold (ns)
+===============  ===========  ===========
+ss_100C_1v60     +0.65        +0.44
+tt_025C_1v80     +2.38        +0.24
+ff_n40C_1v95     +3.05        +0.12
+===============  ===========  ===========
+
+Sign-off's own figures for this layout are +0.628 ns of setup at ss and
++0.107 ns of hold at ff (run r1).
 
 Pins
 ----
 
-Signal pins are 0.8 x 0.3 um on met3 at the west edge and 0.14 x 0.485 um
-on met2 at the south edge. No signal pin is on the east or north edge. Within each group the order is the
-pin placer's and not the bus order. ``beamformer.pins`` gives the exact
-order of the current layout, counted from the south (west and east edges) or
-from the west (south edge). The spans below are those of the current layout.
+Signal pins are 0.8 x 0.3 um on met3 at the west edge and 0.14 x 0.485 um on
+met2 at the south edge. No signal pin is on the east or north edge. Within a
+bus the order is the pin placer's and not the bus order, so the chip takes
+the exact order from ``beamformer.pins``, counted from the south on the west
+and east edges and from the west on the south edge. Adjacent signal pins are
+at least 1.36 um apart on the west edge (two met3 tracks) and 0.92 um on the
+south edge (two met2 tracks).
 
-==============================================  ===========  =====  =============================  ========
-Pins                                            Edge         Layer  Span (um)                      Order
-==============================================  ===========  =====  =============================  ========
-``tx_data[31:0]``, ``tx_valid``, ``tx_ready``   west         met3   y 732.0 to 778.3               1-34
-``rst_audio_n``                                 west         met3   y 1005.4                       35
-``rst_core_n``                                  west         met3   y 1152.3                       36
-``rx_ready``, ``rx_valid``, ``rx_data[31:0]``   west         met3   y 1229.8 to 1338.6             37-72
-``clk_core``                                    west         met3   y 1266.5                       49
-``clk_audio``                                   west         met3   y 1267.9                       50
-``scan_in[15:0]``                               south        met2   x 759.2 to 2635.1              1-34
-``scan_out[15:0]``                              south        met2   x 800.6 to 1510.0              12-29
-``test_mode``, ``scan_en``                      south        met2   x 808.0 and 1502.6             20, 21
-``vccd1``                                       west, east   met5   y 35.88 + 100 n, n = 0 to 25   26 each
-``vssd1``                                       west, east   met5   y 85.88 + 100 n, n = 0 to 24   25 each
-==============================================  ===========  =====  =============================  ========
+=================================  ======  =====  ========================  =========
+Pins                               Edge    Layer  Position (um)             Order
+=================================  ======  =====  ========================  =========
+``rx_data[31:0]``                  west    met3   y 1262.42 to 1311.38      1 to 34
+``clk_audio``                      west    met3   y 1300.50                 26
+``clk_core``                       west    met3   y 1305.94                 30
+``rst_core_n``                     west    met3   y 1326.34                 35
+``rx_valid``, ``rx_ready``         west    met3   y 1327.70, 1329.06        36, 37
+``rst_audio_n``                    west    met3   y 1338.58                 38
+``tx_valid``, ``tx_ready``         west    met3   y 1371.22, 1372.58        39, 40
+``tx_data[31:0]``                  west    met3   y 1376.66 to 1448.74      41 to 72
+``scan_en``                        south   met2   x 759.23                  1
+``test_mode``                      south   met2   x 771.19                  12
+``scan_in[15:0]``                  south   met2   x 760.15 to 2635.11       2 to 34
+``scan_out[15:0]``                 south   met2   x 796.95 to 1589.99       13 to 28
+``vccd1``                          west    met5   y 35.88 + 100 n, n = 0    26 pins
+                                   east           to 25                     each edge
+``vssd1``                          west    met5   y 85.88 + 100 n, n = 0    25 pins
+                                   east           to 24                     each edge
+=================================  ======  =====  ========================  =========
 
-The clocks lie within 20 um of the middle of the west edge (1285.2 um),
-among the rx pins. The scan pins lie in the gaps between the macro columns
-and in the spine. ``scripts/pin_order.py`` checks these sides each time the
-pins file is written, and ``make handoff-pins-bad`` shows it rejecting
-``tests/cases/bad_pin_order.def``.
+The two clocks lie 13.9 and 19.4 um north of the middle of the west edge
+(1286.56 um), between the rx data pins. The scan pins lie in the gaps between
+the macro columns and in the spine.
 
 Supplies
 --------
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, which also supply
-the SRAMs. Inside the block the grid uses met1 rails, met4 straps and met5
-straps. The met5 straps (3.2 um wide, 100 um apart, alternating nets) run
-across the whole block, over the macros too, and each ends in a 3.2 x 3.2 um
-pin at the west and at the east edge. The chip must join every strap end on
-both edges from met5. The LEF blocks met5 over the whole block, so the chip
-grid meets the block at its edges and does not cross it.
-
-Both ends of every strap must be fed. A strap fed at both ends and loaded
-evenly drops I R / 8 in its middle, and fed at one end it drops I R / 2. At
-the 200 mW that we count for the block (125 mA at 1.6 V), each strap end
-carries about 2.4 mA, and the block's own drop is about 18 mV (1.1%) fed at
-both ends, but 73 mV (4.5%) fed from the west alone. The derivation is in
-the floorplan description (Beamformer floorplan, Power grid).
+The block has one supply pair, ``vccd1`` and ``vssd1``, which also supplies
+the SRAMs. Inside the block the grid has met1 rails, met4 straps and met5
+straps. The met5 straps (3.2 um wide, 100 um apart, the nets alternating) run
+across the whole block, over the macros too, and each ends in a
+3.2 x 3.2 um pin at the west and at the east edge. The chip joins the
+block's grid there and nowhere else: its met5 grid meets every strap end on
+both edges, and its met4 straps stop at the block's outline, since the LEF
+blocks met4 and met5 over the whole block. Both ends of every strap must be
+fed. Fed from one edge alone, a strap drops four times as much in the middle
+(I R / 2 against I R / 8), which the block's share below does not allow.
 
 The specification allows 3% of static drop per rail, and the drops of the
-chip and the block add. We take half, 1.5% (24 mV at 1.60 V), for the block,
-measured from its strap ends, and leave 1.5% to the chip between its supply
-and those strap ends. Sign-off holds the block to that share, and the whole
-sign-off run of d831b32 measured 0.90% (14.5 mV) on vccd1 and 0.84% on vssd1
-at the workload's 233 mW (an estimate, on the SRAMs' typical model).
+chip and the block add. The block takes half, 1.5% (24 mV at 1.60 V),
+measured from its strap ends, and leaves 1.5% to the chip between its supply
+and those strap ends. Sign-off holds the block to that share. Its drop
+analysis on the layout of run r1 (``signoff run --only ...ir,power...``,
+Clock gates at their registers) read 0.91% on ``vccd1`` and 0.83% on
+``vssd1`` at 235 mW with the workload's activity. That power counts 3 mW for
+each SRAM and rests on their typical model, so it is an estimate. The chip
+should budget 235 mW (147 mA at 1.60 V) for the block.
 
 Clocks
 ------
 
-The two clocks are asynchronous and must be kept so at the chip: the block
-bounds every path between them itself (see ``constraints/crossings.sdc``)
-and needs no phase relation between them. ``clk_audio`` comes from the audio
-hub, whose registers the packet ports are timed against. In shift and
-capture the tester drives both clock ports at 25 MHz, asynchronous to each
-other.
+The two clocks are asynchronous and must stay so at the chip. The block
+bounds every path between them itself and needs no phase relation between
+them. ``clk_audio`` comes from the audio hub, whose registers the packet
+ports are timed against. In shift and capture the tester drives both clock
+ports at 25 MHz, asynchronous to each other.
 
-==============  ==========  =====  ==========================  ====================================
-Clock           Function    Test   Pin capacitance (ss/tt/ff)  Insertion, earliest to latest (ns)
-==============  ==========  =====  ==========================  ====================================
-``clk_core``    10.0 ns     40 ns  0.063 / 0.056 / 0.052 pF    ss 5.62-6.40, tt 3.07-3.50, ff 2.04-2.29
-``clk_audio``   81.38 ns    40 ns  0.128 / 0.114 / 0.105 pF    ss 1.53-1.59, tt 0.84-0.88, ff 0.56-0.59
-==============  ==========  =====  ==========================  ====================================
+==============  ==========  =====  ===============================  ==================================
+Clock           Function    Test   Pin capacitance, ss / tt / ff    Insertion, earliest to latest (ns)
+==============  ==========  =====  ===============================  ==================================
+``clk_core``    10.0 ns     40 ns  0.068 / 0.061 / 0.057 pF         ss 5.22 to 5.85, tt 2.84 to 3.20,
+                                                                    ff 1.87 to 2.09
+``clk_audio``   81.38 ns    40 ns  0.014 / 0.013 / 0.013 pF         ss 2.09 to 2.17, tt 1.15 to 1.19,
+                                                                    ff 0.76 to 0.78
+==============  ==========  =====  ===============================  ==================================
 
-The insertion delays are those of the views of the closed layout (``make
-handoff`` on the final database of d831b32), for a rising edge at the views'
-least input slew, from the clock pin to the earliest and the latest sink, SRAM clock pins and gated
-branches included. The views give them over the input slew. The chip's tree
-must allow for them at its registers that talk to the block. The clock ports were closed with
-``sky130_fd_sc_hd__clkbuf_8`` as their driver, and the chip should drive
-them with a clock buffer of at most drive 8 and a slew within the views'
-``max_transition`` (0.74 ns for ``clk_core`` at the slow corner).
+The insertion delays are the views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs for a rising edge at the views' least input slew,
+from the clock pin to the earliest and the latest register or SRAM clock pin.
+They are not derated. The timer on the same layout reads the same figures to
+within 2 ps (Liberty against the timer). With the block's 5% derates the
+latest arrival at ss is 5% later. The views give the insertion over the
+input slew, and the chip's tree must allow for it at each of its registers
+that talk to the block. The clock ports were closed with
+``sky130_fd_sc_hd__clkbuf_8`` as driver. The chip must drive them with a
+clock buffer of drive 8 or less and keep the pin slew within the views'
+``max_transition`` (0.744 ns for ``clk_core`` at ss, the least of the six).
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_audio_n`` are active low and asserted
 asynchronously. Each must stay low for at least 8 ``clk_audio`` cycles
-(651 ns) with both clocks running, because the reset of each domain reaches
-the other through synchronizers on the other's clock. The chip may release
-them in any order and at any time. The first word may be offered on ``rx``
-in the first ``clk_audio`` cycle after the release. It is taken once
-``rx_ready`` rises, at most 20 ``clk_audio`` cycles after an audio reset and
-660 ``clk_core`` cycles plus 20 ``clk_audio`` cycles after a core reset.
+(651 ns) with both clocks running (Beamformer interface, Resets). That length
+covers one cycle of asynchrony, the two synchronizer stages that take a reset
+into the other domain, the two that bring the other side's link reset back,
+and the release of both domains' own synchronizers (Beamformer block:
+specification, Resets and the link). The chip may release the two pins in any order and at any time. The
+first word may be offered on ``rx`` in the first ``clk_audio`` cycle after the
+release, and it is taken once ``rx_ready`` rises, at most 20 ``clk_audio``
+cycles after an audio reset and 660 ``clk_core`` cycles plus 20 ``clk_audio``
+cycles after a core reset.
 
-In the test modes (``test_mode`` high) the reset pins clear every register
-directly through the synchronizers' bypass, and the tester holds them
-static during shift.
+Both pins reach only the reset synchronizers, which retime their release on
+each domain's own clock, so the chip times them as asynchronous inputs. The
+views carry a setup arc from each reset pin to its clock (the inverse of the
+path to the synchronizer's clear), which the chip should not hold the reset
+source to. In the test modes (``test_mode`` high) the pins clear every
+register directly through the synchronizers' bypass, and the tester holds
+them static during shift.
 
-Host obligations
-----------------
-
-* ``test_mode`` and ``scan_en`` are held low in function.
-* The host must take ``tx`` words without waiting for ``rx_ready``. An output
-  packet (33 words) does not fit the 16-word transmit FIFO, so a host that
-  holds ``tx_ready`` low until it can send the next hop stops the block.
-* After every core reset the host must load the windows, twiddles,
-  fixed-beam weights and steering vectors again. Every memory reads 0 after
-  a core reset, except the lane banks' noise-power words.
-* A hop's first output sample leaves within 3,500 ``clk_core`` cycles of its
-  last input sample only while ``tx_ready`` is high.
-
-Port budgets
+Packet ports
 ------------
 
-Port delays count from the mean clock arrival at the block's port
-registers. The written SDC gives each budget with the register nearest that
-mean as its reference pin. Every minimum delay is 0 ns.
+Port delays count from the mean clock arrival at the block's port registers,
+as sign-off times them. The written SDC gives each budget with the register
+nearest that mean as its reference pin. Every minimum delay is 0 ns.
 
 ==========================  =====  =============  ==========  ===========
 Ports                       Mode   Clock          Input (ns)  Output (ns)
@@ -187,33 +214,167 @@ Ports                       Mode   Clock          Input (ns)  Output (ns)
 ``rx_*``, ``tx_*``          func   ``clk_audio``  36.6        32.6
 ``scan_*[0-14]``            func   ``clk_core``   2.0         2.0
 ``scan_*[15]``              func   ``clk_audio``  16.0        16.0
-every port                  test   own clock      8.0         8.0
+every port but the clocks   test   own clock      8.0         8.0
 ==========================  =====  =============  ==========  ===========
 
 The hub's budgets leave 44.8 ns of the 81.38 ns ``clk_audio`` period for an
-input path inside the block and 48.8 ns for an output path. The reset pins
-are bounded only by their paths to the reset synchronizers, one core period
-in function.
+input path inside the block and 48.8 ns for an output path. At the pins the
+views need far less:
+
+=========================  ==============  ==============  ==============
+Arc (``clk_audio``)        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=========================  ==============  ==============  ==============
+largest input setup        7.92 ns         3.86 ns         2.35 ns
+                           (``tx_ready``)  (``tx_ready``)  (``tx_ready``)
+largest input hold         1.07 ns         0.66 ns         0.47 ns
+                           (``rx_data``)   (``rx_data``)   (``rx_data``)
+latest clock to output     4.16 ns         2.19 ns         1.40 ns
+                           (``tx_data``)   (``tx_data``)   (``tx_data``)
+earliest clock to output   3.42 ns         1.82 ns         1.18 ns
+                           (``tx_data``)   (``tx_data``)   (``tx_data``)
+=========================  ==============  ==============  ==============
+
+These are the views' arcs at their least input slew and load, counted from
+the clock edge at the block's pin, which is about 2.1 ns (ss) ahead of the
+mean register arrival that the budgets count from. Either way the slow
+corner's 7.92 ns of setup and 4.16 ns to the output lie far inside the 44.8
+and 48.8 ns that the hub leaves. The hold arcs ask the hub to keep its data
+for up to 1.07 ns after the clock edge at the pin, which its own
+clock-to-output covers as long as its clock does not arrive more than that
+after the block's.
+
+Drivers and loads
+-----------------
 
 Every input except the clocks was closed with ``sky130_fd_sc_hd__buf_4`` as
 its driver, which gives the slew of a chip-level net that arrives through
 repeaters. Every output was closed into 20 fF, the input of a chip-level
 repeater and about 100 um of wire. The design-wide slew limit is 0.75 ns.
-The chip should keep to these or time the ports with the views.
+The views themselves are written for a step at each input, and their
+tables span input slews up to about 0.75 ns and loads up to the
+``max_capacitance`` of each output pin, so the chip can time its own
+drivers and loads with them.
 
-As an example of the views of the closed layout, the slow view gives
-``clk_audio`` to ``tx_data[0]`` 2.89 ns (rising output, at the least input
-slew and load of its table) and the fast view 0.96 ns, against the 48.8 ns
-that the hub leaves.
+Routing keep-outs
+-----------------
 
-Open
+The LEF blocks li1 and met1 to met5, and the wells, over the whole outline.
+The chip routes nothing over the block and reaches its signal pins at the
+west and south edges only, on met3 and met2, and its supply pins on met5 at
+the west and east edges. The block routes its signals on met1 to met4 and
+nothing above, and its met5 carries only the supply straps.
+
+Scan
 ----
 
-* The views come from the layout of d831b32, which passed the whole
-  sign-off run (Whole sign-off run of d831b32).
-* The timing model leaves out path exceptions with ``-through`` or ``-to``,
-  so its arcs can be tighter than the block's own timing.
-* The SRAMs have a typical view only, which serves at every corner with 10%
-  derates. Every figure through an SRAM is an estimate.
-* Flat timing of the chip with the block's netlist and SPEF, and the
-  comparison of the views against it, has not been run.
+Sixteen chains are stitched by location after global placement. Chains 0 to
+14 hold the core domain, 1,259 or 1,260 flip-flops each with 5 lockup latches
+(``sky130_fd_sc_hd__dlxtn_1``) in all, and chain 15 holds the 623 flip-flops
+of the audio domain. No chain mixes the two clocks. Shift runs at 25 MHz
+(40 ns) on both clock ports with ``test_mode`` and ``scan_en`` high, and
+capture with ``test_mode`` high and ``scan_en`` low. The tester applies and
+strobes every port 8 ns from its clock edge. While ``scan_en`` is high every
+SRAM is deselected on both ports, so a shift leaves the memories' contents as
+they were. ``make scan-shift`` on the layout of run r1 shifted every chain
+through its full length with no unknown or wrong bit, and all 28 SRAM selects
+stayed high through the shift.
+
+The chip must bring ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
+to its test access, hold ``test_mode`` and ``scan_en`` low in function, and
+time the test modes with ``beamformer_shift.sdc`` and
+``beamformer_capture.sdc``.
+
+What the chip must time itself
+------------------------------
+
+* Every path between the chip and the block's ports, with the views, in each
+  of its modes: the packet ports against the hub's registers on
+  ``clk_audio``, and the scan and mode ports against the chip's test access
+  at 25 MHz.
+* Its clock trees to the block's clock pins against the insertion delays
+  above, at every corner, and hold at ``ff_n40C_1v95`` with the fast view.
+* Its own clock uncertainty, which the views leave out.
+* The 5% on-chip variation on the views' clock-to-output and insertion
+  arcs. The views' setup and hold arcs already hold the block's derates
+  (Liberty against the timer), so the chip must not derate those again.
+* The reset pins as asynchronous inputs, and the two clocks as asynchronous
+  to each other.
+* The drop of its own grid up to the block's strap ends, within 1.5% per
+  rail.
+
+The block's own paths, its crossings between the clocks and its scan chains
+are signed off inside it and need no chip constraint.
+
+Liberty against the timer
+-------------------------
+
+For each corner, ``make handoff`` times the hand-off netlist with that
+corner's SPEF in OpenSTA (``scripts/liberty_timer.tcl``), with the view's
+constraints, a step at every input, no external load, no clock uncertainty
+and port delays of 0 ns from the clock edge at the pins. That is the first
+point of every table in the view, so no interpolation enters the comparison.
+It takes setup and hold at every input, clock to output at every output, and
+the earliest and latest clock insertion of each clock, each for a rising and
+a falling edge. ``scripts/liberty_compare.py`` then holds the view's arcs to
+those figures and fails on a difference over 0.02 ns, and on an arc that
+only one side has. The reset pins are not compared (Resets).
+
+The view gives setup and hold with the block's derates, and clock to output
+and insertion without them, so the timer's figures are taken the same way.
+The largest differences of the hand-off run, view minus timer:
+
+===========================  =====================  =====================  =====================
+Arc class                    ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+===========================  =====================  =====================  =====================
+input setup (100 arcs)       -0.0026 ns             -0.0012 ns             -0.0006 ns
+                             ``scan_in[10]``        ``scan_in[10]``        ``scan_in[9]``
+input hold (100 arcs)        +0.0047 ns             +0.0030 ns             +0.0006 ns
+                             ``rx_data[0]``         ``rx_data[0]``         ``scan_in[9]``
+latest clock to output       +0.0136 ns             +0.0088 ns             +0.0038 ns
+(100 arcs)                   ``scan_out[9]``        ``scan_out[7]``        ``scan_out[12]``
+earliest clock to output     +0.0019 ns             +0.0011 ns             +0.0006 ns
+(100 arcs)                   ``scan_out[9]``        ``scan_out[7]``        ``scan_out[6]``
+earliest insertion (4 arcs)  +0.0009 ns             -0.0006 ns             -0.0005 ns
+                             ``clk_core``           ``clk_audio``          ``clk_audio``
+latest insertion (4 arcs)    +0.0011 ns             -0.0006 ns             -0.0004 ns
+                             ``clk_audio``          ``clk_audio``          ``clk_audio``
+===========================  =====================  =====================  =====================
+
+Each corner passed with 408 arcs compared. The 0.02 ns threshold sits above
+the largest of these (14 ps, the latest clock to output at ss) and far below
+any fault that matters to the chip. With the first value of ``rx_valid``'s
+setup table set to 0, the comparison fails with::
+
+    liberty_compare: FAULT setup rx_valid from clk_audio (rise) differs by -4.7021 ns
+
+With the block's 5% derates, as sign-off times the block, the latest clock to
+output is later than the view's by up to 0.484 ns at ss, 0.262 ns at tt and
+0.172 ns at ff, and the earliest is earlier by up to 0.496, 0.267 and
+0.172 ns (each at ``scan_out[12]``, whose path is the longest). The chip must
+add that variation itself (What the chip must time itself).
+
+Not run
+-------
+
+* Flat timing of the chip with the block's netlist and SPEF, because there
+  is no chip netlist yet. The views and all three SPEF files are handed over
+  for it.
+* Timing between the views' table points. The comparison reads the first
+  point of each table only, so the view's interpolation at 20 fF and at the
+  chip's real slews has not been checked against the timer.
+* Metal density, because the flow inserts no metal fill and the density
+  rules are a check of the whole die. The chip's fill and density check must
+  cover the block's area from its GDS.
+* LVS inside the SRAMs. Sign-off's LVS compares the block at the SRAMs'
+  pins, and their insides are the PDK's own layout and netlist.
+* DRC and LVS of the layout of run r1. Sign-off ran them clean on the layout
+  of d831b32; on r1 they are left to the release run.
+* Paths between the clocks at the ports. Two scan chains end on FIFO words
+  (``scan_out[10]`` on a tx FIFO word written on ``clk_core``,
+  ``scan_out[15]`` on an rx FIFO word written on ``clk_audio``), so in
+  function the timer sees a path from the other clock to those outputs
+  under the words' crossing bound. The timing model leaves out exceptions
+  with ``-to``, and the views have no arc for these paths. The comparison
+  takes only paths launched and captured by one clock. The scan outputs are
+  idle in function, and in the test modes the chip times them with the
+  test constraints.
