@@ -61,8 +61,9 @@ ci-side:
 
 # Whole sign-off: every stage from a clean checkout to GDS, the sign-off
 # command at its release bars, then the project's own checks on the final
-# netlist and the hand-off views. The figures go to runs/signoff.csv
-# (--record). Run it alone: the sign-off command takes about 35 GB, and a run
+# netlist and the hand-off views. At its release bars the command holds the
+# run's figures to runs/signoff.csv, which a run of its own with --record
+# writes. Run it alone: the sign-off command takes about 35 GB, and a run
 # with other jobs beside it was stopped by the kernel for want of memory.
 SIGNOFF_DIR := $(BUILD)/signoff/beamformer
 SIGNOFF_JOBS ?= 8
@@ -77,7 +78,7 @@ signoff:
 	@echo "SIGNOFF SECONDS $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.began) ))"
 
 signoff-command:
-	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_DIR)
+	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)
 
 signoff-own:
 	$(MAKE) synth-ihp handoff handoff-pins-bad handoff-liberty-bad
