@@ -35,37 +35,51 @@ meet the same way.
 Synthesis figures
 -----------------
 
-Both netlists were synthesized from the RTL of commit c21ef91 at LANES = 2
-with every register kept, by ``make synth`` and ``make synth-ihp`` in a
-fresh build folder. The sky130 netlist is the one the released layout was
-built from (run r1), the same bit for bit. Each kit is read at its slow
-corner. The IHP SRAM has a slow view, while the sky130 SRAM has a typical
-view only, so sky130 paths through a macro rest on its typical model.
+Both netlists were synthesized from the RTL of commit 6792cc2, the release
+(run g1), at LANES = 2 with every register kept, by ``make synth`` and
+``make synth-ihp`` in a fresh build folder at commit 7d9637c, which keeps the
+RTL, constraints and synthesis script of 6792cc2. The sky130 netlist is the
+one the release layout was built from, the same bit for bit as the netlist
+of the release clone. Each kit is read at its slow corner. The IHP SRAM has
+a slow view, while the sky130 SRAM has a typical view only, so sky130 paths
+through a macro rest on its typical model.
 
 ===============================  ==========================  ==========================
 Figure                           IHP at 110 MHz              sky130 at 100 MHz
 ===============================  ==========================  ==========================
 corner, period                   slow_1p08V_125C, 9.09 ns    ss_100C_1v60, 10.0 ns
-cells, macros included           140,264                     80,915
+cells, macros included           140,513                     81,665
 registers                        19,522                      19,522
-cell area                        2,072,082.7 um2             1,008,235.7 um2
+cell area                        2,071,749.2 um2             1,010,461.6 um2
 macro area                       2,109,102.0 um2             3,983,538.6 um2
-worst slack, layout estimate     +0.222 ns                   +0.110 ns
-worst slack, before repair       -1.604 ns                   -11.432 ns
-total negative, before repair    -734.2 ns                   -26,533.0 ns
-netlist sha256                   ``02c60368...``             ``12eb0c41...``
-run time (wall, CPU, memory)     25.5 s, 60.8 s, 767 MB      23.0 s, 52.0 s, 697 MB
+worst slack, layout estimate     +0.273 ns                   +0.166 ns
+worst slack, before repair       -1.545 ns                   -11.326 ns
+total negative, before repair    -628.5 ns                   -26,541.5 ns
+netlist sha256                   ``04e7c26e...``             ``4036bae3...``
+run time (wall, CPU, memory)     27.9 s, 46.9 s, 700 MB      19.9 s, 33.0 s, 661 MB
 ===============================  ==========================  ==========================
 
-The full hashes are ``02c60368531477925db97196109fee8b06695e09439f996c252cb73f44a11e67``
-(IHP) and ``12eb0c41331c811c88d87bbebc8cf1deb88296f4b40fbbc390863387eb81ab91``
-(sky130).
+The full hashes are ``04e7c26eb6d4c74d69d3f1a0da8a32bf86df1070b54ad9a47bb6642b92922d19``
+(IHP) and ``4036bae360efcc7c275c89758432cef49b566f264c2eda6015a11ebc5653c44f``
+(sky130). Both runs were held to two cores beside a whole sign-off run, so
+their times are not comparable with the earlier record's.
 
-The IHP netlist has 59,349 more cells for the same registers. The IHP
+The bounded lane (design review, D13) is the only RTL change since the
+netlists of c21ef91, and it changes both of them.
+
+===============================  ===================  ===================  ===================  ===================
+Figure                           IHP, c21ef91         IHP, 6792cc2         sky130, c21ef91      sky130, 6792cc2
+===============================  ===================  ===================  ===================  ===================
+cells, macros included           140,264              140,513              80,915               81,665
+worst slack, layout estimate     +0.222 ns            +0.273 ns            +0.110 ns            +0.166 ns
+worst slack, before repair       -1.604 ns            -1.545 ns            -11.432 ns           -11.326 ns
+===============================  ===================  ===================  ===================  ===================
+
+The IHP netlist has 58,848 more cells for the same registers. The IHP
 library offers no enable flip-flop, so each of the 17,238 registers that
 sky130 maps to ``edfxtp_1`` becomes a plain flip-flop with a select in
-front of it. That shows in the select and inverter counts (27,606
-``a22oi_1`` and 21,951 ``inv_1`` against 1,335 and 3,290 in sky130).
+front of it. That shows in the select and inverter counts (27,307
+``a22oi_1`` and 21,537 ``inv_1`` against 1,588 and 3,427 in sky130).
 
 Synthesis gives two slack figures, and both come from the reports beside
 each netlist. The layout estimate (``estimate.txt``) counts the wires of a
@@ -76,30 +90,38 @@ by fanout alone, with nothing buffered.
 ======  ==================  ===================  ==================================================  ==============================================  ==========
 Kit     Figure              Path class           Start                                               End                                             Slack
 ======  ==================  ===================  ==================================================  ==============================================  ==========
-IHP     layout estimate     SRAM read            ``u_lane[1].u_core.u_bank_re.u_macro`` B_DOUT[2]    ``u_lane[1].u_core.history_re[2][2]``           +0.222 ns
-IHP     before repair       divider              ``u_lane[0].u_core.u_divider.divisor_triple[0]``    ``u_lane[0].u_core.u_divider.remainder[5]``     -1.604 ns
-sky130  layout estimate     multiply-accumulate  ``u_lane[0].u_core.update_operand_b_im[7]``         ``u_lane[0].u_core.u_update.ii_high[27]``       +0.110 ns
-sky130  before repair       other (enable net)   ``u_fb.overlap_valid[1]``                           ``u_fb.mac1_a_re[0]``, enable pin               -11.432 ns
+IHP     layout estimate     SRAM read            ``u_lane[0].u_core.u_bank_im.u_macro`` B_DOUT[9]    ``u_lane[0].u_core.power[9]``                   +0.273 ns
+IHP     before repair       butterfly            ``u_fb.u_mac0.prod_re[14]``                         ``u_fb.twiddled_re_minus[25]``                  -1.545 ns
+sky130  layout estimate     multiply-accumulate  ``u_fb.mac0_a_im[0]``                               ``u_fb.u_mac0.ii_low[27]``                      +0.166 ns
+sky130  before repair       other (enable net)   ``u_fb.overlap_valid[1]``                           ``u_fb.mac1_a_re[0]``, enable pin               -11.326 ns
 ======  ==================  ===================  ==================================================  ==============================================  ==========
 
-At 110 MHz the IHP estimate is limited by a lane bank's read port. The
+At 110 MHz the IHP estimate is still limited by a lane bank's read port. The
 macro's B port gives its read data 6.95 ns after the clock at the slow
-corner, and the mux into the lane's reference history takes another 1.5 ns,
-which leaves 0.22 ns of the 9.09 ns period. The engine's multiplier comes
-next (``u_fb.u_mac0.ri_low[1]`` to ``prod_im[40]``, +0.244 ns). Before
-repair the worst IHP path is the divider's radix-4 digit step, 42 cells
-after the triple-divisor register through the trial subtraction and the
-select into the remainder, which arrives at 10.22 ns against 8.62 ns. The
-layout estimate times every path within the period, and none of its four
-worst is a divider path.
+corner, and the select and buffers into the lane's power register take
+another 1.48 ns, which leaves 0.27 ns of the 9.09 ns period. A lane's noise
+accumulate (``noise_step`` to ``noise_sum``, +0.300 ns) and the engine's
+multiplier (``u_fb.mac_b_im[0]`` to ``u_fb.u_mac0.ri_high[31]``, +0.301 ns)
+come next. Before repair the worst IHP path is now the engine's butterfly,
+43 cells from the product register through the subtraction of the twiddled
+term, which arrives at 10.13 ns against 8.59 ns. A lane's fixed beam
+(``u_filter`` accumulator to ``fixed_im``, -1.469 ns) and the divider's
+radix-4 digit step (into ``u_divider.remainder``, -1.338 ns, the worst path
+at c21ef91) follow. The layout estimate times every path within the period.
 
-The sky130 figure before repair is an enable net that synthesis leaves to
-layout. ``overlap_valid[1]`` drives 27 loads, and an ``o21ai_0`` behind it
-drives 48, the enables of the engine's operand register ``mac1_a_re`` among
-them, with 17.5 ns of slew. Synthesis leaves 387 such nets to the buffering
-of placement, and the layout estimate counts them as built. Routed and timed
-by sign-off, the sky130 layout met setup at ss with +0.628 ns (run r1). The
-IHP reference is not laid out, so its figures stay estimates of synthesis.
+The sky130 estimate is limited by the engine's multiplier. Its operand
+register drives 27 pins through a ``clkinv_4`` and 22 more through an
+``inv_2`` that synthesis leaves to layout, and the path arrives at 9.12 ns
+against 9.29 ns. The lanes' update and filter multipliers follow within
+0.04 ns. The figure before repair is the same enable net as at c21ef91,
+which synthesis leaves to layout. ``overlap_valid[1]`` drives 28 loads, and an
+``o21ai_0`` behind it drives 48, the enables of the engine's operand register
+``mac1_a_re`` among them, with 17.5 ns of slew. Synthesis leaves 387 such
+nets to the buffering of placement, and the layout estimate counts them as
+built. Routed and timed by sign-off, the sky130 layout met setup at ss with
++0.714 ns and hold at ff with +0.101 ns (run g1, ``signoff run --only
+slack,electrical,clocks``, Column gaps kept free at placement). The IHP
+reference is not laid out, so its figures stay estimates of synthesis.
 
 Port checks
 -----------
@@ -115,27 +137,36 @@ kit's SRAM model, and the sky130 netlist with the project's model of its
 macro. Both checks are seen to fail on bad inputs in ``tests/cases/`` (``make
 port-bad``).
 
-Both checks ran on the routed netlist of the released layout, the
-``final.v`` of run r1 (sha256
-``1df3f4ff28871177be6bb96ab04a5de7bfd304260d634fa246cf61460d7f4a71``),
-copied into ``build/release/``, against the IHP netlist above. The command
-was ``make port-kits port-compare PORT_NETLIST=build/release/final.v`` at
-commit c21ef91, with ``PORT_HOPS`` at its default of 16.
+Both checks ran on the routed netlist of the release layout, the ``final.v``
+of run g1 (sha256
+``ba1fa522f9da35e522f0128dd061c79a54f67957574361e5669c24d877140770``),
+copied into ``build/release/`` from the layout of the release clone, against
+the IHP netlist above. The command was ``make port-kits port-compare
+port-kits-bad port-compare-bad PORT_NETLIST=build/release/final.v`` at
+commit 7d9637c, with ``PORT_HOPS`` at its default of 16 and the simulator on
+two threads.
 
 =========================  ===========================================================  ==============================
 Target                     Result                                                       Run time
 =========================  ===========================================================  ==============================
-``port-kits``              pass: 135,187 sky130 cells, 14 macros and 480,228 fill and   9 s
-                           tap cells of 252 types, all sky130; 140,250 IHP cells and
-                           14 macros of 51 types, all IHP
-``port-compare``           pass: 16 output packets, 528 tx words from 2,008 rx words,   60 s (IHP 14 s, sky130 45 s
+``port-kits``              pass: 138,040 sky130 cells, 14 macros and 485,073 fill and   13 s
+                           tap cells of 251 types, all sky130; 140,499 IHP cells and
+                           14 macros of 49 types, all IHP
+``port-compare``           pass: 16 output packets, 528 tx words from 2,008 rx words,   63 s (IHP 18 s, sky130 45 s
                            bit-identical between the two netlists and with the case's   of simulation)
                            expected words, 668.9 us simulated
-``port-kits-bad``,         every bad input rejected with its own fault line (6 for      21 s
-``port-compare-bad``       the kit check, 3 for the compare)
+``port-kits-bad``          every bad input rejected with its own fault line (6)         18 s
+``port-compare-bad``       every bad stream rejected with its own fault line (3)        1 s
 =========================  ===========================================================  ==============================
 
-The four-state run of ``make port-bad`` was not repeated for this record. It
-passed on the same routed netlist in run r1, with 0 unknowns. The release
-run rebuilds the layout from a clean clone, and its own ``final.v`` gets
-the same two checks there.
+The kit check counts the 14 macros apart, so its IHP total is the
+synthesis figure less 14. Its sky130 total is that of the routed netlist,
+with the buffers and clock tree that layout added.
+
+The four-state run of ``make port-bad`` was made on the same copy of g1's
+``final.v`` (``make four-state four-state-bad
+FOUR_STATE_NETLIST=build/release/final.v``). The netlist passed with 0
+unknowns after reset (66 rx words, 48 of 48 tx words, 7 s), and the copy with
+the rx cut toggle's reset cut failed with 4,604 unknown values (12 s). The
+release run rebuilds the layout from a clean clone, and its own ``final.v``
+gets the same checks there.
