@@ -20,8 +20,8 @@ steady band power of 1,000 the noise estimate leaves the floor (1, 94, 157,
 hop. With the stated signs the update converges, because a reference model of
 one canceller reaches a target gain of 0.6 - 0.3j within 300 hops.
 
-Rows D1 to D13 were found later by runs and measurements, and rows E1 to E8
-by the closure work that followed the first signed-off layout. They hold the faults
+Rows D1 to D13 were found later by runs and measurements, and rows E1 to E10
+by the closure and release work that followed the first signed-off layout. They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -31,23 +31,32 @@ where the documents leave an outcome open. A layout fault is high when the
 block cannot be routed or timed with it. "Open" means that the design has no
 fix for the case yet. The results are those of runs at LANES = 2 on the RTL
 of commit 78986e3 or later. Coverage and the two mutant runs, which belong to
-no single row, pass as well (99.41% of lines, 99.16% of branches, 26 of 30 and
-16 of 20 mutants found at eda76cb).
+no single row, pass as well (99.41% of lines, 99.19% of branches, 26 of 30 and
+16 of 20 mutants found on the RTL of 6792cc2).
 
-The last column gives each row's state at release 1.0, whose layout is that
-of run r1: the netlist of d831b32, bit for bit, laid out by the flow that
-commit c21ef91 keeps. A row is closed when its test or run passes on the
-release's RTL, netlist or layout, open and listed when the README names it
-among the open items, and accepted when the case stays possible for the
-reason given. A test=NAME entry is a run of the testbench (Top-level
-testbench, Runs). Every such run passed on the release's RTL in sign-off's
-bench check at c21ef91 (``signoff run --only lock,design,bench``, 16 of 16
-items, ``hop_latency_cycles`` 3,012 and ``hop_cycles`` 3,209). Coverage,
-mutants and ``make bench-sim`` last ran at eda76cb, whose RTL and testbench
-c21ef91 keeps unchanged, and passed. Run signoff_hold is the whole sign-off
-run of d831b32 on its own layout (h4), and run w1 is the whole sign-off run
-of c21ef91. Where a check has passed on the layout of d831b32 but no run has
-made it on r1, the row waits for w1.
+The last column gives each row's state at release 1.0, whose layout is run
+g1: the layout that ``make synth layout final`` builds at commit 6792cc2,
+with the bounded lane (D13) and the column gaps kept free at placement (E9).
+A row is closed when its test or run passes on the release's RTL, netlist or
+layout, open and listed when the README names it among the open items, and
+accepted when the case stays possible for the reason given. A test=NAME entry
+is a run of the testbench (Top-level testbench, Runs). Every such run passed
+on the release's RTL in sign-off's function checks (``signoff run --only
+lock,design,bench,coverage,mutants``, bench 16 of 16 items,
+``hop_latency_cycles`` 3,012 and ``hop_cycles`` 3,209), and ``make
+bench-sim`` with the lane index check passed on it too. On g1 itself
+sign-off has run its slack, electrical and clocks checks only. The project
+has run both equivalence proofs on it (Column gaps kept free at placement),
+both port checks and the four-state run (Beamformer port record), and the
+floorplan check on its placement.
+
+Three whole sign-off runs are cited. Run signoff_hold is that of d831b32 on
+its own layout (h4). Run w1 is that of c21ef91 on the layout r1, which held
+d831b32's netlist bit for bit. It was stopped for want of memory after 56
+minutes, with every finished check passing and ir, lvs, routing, drc and
+goals unfinished, and what it passed covers r1 only. Run w2 is the whole run
+on g1, which had not finished when this table was written. A row that rests
+on a whole-run check not yet made on g1 is to be confirmed by w2.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +98,11 @@ made it on r1, the row waits for w1.
      - Each domain has an own and a link reset, ``rx_ready`` waits for both
        sides and the sweep, and the minimum length is 8 ``clk_audio`` cycles
        (specification, Resets and the link).
-     - test=reset_mixed, test=reset_both; crossings check of signoff_hold and
-       of w1
-     - pass (bench); crossings 11 of 11 in signoff_hold
-     - closed for the bench; crossings on r1 to be confirmed by w1
+     - test=reset_mixed, test=reset_both; crossings check of signoff_hold, w1
+       and run w2
+     - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
+     - closed for the bench; the crossings check passed on r1 in w1, which
+       covers r1 only, and on g1 is to be confirmed by w2
    * - A4
      - Reset and status paths between the clocks had no bound and were timed
        as synchronous, with edges 0.02 ns apart.
@@ -101,11 +111,11 @@ made it on r1, the row waits for w1.
        resets, the ready flag, the framing count). Their bounds and reasons
        belong to the constraints.
      - early sign-off check of CI on the placed layout of 35ce296 (sdc,
-       constrained, exceptions); crossings check of signoff_hold and of w1
-     - pass (sdc, constrained, exceptions and taps on the placed layout,
-       crossings on the placed netlist)
-     - closed for the early check (CI of 35ce296: sdc 30, constrained 26,
-       exceptions 3 items passed); crossings on r1 to be confirmed by w1
+       constrained, exceptions); the same checks and crossings in w1 and run w2
+     - pass on r1: CI of 35ce296 (sdc 30, constrained 26, exceptions 3 items)
+       and w1 (the same counts, crossings 11 of 11)
+     - closed for r1, which w1 covers only; sdc, constrained, exceptions and
+       crossings on g1 to be confirmed by w2
    * - A5
      - At 2 lanes the plain sequence reached about 3,490 of 3,500 cycles.
      - high at LANES = 2
@@ -140,11 +150,11 @@ made it on r1, the row waits for w1.
      - The plan places each bank's R-port address registers at its east end.
        The floorplan is now given in Beamformer floorplan (Macro grid and
        Channels).
-     - floorplan check (``make check-floorplan``) on the placed layout of
-       35ce296 in CI, whose final netlist is r1's; sign-off slack on r1
-     - pass, ``addr1`` +6.97 ns, ``csb1`` +5.63 ns at placement; the floorplan
-       check passes on the release's placement, and r1 meets setup at ss with
-       +0.628 ns
+     - floorplan check (``make check-floorplan``) on the placed layout of g1;
+       sign-off slack on g1
+     - pass, ``addr1`` +6.97 ns, ``csb1`` +5.63 ns at placement of 35ce296. The
+       floorplan check passes on g1's placement, and g1 meets setup at ss with
+       +0.714 ns
      - closed
    * - A9
      - Two radix-2 restoring steps take about 9.9 ns a cycle.
@@ -152,22 +162,25 @@ made it on r1, the row waits for w1.
      - The divisor is normalized to 24 bits and the divider has a radix
        parameter of 2 or 4 (specification, Lanes and Units).
      - test=divider (``divider_min``); worst paths by class on r1 with
-       sign-off's parasitics
+       sign-off's parasitics; sign-off slack on g1
      - pass. On r1 no divider path is among the 20 worst at ss, and the worst
-       has +1.420 ns.
+       has +1.420 ns. On g1 every path at ss has at least +0.714 ns (the worst
+       paths by class were not read on g1)
      - closed
    * - A10
      - Flat synthesis merged the lockstep lanes' registers into one copy.
      - medium
      - Synthesis keeps every register. This is a flow setting and is not in
        the specification.
-     - synthesis at c21ef91 (Beamformer port record); ``make equiv-final`` on
-       r1; sign-off rtl and equiv checks of signoff_hold and of w1
-     - 133,593 cells at LANES = 4 and 82,040 at LANES = 2. Sign-off's rtl
-       and equiv checks pass, and the equivalence checker proves both the
-       synthesized and the final netlist equal to the RTL (row D13).
-     - closed: 80,915 cells and 19,522 registers at c21ef91, and the final
-       netlist of r1 proved equal to the RTL (``make equiv-final``)
+     - synthesis at 6792cc2 (Beamformer port record); ``make equiv
+       equiv-final`` on g1; sign-off rtl and equiv checks of signoff_hold, w1
+       and run w2
+     - 133,593 cells at LANES = 4 and 82,040 at LANES = 2 in the first runs. At
+       6792cc2 81,665 cells and 19,522 registers, and the equivalence checker
+       proves both netlists of g1 equal to the RTL (row D13). Sign-off's rtl (7
+       of 7) and equiv (6 of 6) checks passed on r1 in w1
+     - closed on the proofs of g1's netlists; sign-off's rtl and equiv checks
+       cover r1 only (w1), and on g1 are to be confirmed by w2
    * - B1
      - The noise estimate at its floor saw a band power of 1,000, read it as
        speech and, weighted by an absence of 0, never climbed.
@@ -187,9 +200,10 @@ made it on r1, the row waits for w1.
        on its own clock, for assertion and release (specification, Resets
        and the link).
      - test=reset_mixed, test=reset_core, test=reset_audio; crossings check of
-       signoff_hold and of w1
-     - pass (bench); crossings 11 of 11 in signoff_hold
-     - closed for the bench; crossings on r1 to be confirmed by w1
+       signoff_hold, w1 and run w2
+     - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
+     - closed for the bench; the crossings check passed on r1 in w1, which
+       covers r1 only, and on g1 is to be confirmed by w2
    * - B3
      - An audio reset during output dropped words that the completion rule
        waited for, so the block hung.
@@ -229,9 +243,10 @@ made it on r1, the row waits for w1.
        no asynchronous reset, and the 8-cycle minimum covers the round trip
        (specification, Resets and the link).
      - test=reset_mixed, test=reset_audio (a reset in each cycle of a word's
-       way through the FIFO); crossings check of signoff_hold and of w1
-     - pass (bench); crossings 11 of 11 in signoff_hold
-     - closed for the bench; crossings on r1 to be confirmed by w1
+       way through the FIFO); crossings check of signoff_hold, w1 and run w2
+     - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
+     - closed for the bench; the crossings check passed on r1 in w1, which
+       covers r1 only, and on g1 is to be confirmed by w2
    * - C3
      - With ``tx_valid`` high and ``tx_ready`` low, a core reset alone drops
        ``tx_valid`` before the word is taken. The interface says that an
@@ -255,7 +270,8 @@ made it on r1, the row waits for w1.
        Resets).
      - test=reset_core, test=reset_mixed
      - pass
-     - closed
+     - closed for the interface; whether the requirement allows those words is
+       row E10
    * - C5
      - An audio reset during a hop clears both sides of the rx FIFO. A write
        to ``CONTROL`` and a read queued there behind the hop are never
@@ -348,18 +364,20 @@ made it on r1, the row waits for w1.
      - high
      - The spine is 400 um wide and ``u_fbw`` and ``u_spec`` stand beside its
        middle (Beamformer floorplan, Macro grid and Channels).
-     - global route and sign-off routing check of r1
+     - global route of the flow; sign-off routing check of r1 and of run w2
      - pass, 12 tracks on the first two-lane floorplan; r1: 1 track at global
-       route, routing check clean
-     - closed
+       route, routing check clean (``signoff run --only``). g1: 864 tracks
+       after the first passes (row E9); no routing check yet
+     - to be confirmed by w2 (routing check on g1)
    * - D3
      - The plan puts one lane in each macro row, which cannot hold at
        LANES = 2, where a lane has four banks.
      - low
      - Each lane takes two rows, one bank pair to a row (Beamformer
        floorplan, Macro grid).
-     - floorplan check on the placed layout of 35ce296 in CI; r1
-     - pass
+     - floorplan check on the placed layout of 35ce296 in CI and of g1
+     - pass on both; on g1's placement in 19 s (core 3,372.7 x 2,551.4 um,
+       aspect 1.322, 16 chains)
      - closed
    * - D4
      - The plan's estimate of 15,000 cells a lane was low, since a lane is
@@ -380,10 +398,14 @@ made it on r1, the row waits for w1.
      - The assertions were removed. Exclusivity holds by construction,
        because the command unit owns port 0 only between hops, and the macro
        model flags any read and write of one address in one cycle.
-     - gate-level simulation of the synthesized netlist (sign-off gatesim of
-       signoff_hold, whose synthesized netlist the release keeps bit for bit)
-     - pass, 12 of 12 runs; gatesim 24 of 24 items in signoff_hold
-     - closed
+     - gate-level simulation of the netlists: sign-off gatesim of signoff_hold
+       and w1; the port compare and four-state runs on g1's final netlist
+       (Beamformer port record); sign-off gatesim of run w2
+     - pass, 12 of 12 runs; gatesim 24 of 24 items in signoff_hold and on r1 in
+       w1. On g1's final netlist 16 hops are bit-identical with the IHP
+       netlist, and 0 unknowns are left after reset
+     - closed for the project's gate-level runs on g1; sign-off gatesim covers
+       r1 only (w1), and on g1 is to be confirmed by w2
    * - D6
      - In scan shift the SRAMs' chip selects and write enables follow the
        shifted state, so shift makes random macro accesses. The macro model
@@ -394,12 +416,14 @@ made it on r1, the row waits for w1.
        freeze. The scan shift check now requires every macro select to stay
        high through the shift, with the model's collision check on.
      - scan shift check (``make scan-shift``) on r1, with the bad case
-       ``scan_macro_select_not_held.sed``
+       ``scan_macro_select_not_held.sed``; on g1 in the release run (``make
+       signoff``)
      - pass on the final layout of the change: 28 of 28 selects held at
        1,661 clock edges each. The check failed the layout before it, with
        27 selects not held and a collision in ``u_ola`` at 58.5 us
-     - closed: on r1 all 16 chains shifted, 28 of 28 selects held through 1,661
-       edges, and the four bad netlists rejected
+     - closed on r1: all 16 chains shifted, 28 of 28 selects held through 1,661
+       edges, and the four bad netlists rejected. The shift of g1, whose chains
+       are stitched again, is to be confirmed by the release run
    * - D7
      - Placement and the clock tree estimated wires with the technology LEF's
        met2 and met3 values, under half the extracted capacitance, so the
@@ -411,10 +435,11 @@ made it on r1, the row waits for w1.
      - The estimates are calibrated to the extraction (0.21 fF/um and
        1.4 ohm/um for signals at the slow corner), and repair runs on the
        extracted routes.
-     - sign-off slack and electrical checks on r1 (setup and slew at ss on
+     - sign-off slack and electrical checks on g1 (setup and slew at ss on
        extracted wires)
-     - first sign-off run: -1.47 ns, 232 slew pins. r1: setup +0.628 ns at ss,
-       no pin over a limit, worst slew 0.58 ns against 0.75 ns
+     - first sign-off run: -1.47 ns, 232 slew pins. r1: +0.628 ns, worst slew
+       0.58 ns against 0.75 ns. g1: setup +0.714 ns at ss, electrical 28 of 28
+       items, no pin over a limit
      - closed
    * - D8
      - Each SRAM clock pin hung on a register leaf whose buffer stood up to
@@ -426,10 +451,10 @@ made it on r1, the row waits for w1.
      - Each macro clock pin has a pair of clock buffers of its own, fed from
        the net above the chosen leaf's feed (Beamformer floorplan, Clock
        tree, routing and ECO).
-     - sign-off clocks and electrical checks on r1
+     - sign-off clocks and electrical checks on g1
      - no clock pin over the limit, no slew miss on a tree net (closure runs e6
-       and e7). r1: clocks 24 of 24 items and electrical passed, worst clock
-       slew 133.2 ps against 150 ps
+       and e7). r1: worst clock slew 133.2 ps. g1: clocks 24 of 24 items and
+       electrical passed, worst clock slew 106.9 ps at tt against 150 ps
      - closed
    * - D9
      - The flow read the kit's cell LEF, in which the antenna diode has a gate
@@ -438,9 +463,10 @@ made it on r1, the row waits for w1.
        failed (35 in the first sign-off run, 25 on the layout of 6cf027b).
      - medium
      - The flow reads the platform's technology and cell LEF.
-     - sign-off antenna check on r1
-     - pass in closure runs e3 to e7, in signoff_hold and on r1
-     - closed
+     - sign-off antenna check of w1 and of run w2
+     - pass in closure runs e3 to e7, in signoff_hold and on r1 (w1, 1 of 1);
+       not run on g1
+     - to be confirmed by w2 (antenna check on g1); w1 covers r1 only
    * - D10
      - At a placement density of 0.45 the lanes' logic packed at the spine
        ends of its channels and in the 60 um gaps beside the lane banks; the
@@ -448,9 +474,9 @@ made it on r1, the row waits for w1.
        held a 250 um net of 402 fF.
      - high
      - Placement at density 0.40 in the placer's routability mode.
-     - closure runs e1 to e3; r1, placed at density 0.40
-     - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1); r1
-       meets setup at ss with +0.628 ns
+     - closure runs e1 to e3; r1 and g1, placed at density 0.40
+     - routed slack +0.55 ns against -0.30 ns on the same netlist (e3, e1).
+       Sign-off setup at ss +0.628 ns on r1 and +0.714 ns on g1
      - closed
    * - D11
      - The flow platform's technology LEF gives the cut layers no
@@ -462,9 +488,10 @@ made it on r1, the row waits for w1.
        resistances first, and long nets whose slew comes within 15% of the
        limit move to met3 and met4 at the ECO stage (Beamformer floorplan,
        Clock tree, routing and ECO).
-     - sign-off electrical check on r1
+     - sign-off electrical check on g1
      - pass: no pin over a limit in the whole sign-off run of 183ba4f (closure
-       run f5), in signoff_hold and on r1 (worst slew 0.58 ns)
+       run f5), in signoff_hold, on r1 (worst slew 0.58 ns) and on g1 (28 of 28
+       items)
      - closed
    * - D12
      - and2_0's npc layer lies within 0.27 um of both its edges. Abutted to
@@ -474,11 +501,14 @@ made it on r1, the row waits for w1.
      - The ECO stage turns every and2_0 into an and2_1 of the same outline
        and reroutes its nets, and no later step may use and2_0. Every other
        npc.2 abutment in the kit involves conb_1, which is padded.
-     - sign-off drc check of signoff_hold and of w1; the ECO stage's swap in r1
-     - pass: no npc.2 marker and no ``and2_0`` in the whole sign-off runs of
-       183ba4f and d831b32 (drc 3 of 3 items in signoff_hold); drc not run on
-       r1
-     - to be confirmed by w1
+     - the ECO stage's swap in g1; run g2, synthesized without ``and2_0``, as
+       the failing case (runs/column_gaps.rst); sign-off drc check of run w2
+     - g2 failed the ECO stage's limit check with 11 clock pins at up to 0.77
+       ns against 0.66 ns, so g1 keeps ``and2_0`` and swaps it. No npc.2 marker
+       and no ``and2_0`` in the whole sign-off runs of 183ba4f and d831b32 (drc
+       3 of 3 items in signoff_hold). The drc check did not finish in w1 and
+       has not run on g1
+     - open, listed in the README; drc on g1 to be confirmed by w2
    * - D13
      - Index registers of the lane can address past the end of four arrays
        (``history_re``, ``reference_re``, ``steer_re``, ``back_re``). Most
@@ -487,16 +517,19 @@ made it on r1, the row waits for w1.
        uses. The equivalence proof stayed undecided while those x were free
        values.
      - low
-     - A fix that maps each reference index 3 to 2 and each tap index 12 to
-       15 to 8 to 11 was written and its netlist proved equal to it with x
-       free (295 s). Its netlist crowded the lane channels at placement
-       (runs/closure_tree.rst), so the RTL of d831b32 stands and the proofs
-       let the x take the netlist's value.
-     - equivalence proofs of the synthesized and the final netlist; the lane
-       index check in ``make bench-sim``, with its bad case
-       ``lane_history_index_past_end.sed``
-     - open; both proofs pass with don't-care x
-     - open, listed in the README
+     - The RTL bounds every index: each reference index 3 maps to 2 and each
+       tap index 12 to 15 to 8 to 11. Its netlist crowded the lane channels at
+       placement until the column gaps were kept free (row E9), and the proofs
+       now take the reference's x as free values.
+     - equivalence proofs of the synthesized and the final netlist of g1
+       (``make equiv equiv-final``); the lane index check in ``make
+       bench-sim``, with its bad case ``lane_history_index_past_end.sed``; run
+       g1 (runs/column_gaps.rst)
+     - pass: both proofs with x free (16 and 2 minutes), every bench run with
+       the check bound into every lane, and the bad copy stopped by it
+       (``history[15]`` written in phase 5). g1 placed and routed, sign-off
+       setup +0.714 ns and hold +0.101 ns
+     - closed
    * - E1
      - Setup at ss was met by 0.051 ns on a clock gate's enable: the
        register that launches it is clocked 5.85 ns after the gate's own
@@ -507,10 +540,14 @@ made it on r1, the row waits for w1.
        below their gate, so the tree was rebuilt (E2). The flow's extraction
        reads 0.117 to 0.16 ns more slack than sign-off's, from 9% less
        coupling capacitance, so the ECO stage keeps 0.15 ns in hand.
-     - runs/worst_paths.rst, runs/closure_tree.rst: worst paths by class on
-       h4 (paths_h4) and on r1; sign-off slack on r1
-     - r1: setup +0.628 ns at ss (was +0.051), hold +0.107 ns; the gate enable is still the worst class. Open: the closure is shown on one netlist only, and the flow's figure still reads over sign-off's
-     - open, listed in the README
+     - runs/worst_paths.rst, runs/closure_tree.rst: worst paths by class on h4
+       (paths_h4) and on r1; sign-off slack on r1 and g1
+     - r1: setup +0.628 ns at ss (was +0.051), hold +0.107 ns, the flow 0.02 ns
+       over sign-off. g1: setup +0.714 ns at ss in func, +2.17 ns in shift and
+       capture, tt +2.49 ns, ff +3.15 ns, hold +0.101 ns at ff; the flow read
+       +0.72 ns after the ECO stage
+     - closed: the closure holds on two netlists (r1 and g1), and on g1 the
+       flow's figure is within 0.01 ns of sign-off's
    * - E2
      - The four inner clock gates stood in the spine, 1 mm from a lane's
        registers. Each lane gate was clocked at the depth of the root's
@@ -520,29 +557,33 @@ made it on r1, the row waits for w1.
      - Each inner gate is moved to its registers before the tree is built,
        and the inner levels are built at a load ratio of 0.8. The expected
        insertion delay is derived in the floorplan (Clock insertion delay).
-     - branch table of the clock report; sign-off clocks and slack on r1
-     - r1: clk_core at the registers 5.57 to 6.36 ns at ss (mean 6.00, was 6.51), sign-off clocks check passed. Open: 1.6 ns over the derived floor
-     - accepted: the clocks check passes on r1 and setup is met with +0.628 ns;
-       the 1.6 ns above the floor comes from the tree builder balancing every
+     - branch table of the clock report; sign-off clocks and slack on r1 and g1
+     - r1: clk_core at the registers 5.57 to 6.36 ns at ss (mean 6.00, was
+       6.51), 1.6 ns over the derived floor. g1: latency 6.22 ns, skew 0.70 ns,
+       port skew 0.21 ns; the clocks check passed on both
+     - accepted: the clocks check passes on g1 and setup is met with +0.714 ns;
+       the depth above the floor comes from the tree builder balancing every
        branch against the slowest (Beamformer floorplan, Clock insertion delay)
    * - E3
      - Row D13 (out-of-range reads).
      - low
      - See D13.
      - equivalence proofs (see D13)
-     - open, see D13
-     - open, listed in the README
+     - pass with x free, see D13
+     - closed, as D13
    * - E4
      - and2_0 was kept out only by a swap after routing (D12).
      - low
-     - Leaving it out at synthesis and every repair changed the netlist, and
-       that netlist crowded the lane channels (runs/closure_tree.rst), so
-       the swap at the ECO stage stays.
-     - sign-off drc check of signoff_hold and of w1; the netlist without and2_0
-       (n2)
-     - open: the swap stays; no npc.2 marker in the sign-off run of d831b32; drc not run on r1
-     - accepted: the swap stays, because the netlist without and2_0 crowded the
-       lane channels (n2). DRC on r1 to be confirmed by w1
+     - Leaving it out at synthesis and every repair changes the netlist. That
+       netlist crowded the lane channels (n2), and with the column gaps kept
+       free (g2) it failed the ECO stage's limit check, so the swap at the ECO
+       stage stays.
+     - runs n2 and g2 as the failing cases (runs/column_gaps.rst); sign-off drc
+       check of run w2
+     - g2: 11 clock pins left at up to 0.77 ns against 0.66 ns (clock buffers
+       of ``u_hist0`` and ``u_coef``); g1 keeps ``and2_0`` and swaps it; drc
+       not run on g1
+     - open, listed in the README; drc on g1 to be confirmed by w2
    * - E5
      - The ECO stage read no slew after its last reroute, and a net
        lengthened there (191 to 554 um, 1.075 ns) was seen first at
@@ -551,9 +592,9 @@ made it on r1, the row waits for w1.
      - The stage ends on the timer's slew and capacitance report on its last
        extraction with the limit tightened by 12%, repairs and reroutes up
        to two rounds, and fails if a pin is left over.
-     - ECO stage of every flow run: r1, and the held-back netlist n1 as the
-       failing case
-     - pass on r1: 4 pins over the tightened limit found and repaired in one round; the check failed the layouts of the held-back netlists (runs/closure_tree.rst)
+     - ECO stage of every flow run: g1, with n1 and g2 as the failing cases
+     - pass on g1: no pin over the tightened limit (r1: 4 pins found and
+       repaired in one round). The check stopped n1 (174 pins) and g2 (11 pins)
      - closed
    * - E6
      - The mutant run left survivors within the bars, among them a stuck-at
@@ -563,9 +604,11 @@ made it on r1, the row waits for w1.
      - The testbench holds every hop to the schedule's cycle count, which
        kills survivor 93. No test at the ports can kill the other eight
        (tb/README.rst gives each reason), and the design is not changed.
-     - sign-off mutants check at eda76cb; the ``HOP_CYCLES`` check of every
-       bench run with ``tx_ready`` high
-     - survivor 93 killed by the hop-cycle check; the other eight are argued equivalent or invisible at the ports (tb/README.rst); control mutants 16 of 20
+     - sign-off mutants check on the RTL of 6792cc2; the ``HOP_CYCLES`` check
+       of every bench run with ``tx_ready`` high
+     - all 26 of 30 and control 16 of 20 caught, with the same eight survivors
+       as at eda76cb; survivor 93 killed by the hop-cycle check; the other
+       eight are argued equivalent or invisible at the ports (tb/README.rst)
      - accepted: the eight survivors change nothing at the ports within the
        specification (Top-level testbench, Surviving mutants)
    * - E7
@@ -579,7 +622,40 @@ made it on r1, the row waits for w1.
      - The README gave no coverage figures.
      - low
      - Lines, branches and mutants caught stand in the targets table.
-     - sign-off coverage and mutants checks at eda76cb; ``make
-       toggle-coverage``
-     - lines 99.41%, branches 99.16%, toggles 92.38%, mutants 26 of 30 and 16 of 20 (tb/README.rst)
+     - sign-off coverage and mutants checks on the RTL of 6792cc2; ``make
+       toggle-coverage`` at eda76cb
+     - lines 99.41% (1,187 of 1,194), branches 99.19% (615 of 620), mutants 26
+       of 30 and 16 of 20; toggles 92.38% at eda76cb, not measured again
      - closed
+   * - E9
+     - With every lane index bounded (D13), global placement filled the 60 um
+       gaps between the lane bank columns with logic. The bounded lane's global
+       route reached 139% at (2,567, 1,366) um, the mouth of lane 1's column
+       gap into the channel between macro rows 1 and 2, and overflowed by 6,411
+       tracks after the first passes (n1). The side pins of both neighbouring
+       macros need those tracks.
+     - high
+     - A soft placement blockage covers each column gap beside each macro row,
+       in both halves (Beamformer floorplan, Channels). Repair may still put
+       buffers there.
+     - run g1 (runs/column_gaps.rst); sign-off slack, electrical and clocks on
+       g1; sign-off routing check of run w2
+     - g1: 864 tracks after the first passes (r1: 1,254), tightest spot back at
+       the spine (124%). Sign-off setup +0.714 ns at ss and hold +0.101 ns at
+       ff, slack, electrical and clocks passed
+     - closed for placement and timing; routing check on g1 to be confirmed by
+       w2
+   * - E10
+     - After ``rst_core_n`` falls, ``rx`` takes up to three more words while
+       the core is in reset, because the rx FIFO's write side stays out of
+       reset until the synchronized reset reaches it. The requirement that no
+       port accepts a transfer while the logic behind it is in reset allows
+       this only if the rx FIFO's write side counts as the logic behind the
+       port.
+     - low
+     - None for 1.0. The words belong to the cut packet and are dropped with
+       it, as the interface states (row C4). Dropping ``rx_ready`` straight
+       from the pin would be an unsynchronized crossing (row A3).
+     - test=reset_core, test=reset_mixed
+     - pass: the words taken after the fall are dropped with the cut packet
+     - open, listed in the README; not changed for 1.0
