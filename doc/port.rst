@@ -104,10 +104,12 @@ accumulate (``noise_step`` to ``noise_sum``, +0.300 ns) and the engine's
 multiplier (``u_fb.mac_b_im[0]`` to ``u_fb.u_mac0.ri_high[31]``, +0.301 ns)
 come next. Before repair the worst IHP path is now the engine's butterfly,
 43 cells from the product register through the subtraction of the twiddled
-term, which arrives at 10.13 ns against 8.59 ns. A lane's fixed beam
-(``u_filter`` accumulator to ``fixed_im``, -1.469 ns) and the divider's
-radix-4 digit step (into ``u_divider.remainder``, -1.338 ns, the worst path
-at c21ef91) follow. The layout estimate times every path within the period.
+term, which arrives at 10.13 ns against 8.59 ns. Next come a lane's fixed
+beam (``u_filter`` accumulator to ``fixed_im``, -1.469 ns), the engine's
+multiplier (into ``u_fb.u_mac0.ir_high``, -1.376 ns) and the divider's
+radix-4 digit step (into ``u_divider.remainder``, -1.338 ns), which was the
+worst path at c21ef91. The layout estimate times every path within the
+period.
 
 The sky130 estimate is limited by the engine's multiplier. Its operand
 register drives 27 pins through a ``clkinv_4`` and 22 more through an
