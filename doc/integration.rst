@@ -3,19 +3,20 @@ Beamformer integration notes
 
 The beamformer reaches the chip as one hard block in sky130_fd_sc_hd,
 3392.96 x 2573.12 um. It holds the whole binaural beamformer at two lanes,
-80,915 synthesized cells and 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``),
+81,665 synthesized cells and 14 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``),
 laid out flat. The chip sees two packet ports on ``clk_audio``, two clocks,
 two resets, the scan pins and one supply pair. What the ports carry is
 specified in the interface description (Beamformer interface). These notes
 give what the chip needs to place, join, supply and time the block.
 
 The release is the layout that ``make synth layout final`` builds at commit
-c21ef91 (run r1 in Clock gates at their registers, the netlist of d831b32 bit
-for bit). Unless a figure names another source, it comes from ``make
-handoff`` at commit 5d0d423 on copies of that run's ``final.odb``, ``final.def``
-and ``final.gds`` (the hand-off run below). The release run, made later from a
-clean clone, writes the views that the chip takes and must give the same
-figures.
+6792cc2 (run g1 in Column gaps kept free at placement). It contains the lane
+with every array index bounded, and its placement had soft blockages over
+the 60 um gaps between the macro columns. Unless a figure names another
+source, it comes from the views of g1, written by ``make handoff`` at
+6792cc2 on that run's ``final.odb``, ``final.def`` and ``final.gds`` (the
+hand-off run below). The release run rebuilds this layout from a clean
+clone, writes the views that the chip takes and must give the same figures.
 
 Views
 -----
@@ -70,23 +71,24 @@ through an SRAM is an estimate.
   (Liberty against the timer, below; ``make handoff-liberty-bad`` shows the
   comparison rejecting the slow view with one arc edited).
 
-The hand-off run took 1,243 s on four threads and at most 1.42 GB. Each
-corner's view session took 31 to 35 s (1.41 GB), each mode's constraints 5
-to 6 s and the abstract 2 s. The three timer sessions of the comparison took
-271 to 313 s each and are most of the run. On the router's own extraction,
-without port drivers and with the functional constraints, the corner
-sessions read this worst slack:
+The hand-off run took 1,145 s on four threads, its two bad cases included,
+and at most 1.44 GB. Each corner's view session took 29 to 32 s (1.41 GB),
+each mode's constraints 6 to 9 s and the abstract 2 s. The three timer
+sessions of the comparison took 257 to 273 s each and are most of the run.
+On the router's own extraction, without port drivers and with the
+functional constraints, the corner sessions read this worst slack:
 
 ===============  ===========  ===========
 Corner           Setup (ns)   Hold (ns)
 ===============  ===========  ===========
-ss_100C_1v60     +0.65        +0.44
-tt_025C_1v80     +2.38        +0.24
-ff_n40C_1v95     +3.05        +0.12
+ss_100C_1v60     +0.72        +0.41
+tt_025C_1v80     +2.48        +0.20
+ff_n40C_1v95     +3.14        +0.11
 ===============  ===========  ===========
 
-Sign-off's own figures for this layout are +0.628 ns of setup at ss and
-+0.107 ns of hold at ff (run r1).
+Sign-off's own figures for this layout are +0.714 ns of setup at ss and
++0.101 ns of hold at ff (``signoff run --only slack,electrical,clocks`` on
+g1).
 
 Pins
 ----
@@ -102,27 +104,28 @@ south edge (two met2 tracks).
 =================================  ======  =====  ========================  =========
 Pins                               Edge    Layer  Position (um)             Order
 =================================  ======  =====  ========================  =========
-``rx_data[31:0]``                  west    met3   y 1262.42 to 1311.38      1 to 34
-``clk_audio``                      west    met3   y 1300.50                 26
-``clk_core``                       west    met3   y 1305.94                 30
-``rst_core_n``                     west    met3   y 1326.34                 35
-``rx_valid``, ``rx_ready``         west    met3   y 1327.70, 1329.06        36, 37
-``rst_audio_n``                    west    met3   y 1338.58                 38
-``tx_valid``, ``tx_ready``         west    met3   y 1371.22, 1372.58        39, 40
-``tx_data[31:0]``                  west    met3   y 1376.66 to 1448.74      41 to 72
-``scan_en``                        south   met2   x 759.23                  1
-``test_mode``                      south   met2   x 771.19                  12
+``rx_data[31:0]``                  west    met3   y 1269.22 to 1323.62      1 to 34
+``clk_audio``                      west    met3   y 1304.58                 22
+``clk_core``                       west    met3   y 1305.94                 23
+``rx_ready``, ``rx_valid``         west    met3   y 1345.38, 1348.10        35, 36
+``tx_data[31:0]``                  west    met3   y 1391.62 to 1473.22      37 to 72
+``rst_core_n``                     west    met3   y 1401.14                 43
+``rst_audio_n``                    west    met3   y 1409.30                 45
+``tx_valid``, ``tx_ready``         west    met3   y 1420.18, 1421.54        48, 49
+``test_mode``                      south   met2   x 759.23                  1
 ``scan_in[15:0]``                  south   met2   x 760.15 to 2635.11       2 to 34
-``scan_out[15:0]``                 south   met2   x 796.95 to 1589.99       13 to 28
+``scan_out[15:0]``                 south   met2   x 807.99 to 1535.71       12 to 27
+``scan_en``                        south   met2   x 1637.83                 28
 ``vccd1``                          west    met5   y 35.88 + 100 n, n = 0    26 pins
                                    east           to 25                     each edge
 ``vssd1``                          west    met5   y 85.88 + 100 n, n = 0    25 pins
                                    east           to 24                     each edge
 =================================  ======  =====  ========================  =========
 
-The two clocks lie 13.9 and 19.4 um north of the middle of the west edge
-(1286.56 um), between the rx data pins. The scan pins lie in the gaps between
-the macro columns and in the spine.
+The two clocks lie 18.0 and 19.4 um north of the middle of the west edge
+(1286.56 um), between the rx data pins. The reset pins and the tx handshake
+lie among the tx data pins. The scan pins lie in the gaps between the macro
+columns and in the spine.
 
 Supplies
 --------
@@ -142,11 +145,13 @@ The specification allows 3% of static drop per rail, and the drops of the
 chip and the block add. The block takes half, 1.5% (24 mV at 1.60 V),
 measured from its strap ends, and leaves 1.5% to the chip between its supply
 and those strap ends. Sign-off holds the block to that share. Its drop
-analysis on the layout of run r1 (``signoff run --only ...ir,power...``,
-Clock gates at their registers) read 0.91% on ``vccd1`` and 0.83% on
-``vssd1`` at 235 mW with the workload's activity. That power counts 3 mW for
-each SRAM and rests on their typical model, so it is an estimate. The chip
-should budget 235 mW (147 mA at 1.60 V) for the block.
+analysis has not been run on the layout of g1 and is left to the release
+run. The grid is built by the same scripts as on r1, where the analysis
+(``signoff run --only ...ir,power...``, Clock gates at their registers)
+read 0.91% on ``vccd1`` and 0.83% on ``vssd1`` at 235 mW with the workload's
+activity. That power counts 3 mW for each SRAM and rests on their typical
+model, so it is an estimate. Until the release run gives g1's figure, the
+chip should budget 235 mW (147 mA at 1.60 V) for the block.
 
 Clocks
 ------
@@ -160,23 +165,30 @@ ports at 25 MHz, asynchronous to each other.
 ==============  ==========  =====  ===============================  ==================================
 Clock           Function    Test   Pin capacitance, ss / tt / ff    Insertion, earliest to latest (ns)
 ==============  ==========  =====  ===============================  ==================================
-``clk_core``    10.0 ns     40 ns  0.068 / 0.061 / 0.057 pF         ss 5.22 to 5.85, tt 2.84 to 3.20,
-                                                                    ff 1.87 to 2.09
-``clk_audio``   81.38 ns    40 ns  0.014 / 0.013 / 0.013 pF         ss 2.09 to 2.17, tt 1.15 to 1.19,
-                                                                    ff 0.76 to 0.78
+``clk_core``    10.0 ns     40 ns  0.057 / 0.050 / 0.047 pF         ss 5.33 to 6.18, tt 2.90 to 3.38,
+                                                                    ff 1.91 to 2.21
+``clk_audio``   81.38 ns    40 ns  0.184 / 0.160 / 0.144 pF         ss 1.37 to 1.42, tt 0.77 to 0.80,
+                                                                    ff 0.51 to 0.53
 ==============  ==========  =====  ===============================  ==================================
 
 The insertion delays are the views' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs for a rising edge at the views' least input slew,
 from the clock pin to the earliest and the latest register or SRAM clock pin.
 They are not derated. The timer on the same layout reads the same figures to
-within 2 ps (Liberty against the timer). With the block's 5% derates the
+within 1 ps (Liberty against the timer). With the block's 5% derates the
 latest arrival at ss is 5% later. The views give the insertion over the
 input slew, and the chip's tree must allow for it at each of its registers
 that talk to the block. The clock ports were closed with
 ``sky130_fd_sc_hd__clkbuf_8`` as driver. The chip must drive them with a
 clock buffer of drive 8 or less and keep the pin slew within the views'
-``max_transition`` (0.744 ns for ``clk_core`` at ss, the least of the six).
+``max_transition`` (0.717 ns for ``clk_audio`` at ss, the least of the six).
+
+Most of the ``clk_audio`` pin capacitance is wire inside the block. Its root
+buffer is placed about 800 um east of the pin, beside the spectra SRAM
+(x 799 um, y 1439 um), and the pin's net extracts at 0.176 pF at ss. The
+views give that wire as the pin's capacitance, and its delay is already
+inside the insertion figures. Sign-off's clocks check passed on g1, with
+its worst clock slew 106.9 ps at tt.
 
 Resets
 ------
@@ -224,22 +236,22 @@ views need far less:
 =========================  ==============  ==============  ==============
 Arc (``clk_audio``)        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========================  ==============  ==============  ==============
-largest input setup        7.92 ns         3.86 ns         2.35 ns
+largest input setup        10.21 ns        5.11 ns         3.13 ns
                            (``tx_ready``)  (``tx_ready``)  (``tx_ready``)
-largest input hold         1.07 ns         0.66 ns         0.47 ns
-                           (``rx_data``)   (``rx_data``)   (``rx_data``)
-latest clock to output     4.16 ns         2.19 ns         1.40 ns
+largest input hold         0.35 ns         0.22 ns         0.18 ns
+                           (``rx_valid``)  (``rx_valid``)  (``rx_data``)
+latest clock to output     5.11 ns         2.67 ns         1.69 ns
                            (``tx_data``)   (``tx_data``)   (``tx_data``)
-earliest clock to output   3.42 ns         1.82 ns         1.18 ns
-                           (``tx_data``)   (``tx_data``)   (``tx_data``)
+earliest clock to output   3.44 ns         1.82 ns         1.17 ns
+                           (``tx_data``)   (``rx_ready``)  (``rx_ready``)
 =========================  ==============  ==============  ==============
 
 These are the views' arcs at their least input slew and load, counted from
-the clock edge at the block's pin, which is about 2.1 ns (ss) ahead of the
+the clock edge at the block's pin, which is about 1.4 ns (ss) ahead of the
 mean register arrival that the budgets count from. Either way the slow
-corner's 7.92 ns of setup and 4.16 ns to the output lie far inside the 44.8
+corner's 10.21 ns of setup and 5.11 ns to the output lie far inside the 44.8
 and 48.8 ns that the hub leaves. The hold arcs ask the hub to keep its data
-for up to 1.07 ns after the clock edge at the pin, which its own
+for up to 0.35 ns after the clock edge at the pin, which its own
 clock-to-output covers as long as its clock does not arrive more than that
 after the block's.
 
@@ -275,9 +287,11 @@ of the audio domain. No chain mixes the two clocks. Shift runs at 25 MHz
 capture with ``test_mode`` high and ``scan_en`` low. The tester applies and
 strobes every port 8 ns from its clock edge. While ``scan_en`` is high every
 SRAM is deselected on both ports, so a shift leaves the memories' contents as
-they were. ``make scan-shift`` on the layout of run r1 shifted every chain
-through its full length with no unknown or wrong bit, and all 28 SRAM selects
-stayed high through the shift.
+they were. The chain lengths and the latch count are those of g1's
+stitching, and equal r1's. ``make scan-shift`` on the layout of run r1
+shifted every chain through its full length with no unknown or wrong bit,
+and all 28 SRAM selects stayed high through the shift. On g1 it has not
+been run and is left to the release run.
 
 The chip must bring ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
 to its test access, hold ``test_mode`` and ``scan_en`` low in function, and
@@ -326,31 +340,31 @@ The largest differences of the hand-off run, view minus timer:
 ===========================  =====================  =====================  =====================
 Arc class                    ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ===========================  =====================  =====================  =====================
-input setup (100 arcs)       -0.0026 ns             -0.0012 ns             -0.0006 ns
-                             ``scan_in[10]``        ``scan_in[10]``        ``scan_in[9]``
-input hold (100 arcs)        +0.0047 ns             +0.0030 ns             +0.0006 ns
-                             ``rx_data[0]``         ``rx_data[0]``         ``scan_in[9]``
-latest clock to output       +0.0136 ns             +0.0088 ns             +0.0038 ns
-(100 arcs)                   ``scan_out[9]``        ``scan_out[7]``        ``scan_out[12]``
-earliest clock to output     +0.0019 ns             +0.0011 ns             +0.0006 ns
-(100 arcs)                   ``scan_out[9]``        ``scan_out[7]``        ``scan_out[6]``
-earliest insertion (4 arcs)  +0.0009 ns             -0.0006 ns             -0.0005 ns
+input setup (100 arcs)       -0.0027 ns             -0.0013 ns             -0.0005 ns
+                             ``scan_in[12]``        ``scan_in[4]``         ``scan_in[7]``
+input hold (100 arcs)        +0.0040 ns             +0.0030 ns             +0.0005 ns
+                             ``rx_valid``           ``rx_valid``           ``scan_in[8]``
+latest clock to output       +0.0145 ns             +0.0085 ns             +0.0039 ns
+(100 arcs)                   ``scan_out[11]``       ``scan_out[1]``        ``scan_out[7]``
+earliest clock to output     +0.0029 ns             +0.0010 ns             -0.0006 ns
+(100 arcs)                   ``scan_out[11]``       ``scan_out[1]``        ``tx_data[10]``
+earliest insertion (4 arcs)  +0.0010 ns             +0.0002 ns             +0.0002 ns
                              ``clk_core``           ``clk_audio``          ``clk_audio``
-latest insertion (4 arcs)    +0.0011 ns             -0.0006 ns             -0.0004 ns
-                             ``clk_audio``          ``clk_audio``          ``clk_audio``
+latest insertion (4 arcs)    -0.0006 ns             -0.0005 ns             -0.0004 ns
+                             ``clk_core``           ``clk_core``           ``clk_core``
 ===========================  =====================  =====================  =====================
 
 Each corner passed with 408 arcs compared. The 0.02 ns threshold sits above
-the largest of these (14 ps, the latest clock to output at ss) and far below
+the largest of these (14.5 ps, the latest clock to output at ss) and far below
 any fault that matters to the chip. With the first value of ``rx_valid``'s
 setup table set to 0, the comparison fails with::
 
-    liberty_compare: FAULT setup rx_valid from clk_audio (rise) differs by -4.7021 ns
+    liberty_compare: FAULT setup rx_valid from clk_audio (rise) differs by -4.8734 ns
 
 With the block's 5% derates, as sign-off times the block, the latest clock to
-output is later than the view's by up to 0.484 ns at ss, 0.262 ns at tt and
-0.172 ns at ff, and the earliest is earlier by up to 0.496, 0.267 and
-0.172 ns (each at ``scan_out[12]``, whose path is the longest). The chip must
+output is later than the view's by up to 0.498 ns at ss, 0.267 ns at tt and
+0.175 ns at ff, and the earliest is earlier by up to 0.510, 0.273 and
+0.176 ns (each at ``scan_out[1]``, whose path is the longest). The chip must
 add that variation itself (What the chip must time itself).
 
 Not run
@@ -367,14 +381,18 @@ Not run
   cover the block's area from its GDS.
 * LVS inside the SRAMs. Sign-off's LVS compares the block at the SRAMs'
   pins, and their insides are the PDK's own layout and netlist.
-* DRC and LVS of the layout of run r1. Sign-off ran them clean on the layout
-  of d831b32; on r1 they are left to the release run.
-* Paths between the clocks at the ports. Two scan chains end on FIFO words
-  (``scan_out[10]`` on a tx FIFO word written on ``clk_core``,
-  ``scan_out[15]`` on an rx FIFO word written on ``clk_audio``), so in
-  function the timer sees a path from the other clock to those outputs
-  under the words' crossing bound. The timing model leaves out exceptions
-  with ``-to``, and the views have no arc for these paths. The comparison
-  takes only paths launched and captured by one clock. The scan outputs are
-  idle in function, and in the test modes the chip times them with the
-  test constraints.
+* DRC, LVS, the drop analysis and the scan shift simulation of the layout
+  of g1. Sign-off ran DRC and LVS clean on the layout of d831b32 and has not
+  run them on r1 or g1. All four are left to the release run.
+* Paths between the clocks at the ports. The timing model leaves out
+  exceptions with ``-to``, so a view has no arc for a path that only a
+  crossing bound covers, and the comparison takes only paths launched and
+  captured by one clock. On r1 two scan chains ended on FIFO words. On g1
+  only chain 10 does, on a tx FIFO word written on ``clk_core``, the clock
+  that ``scan_out[10]`` is timed on. Chain 15 ends on a tx data register of
+  the packet port. A timer session on g1's netlist and slow parasitics with
+  the functional constraints found no path from ``clk_core`` to any
+  ``clk_audio`` output, nor from ``clk_audio`` to ``scan_out[0]`` or
+  ``scan_out[10]``. The other ``clk_core`` scan outputs were not searched
+  for ``clk_audio`` paths. The scan outputs are idle in function, and in
+  the test modes the chip times them with the test constraints.
