@@ -56,3 +56,7 @@ ec5_gates_at_registers,2026-12-24,4b56c79,"2 lanes, 80,915 cells",final,0.493,0.
 n1_bounded_lane,2026-12-24,4b56c79,"2 lanes, 81,361 cells (lane indexes bounded, no and2_0)",eco,,,,,,,"lane channels crowded at global route (6,411 tracks over after the first passes); ECO limit check failed, 174 pins over 0.66 ns, worst 1.40 ns; held back"
 n2_no_and2_0,2026-12-24,4b56c79,"2 lanes, 81,136 cells (no and2_0)",groute,,,,,,,"lane channels crowded at global route (8,800 tracks over after the first passes); stopped there; held back"
 r1_tree,2026-12-24,35ce296,"2 lanes, 80,915 cells",final,0.628,0.00,0.107,1,0,,"make synth layout final at this commit; ECO limit check repaired 4 pins in one round; sign-off slack, electrical, clocks, power, ir, antenna, routing; runs/closure_tree.rst"
+g1_column_gaps,2026-12-24,6792cc2,"2 lanes, 81,665 cells (lane indexes bounded)",final,0.714,0.00,0.101,,0,1524293,"soft blockages over the column gaps; flow +0.72 ns; 864 tracks after the first global-route passes; ECO limit check 0 pins; sign-off slack, electrical, clocks; runs/column_gaps.rst"
+g2_no_and2_0,2026-12-24,6792cc2,"2 lanes, 81,361 cells (lane indexes bounded; and2_0 left out of synthesis and repair, a change not landed)",eco,,,,1583,,,"column gaps blocked; global route -2.04 ns, -0.80 ns after repair; ECO limit check failed, 11 clock pins up to 0.77 ns; held back"
+w1_whole_r1,2026-12-24,c21ef91,"2 lanes, 80,915 cells",final,0.628,0.00,0.107,,,,"whole sign-off run of r1 from a clean clone; stopped by the kernel for want of memory after 56 min, 23 checks passed before; runs/signoff.rst"
+w2_whole,2026-12-24,6792cc2,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"whole sign-off run with --record from a clean clone: SIGNOFF PASS, 29 passed, 117 min; runs/signoff.rst"
