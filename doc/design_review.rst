@@ -55,8 +55,9 @@ its own layout (h4). Run w1 is that of c21ef91 on the layout r1, which held
 d831b32's netlist bit for bit. It was stopped for want of memory after 56
 minutes, with every finished check passing and ir, lvs, routing, drc and
 goals unfinished, and what it passed covers r1 only. Run w2 is the whole run
-on g1, which had not finished when this table was written. A row that rests
-on a whole-run check not yet made on g1 is to be confirmed by w2.
+of 6792cc2 on g1 from a clean clone. It ended SIGNOFF PASS with 29 checks
+passed (``runs/signoff.rst``), so every row that rests on a whole-run check
+is confirmed on g1 by w2.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - test=reset_mixed, test=reset_both; crossings check of signoff_hold, w1
        and run w2
      - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
-     - closed for the bench; the crossings check passed on r1 in w1, which
-       covers r1 only, and on g1 is to be confirmed by w2
+     - closed: the crossings check passed on r1 in w1 and on g1 in w2 (11 of
+       11)
    * - A4
      - Reset and status paths between the clocks had no bound and were timed
        as synchronous, with edges 0.02 ns apart.
@@ -114,8 +115,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
        constrained, exceptions); the same checks and crossings in w1 and run w2
      - pass on r1: CI of 35ce296 (sdc 30, constrained 26, exceptions 3 items)
        and w1 (the same counts, crossings 11 of 11)
-     - closed for r1, which w1 covers only; sdc, constrained, exceptions and
-       crossings on g1 to be confirmed by w2
+     - closed: on g1 in w2 sdc 30, constrained 26, exceptions 3 and crossings
+       11 items passed
    * - A5
      - At 2 lanes the plain sequence reached about 3,490 of 3,500 cycles.
      - high at LANES = 2
@@ -179,8 +180,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
        6792cc2 81,665 cells and 19,522 registers, and the equivalence checker
        proves both netlists of g1 equal to the RTL (row D13). Sign-off's rtl (7
        of 7) and equiv (6 of 6) checks passed on r1 in w1
-     - closed on the proofs of g1's netlists; sign-off's rtl and equiv checks
-       cover r1 only (w1), and on g1 are to be confirmed by w2
+     - closed: the proofs of g1's netlists, and sign-off's rtl (7 of 7) and
+       equiv (6 of 6) checks on g1 in w2
    * - B1
      - The noise estimate at its floor saw a band power of 1,000, read it as
        speech and, weighted by an absence of 0, never climbed.
@@ -202,8 +203,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - test=reset_mixed, test=reset_core, test=reset_audio; crossings check of
        signoff_hold, w1 and run w2
      - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
-     - closed for the bench; the crossings check passed on r1 in w1, which
-       covers r1 only, and on g1 is to be confirmed by w2
+     - closed: the crossings check passed on r1 in w1 and on g1 in w2 (11 of
+       11)
    * - B3
      - An audio reset during output dropped words that the completion rule
        waited for, so the block hung.
@@ -245,8 +246,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - test=reset_mixed, test=reset_audio (a reset in each cycle of a word's
        way through the FIFO); crossings check of signoff_hold, w1 and run w2
      - pass (bench); crossings 11 of 11 in signoff_hold and on r1 in w1
-     - closed for the bench; the crossings check passed on r1 in w1, which
-       covers r1 only, and on g1 is to be confirmed by w2
+     - closed: the crossings check passed on r1 in w1 and on g1 in w2 (11 of
+       11)
    * - C3
      - With ``tx_valid`` high and ``tx_ready`` low, a core reset alone drops
        ``tx_valid`` before the word is taken. The interface says that an
@@ -367,8 +368,9 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - global route of the flow; sign-off routing check of r1 and of run w2
      - pass, 12 tracks on the first two-lane floorplan; r1: 1 track at global
        route, routing check clean (``signoff run --only``). g1: 864 tracks
-       after the first passes (row E9); no routing check yet
-     - to be confirmed by w2 (routing check on g1)
+       after the first passes (row E9); routing check clean in w2
+     - closed: the routing check passed on g1 in w2 (6 of 6, 0 router
+       violations, no signal wire above met4)
    * - D3
      - The plan puts one lane in each macro row, which cannot hold at
        LANES = 2, where a lane has four banks.
@@ -404,8 +406,8 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - pass, 12 of 12 runs; gatesim 24 of 24 items in signoff_hold and on r1 in
        w1. On g1's final netlist 16 hops are bit-identical with the IHP
        netlist, and 0 unknowns are left after reset
-     - closed for the project's gate-level runs on g1; sign-off gatesim covers
-       r1 only (w1), and on g1 is to be confirmed by w2
+     - closed: the project's gate-level runs on g1, and sign-off gatesim on g1
+       in w2 (24 of 24)
    * - D6
      - In scan shift the SRAMs' chip selects and write enables follow the
        shifted state, so shift makes random macro accesses. The macro model
@@ -464,9 +466,9 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - medium
      - The flow reads the platform's technology and cell LEF.
      - sign-off antenna check of w1 and of run w2
-     - pass in closure runs e3 to e7, in signoff_hold and on r1 (w1, 1 of 1);
-       not run on g1
-     - to be confirmed by w2 (antenna check on g1); w1 covers r1 only
+     - pass in closure runs e3 to e7, in signoff_hold, on r1 (w1, 1 of 1) and
+       on g1 (w2, 1 of 1)
+     - closed: the antenna check passed on g1 in w2 (1 of 1)
    * - D10
      - At a placement density of 0.45 the lanes' logic packed at the spine
        ends of its channels and in the 60 um gaps beside the lane banks; the
@@ -507,8 +509,9 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
        ns against 0.66 ns, so g1 keeps ``and2_0`` and swaps it. No npc.2 marker
        and no ``and2_0`` in the whole sign-off runs of 183ba4f and d831b32 (drc
        3 of 3 items in signoff_hold). The drc check did not finish in w1 and
-       has not run on g1
-     - open, listed in the README; drc on g1 to be confirmed by w2
+       passed on g1 in w2 (3 of 3)
+     - open, listed in the README. The swap holds npc.2: drc passed on g1 in
+       w2 (3 of 3, no marker)
    * - D13
      - Index registers of the lane can address past the end of four arrays
        (``history_re``, ``reference_re``, ``steer_re``, ``back_re``). Most
@@ -582,8 +585,9 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
        check of run w2
      - g2: 11 clock pins left at up to 0.77 ns against 0.66 ns (clock buffers
        of ``u_hist0`` and ``u_coef``); g1 keeps ``and2_0`` and swaps it; drc
-       not run on g1
-     - open, listed in the README; drc on g1 to be confirmed by w2
+       passed on g1 in w2
+     - open, listed in the README. drc passed on g1 in w2 with the swap (3 of
+       3)
    * - E5
      - The ECO stage read no slew after its last reroute, and a net
        lengthened there (191 to 554 um, 1.075 ns) was seen first at
@@ -643,7 +647,7 @@ on a whole-run check not yet made on g1 is to be confirmed by w2.
      - g1: 864 tracks after the first passes (r1: 1,254), tightest spot back at
        the spine (124%). Sign-off setup +0.714 ns at ss and hold +0.101 ns at
        ff, slack, electrical and clocks passed
-     - closed for placement and timing; routing check on g1 to be confirmed by
+     - closed: the routing (6 of 6) and drc (3 of 3) checks passed on g1 in
        w2
    * - E10
      - After ``rst_core_n`` falls, ``rx`` takes up to three more words while
