@@ -620,16 +620,21 @@ is confirmed on g1 by w2.
      - low
      - Three lanes side by side with fixed thread counts (``make ci``).
      - CI run from a clean clone (``make ci`` at 35ce296)
-     - open: the replica from a clean clone took 44 min beside other runs and its proof ran out of budget under that load (passed in 4 min when run again)
+     - open: the CI run of c21ef91 on a clean checkout took 2,547 s (42
+       min). Its long pole is sign-off's routing check after the flow. The
+       replica from a clean clone took 44 min beside other runs, and its
+       proof ran out of budget under that load (passed in 4 min when run
+       again)
      - open, listed in the README (targets table)
    * - E8
      - The README gave no coverage figures.
      - low
      - Lines, branches and mutants caught stand in the targets table.
      - sign-off coverage and mutants checks on the RTL of 6792cc2; ``make
-       toggle-coverage`` at eda76cb
+       toggle-coverage`` at 6792cc2
      - lines 99.41% (1,187 of 1,194), branches 99.19% (615 of 620), mutants 26
-       of 30 and 16 of 20; toggles 92.38% at eda76cb, not measured again
+       of 30 and 16 of 20 (w2); toggles 92.45% (21,462 of 23,215 bits) at
+       6792cc2
      - closed
    * - E9
      - With every lane index bounded (D13), global placement filled the 60 um
