@@ -423,9 +423,9 @@ is confirmed on g1 by w2.
      - pass on the final layout of the change: 28 of 28 selects held at
        1,661 clock edges each. The check failed the layout before it, with
        27 selects not held and a collision in ``u_ola`` at 58.5 us
-     - closed on r1: all 16 chains shifted, 28 of 28 selects held through 1,661
-       edges, and the four bad netlists rejected. The shift of g1, whose chains
-       are stitched again, is to be confirmed by the release run
+     - closed: on r1 and on g1 (the release run's own checks) all 16 chains
+       shifted with 19,522 flops, 28 of 28 selects held through 1,661 edges,
+       and the four bad netlists rejected
    * - D7
      - Placement and the clock tree estimated wires with the technology LEF's
        met2 and met3 values, under half the extracted capacitance, so the
