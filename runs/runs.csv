@@ -60,3 +60,4 @@ g1_column_gaps,2026-12-24,6792cc2,"2 lanes, 81,665 cells (lane indexes bounded)"
 g2_no_and2_0,2026-12-24,6792cc2,"2 lanes, 81,361 cells (lane indexes bounded; and2_0 left out of synthesis and repair, a change not landed)",eco,,,,1583,,,"column gaps blocked; global route -2.04 ns, -0.80 ns after repair; ECO limit check failed, 11 clock pins up to 0.77 ns; held back"
 w1_whole_r1,2026-12-24,c21ef91,"2 lanes, 80,915 cells",final,0.628,0.00,0.107,,,,"whole sign-off run of r1 from a clean clone; stopped by the kernel for want of memory after 56 min, 23 checks passed before; runs/signoff.rst"
 w2_whole,2026-12-24,6792cc2,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"whole sign-off run with --record from a clean clone: SIGNOFF PASS, 29 passed, 117 min; runs/signoff.rst"
+rel_1_0,2026-12-24,434ddcc,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"make signoff from a clean clone at the release bars: SIGNOFF PASS, 30 passed, record equal to w2, own checks passed, 149 min; tag v1.0; runs/release.rst"

@@ -15,15 +15,16 @@ flat.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make synth layout final` builds at commit
-6792cc2, whose sign-off record commit 434ddcc adds. The whole sign-off run
-of that layout from a clean clone (run w2, `signoff run --record`, alone,
-117 minutes) ended **SIGNOFF PASS** with 29 checks passed. The release run
-(`make signoff` at 434ddcc from a clean clone, at the release bars) has not
-been recorded yet, so the block is signed off by run w2 and the figures
-below are w2's.
+Release 1.0 is commit 434ddcc, tagged `v1.0`. Its release run (run rel,
+[runs/release.rst](runs/release.rst)) was `make signoff` from a clean clone
+with an empty build folder, alone, in 149 minutes: it rebuilt the layout
+bit for bit as the whole sign-off run w2 had, and the sign-off command at its
+release bars (`--release`) ended **SIGNOFF PASS** with 30 checks passed, its
+figures equal to the record of w2. The project's own checks passed in the
+same run. The block is signed off. The figures below are the release run's.
+Later commits change only documents and records.
 
-| Target | Specification | Release 1.0 (6792cc2 layout, run w2) | Previous sign-off (d831b32) |
+| Target | Specification | Release 1.0 (434ddcc, run rel) | Previous sign-off (d831b32) |
 |---|---|---|---|
 | core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.714 ns (tt +2.49, ff +3.15 ns) | +0.051 ns (tt +2.26, ff +3.04 ns) |
 | hold at ff_n40C_1v95 | no negative slack | +0.101 ns (ss +0.384, tt +0.189 ns), every mode | +0.084 ns |
@@ -48,8 +49,8 @@ below are w2's.
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and are estimates. The records are
-[runs/signoff.rst](runs/signoff.rst) (run w2, with the table against
-d831b32), [runs/column_gaps.rst](runs/column_gaps.rst) and
+[runs/release.rst](runs/release.rst) (run rel), [runs/signoff.rst](runs/signoff.rst)
+(run w2, with the table against d831b32), [runs/column_gaps.rst](runs/column_gaps.rst) and
 [runs/closure_tree.rst](runs/closure_tree.rst). Chip integration takes the
 views that `make handoff` builds from the release layout, with the notes in
 [doc/integration.rst](doc/integration.rst).
