@@ -67,3 +67,16 @@ figure = "bench_hop_cycles"
 [[goal]]
 figure = "die_area_um2"
 max = 8731000
+
+# Power at the workload, at the corner above: 20% under release 1.0's
+# 232.9 mW (of which 42 mW is the 3 mW counted for each SRAM)
+[[goal]]
+figure = "power_mw"
+max = 186
+
+# The same cut on the standard cells alone, 20% under 1.0's 122.2 mW, since
+# the SRAM's typical view charges every clock edge whether selected or not
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 98
