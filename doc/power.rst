@@ -1,0 +1,128 @@
+Power and clock gating
+======================
+
+Release 1.0 draws 232.9 mW at the workload (sign-off's power check at
+ss_100C_1v60, workload activity, run rel). The SRAM macros take 110.7 mW of
+it (68.7 mW from their typical Liberty view and 3 mW counted for each of the
+14), the 19,522 registers 58.1 mW, the 2,472 clock buffers 39.1 mW and the
+rest of the logic 25.1 mW. The standard cells alone take 122.2 mW. Release
+1.1 must bring the total to 186 mW and the standard cells to 98 mW at the
+same corner and workload, with the function, the outline and the timing
+margins of 1.0.
+
+Almost all of the register and clock power is spent on registers that hold
+their value. Of the 19,522 registers, 17,238 are enable flip-flops
+(``edfxtp`` in synthesis, ``sedfxtp`` after the scan swap) that take every
+clock edge and recirculate their data, and the clock tree below the five
+gates of 1.0 (root, engine, command and one for each lane) toggles in every
+cycle of a hop. The SRAM view charges its energy on every edge of ``clk0``
+and ``clk1``, selected or not, so each macro draws 4.4 to 5.5 mW while idle.
+
+The plan has four parts: gate the SRAM port clocks, bank the enable
+flip-flops behind clock gates, rebuild the clock tree for the new gates, and
+stop what toggles between hops. The IHP reference is not changed.
+
+SRAM port clocks
+----------------
+
+Each port of a macro gets its own clock gate inside the sky130 SRAM wrapper
+(``rtl/sky130/sram_512x32.v``), on the wrapper's clock. The gate of port 0
+is enabled in a cycle where port 0 is selected and in the cycle after it,
+and port 1 likewise. The cycle after is needed because the simulation model
+of the macro sets its read data unknown on the edge after a read, and a use
+of the data in the wrong cycle must still show as an unknown. The model's
+same-address check (port 1 reads an address that port 0 writes) is armed on
+an edge of ``clk0`` with both ports idle; with the rule above such an edge
+comes after the first access on port 0, while 1.0 armed it in reset.
+
+============  ===========================================================
+Signal        Rule
+============  ===========================================================
+select        ``p0_en & ~hold`` (port 0), ``p1_en & ~hold`` (port 1)
+selected      register of select, on the wrapper's clock, no reset
+gate enable   ``select | selected``
+test enable   ``hold`` (``scan_en``): both ports' clocks run through shift
+============  ===========================================================
+
+In shift, ``hold`` deselects both ports whatever the scan state, as in 1.0
+(design review row D6), and the clocks run. Each wrapper adds two gates and
+two registers, 28 of each for the 14 macros. The half-cycle read (data
+after the falling edge into registers on the next rising edge) is timed with
+the gate in the clock path at ss and ff. The gate's enable must meet the
+gate's setup at the gate, which is clocked earlier than the macro pin by the
+wire and buffers below the gate.
+
+Register banks
+--------------
+
+Synthesis maps every register that holds its value on some path to an
+enable flip-flop. The synthesized netlist of 1.0 has 241 distinct enables
+(clock and enable net pairs) over its 17,238 enable flip-flops: 1,152 bits
+behind one enable in each lane's cache, 934 in each lane core, and down to 2
+bits. A script after synthesis (``scripts/clock_banks.py``) puts each bank of
+at least 4 bits behind one ``sdlclkp_1`` with ``GATE`` on the enable, ``SCE``
+on ``scan_en`` and the bank's clock on ``CLK``, and turns its flip-flops into
+plain ones (``dfxtp``, ``sdfxtp`` after the scan swap). Smaller banks keep
+their enable flip-flops.
+
+The threshold follows from area and clock energy. A gate is 18.8 um2 and
+each banked bit saves 10.0 um2 (``sedfxtp_1`` 36.3 um2 against ``sdfxtp_1``
+26.3 um2), so two bits pay for the area. A gate's clock pin costs about as
+much energy per edge as one register's, so a bank pays in power if its bits
+together are idle for more than one register's worth of edges. At 4 bits that
+holds up to an enable that is on in 75% of the cycles. On 1.0's netlist the
+threshold leaves 2 bits on enable flip-flops and adds 239 gates.
+
+The synthesized netlist that sign-off and the layout read is the banked one.
+Its proof against the RTL takes each library clock gate as an enable of its
+registers.
+
+Scan and test mode
+------------------
+
+Every gate, old and new, has ``SCE`` on ``scan_en``, so every register is
+clocked through shift whatever the enables hold. Capture runs with
+``scan_en`` low, and the banks' gates then follow their enables as in
+function. ``test_mode`` is not used by the new gates. Sign-off times the
+shift mode with ``scan_en`` held high and the capture mode with it low.
+
+Enable timing
+-------------
+
+A bank's enable came to the ``DE`` pin of each flip-flop in 1.0 and now comes
+to the gate. The gate is placed at its registers before the tree is built,
+so its clock arrives one or two buffer levels (0.3 to 0.6 ns at ss) ahead
+of its registers, and the enable loses that much setup. The enables of 1.0
+had at least 0.7 ns of setup slack at ss after the ECO stage. Hold at the
+gate is checked at ff; the registers that launch the enables are clocked at
+about the same depth as the gate or later, so hold at the gates is not
+expected to bind.
+
+Clock tree
+----------
+
+The gates split the core clock into about 270 branches. The tree is rebuilt
+from the floorplan: a trunk from the west pin to each region, each gate
+placed at its registers, the west macros on a branch of their own and
+``clk_audio``'s root buffer at its pin. The free-running registers beside
+the root (reset and link synchronizers, the rx FIFO's read side) stay
+balanced to the depth of the gated registers, since sign-off's skew spans
+every ``clk_core`` sink and an early sink costs hold repair at ff.
+
+Idle
+----
+
+Between hops the root gate stops ``clk_core`` below it. What still toggles
+is the tree above the root gate, the registers outside it (synchronizers,
+reset logic, the rx FIFO's read side) and the whole ``clk_audio`` domain at
+12.288 MHz, which carries the packet port and the FIFOs' audio sides.
+
+Reference
+---------
+
+The shared RTL does not change for the register banks, which are made after
+synthesis of the sky130 netlist alone, and the IHP wrapper keeps its macro
+clock ungated. The IHP reference of the new RTL is therefore the reference
+of 1.0. The port comparison still holds the new sky130 netlist against both
+the reference synthesized from the new RTL and the one synthesized from
+1.0's RTL.
