@@ -40,7 +40,7 @@ define synth_stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes $(SYNTH_LANES))
+	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh scripts/clock_banks.py,lanes $(SYNTH_LANES) banks $(CLOCK_BANK_BITS))
 
 $(SYNTH_LANES4_DIR)/inputs.sha256: FORCE
 	$(call synth_stamp,$(SYNTH_COMMON) $(SYNTH_RTL) scripts/sram_liberty.sh,lanes 4)
@@ -54,9 +54,16 @@ $(SYNTH_IHP_DIR)/inputs.sha256: FORCE
 FORCE:
 
 # sky130
+# The mapped netlist's enable flip-flops then go behind clock gates, one for
+# each enable of at least CLOCK_BANK_BITS bits (Power and clock gating,
+# section Register banks).
+CLOCK_BANK_BITS ?= 4
+
 $(SYNTH_DIR)/beamformer.v: $(SYNTH_DIR)/inputs.sha256
 	scripts/sram_liberty.sh $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME)
 	gatesyn tools/synth.tcl sky130 $(SYNTH_DIR) $(SYNTH_LANES) beamformer flat $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	mv $(SYNTH_DIR)/beamformer.v $(SYNTH_DIR)/mapped.v
+	python3 scripts/clock_banks.py $(SYNTH_DIR)/mapped.v $@ --min-bits $(CLOCK_BANK_BITS) --report $(SYNTH_DIR)/banks.txt
 	@grep -q sky130_fd_sc_hd__ $@ && ! grep -q 'sg13g2_\|RM_IHPSG13' $@
 	@cat $(SYNTH_DIR)/results.txt
 
