@@ -9,17 +9,30 @@ set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# SRAM clock pins off the nets
-# The tree builder would give the macros a tree of their own, balanced
-# against nothing. Their read data goes straight into registers, so each
-# clock pin is taken off before the tree and hung on the register tree after.
+# SRAM port gates off the nets
+# Each macro clock pin is driven by its port's clock gate. The tree builder
+# would give the gates a tree of their own, balanced against nothing. Their
+# read data goes straight into registers, so each gate's clock input is taken
+# off before the tree and hung on the register tree after, with the gate
+# beside its macro pin.
+proc pin_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach port {0 1} {
-    set iterm [$inst findITerm clk$port]
-    lappend macro_clocks [list $inst $port [$iterm getNet]]
-    $iterm disconnect
+    set gate [pin_driver [$inst findITerm clk$port]]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} { error "cts: [$inst getName]/clk$port is not driven by a clock gate" }
+    lappend macro_clocks [list $inst $port [$input getNet] $gate]
+    lappend macro_gates [$gate getName]
+    $input disconnect
   }
 }
 
@@ -90,7 +103,7 @@ proc move_to_registers {gate registers} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} { lappend gates $inst }
+  if {[is_gate $inst] && [lsearch -exact $macro_gates [$inst getName]] < 0} { lappend gates $inst }
 }
 set outer {}
 foreach gate $gates {
@@ -108,8 +121,12 @@ foreach gate $gates {
     lappend outer $gate
   }
 }
-if {$::env(ROOT_GATE_PLACE) eq "sinks"} {
-  foreach gate $outer { move_to_registers $gate [register_spread $gate] }
+# Gates with gates below them go to the mean of all their registers, but for
+# the root gate, which stays beside its enable logic unless asked otherwise.
+foreach gate $outer {
+  set net [[$gate findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] && $::env(ROOT_GATE_PLACE) eq "kept"} continue
+  move_to_registers $gate [register_spread $gate]
 }
 detailed_placement
 
@@ -171,7 +188,7 @@ set dbu [$block getDefUnits]
 set placed_first {}
 set placed_last {}
 foreach record $macro_clocks {
-  lassign $record inst port root
+  lassign $record inst port root gate
   set figures [arrival_figures [macro_capture_pins $inst $port] slow]
   if {[dict get $figures count] == 0} {
     lappend placed_last $record
@@ -214,16 +231,15 @@ proc best_leaf {root pin_x pin_y target} {
   return $best
 }
 
-# Each macro clock pin gets a pair of buffers of its own. The first stands
-# beside the buffer that drives the chosen leaf's feed net and is fed, as that
-# buffer is, from the net above; it drives the wire out to the second, which
-# stands beside the macro pin. The pin is then clocked as the leaf is, two
-# buffers below that net, and no tree net carries the wire to a macro. Hung
+# Each macro clock pin is driven by a buffer and its port's gate. The buffer
+# stands beside the buffer that drives the chosen leaf's feed net and is fed,
+# as that buffer is, from the net above; it drives the wire out to the gate,
+# which stands beside the macro pin. The pin is then clocked as the leaf is,
+# two cells below that net, and no tree net carries the wire to a macro. Hung
 # on the leaf net itself, that wire (up to 1.2 mm) slowed every register on
 # the leaf (428 ps of clock slew at tt in the first sign-off run, against
 # 150 ps); hung on the feed net, it slowed the leaf buffers' inputs to
 # 0.80 ns at ss, against 0.75 ns.
-set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set macro_driver [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -253,8 +269,8 @@ proc feed_source {feed} {
   return [list $feed ""]
 }
 
-proc macro_tap {inst port feed} {
-  global block macro_buffer macro_driver row_height halo
+proc macro_tap {inst port feed gate} {
+  global block macro_driver row_height halo
   set pin [$inst findITerm clk$port]
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clk$port"
   lassign [feed_source $feed] source driver
@@ -269,40 +285,35 @@ proc macro_tap {inst port feed} {
     $first setPlacementStatus PLACED
     set feed $wire
   }
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect $feed
   # Just outside the macro edge nearest the pin; legalization finds the site.
   lassign [$pin getAvgXY] ok x y
   set box [$inst getBBox]
   set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
     [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
   set side [lindex [lsort -real -stride 2 -index 0 $distances] 1]
-  set width [$macro_buffer getWidth]
+  set width [[$gate getMaster] getWidth]
   switch $side {
     west  { set x [expr {[$box xMin] - $halo - 2 * $width}] }
     east  { set x [expr {[$box xMax] + $halo + $width}] }
     south { set y [expr {[$box yMin] - $halo - 2 * $row_height}] }
     north { set y [expr {[$box yMax] + $halo + $row_height}] }
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  return $gate
 }
 
 set targets {}
 foreach record $placed_first {
-  lassign $record inst port root figures
+  lassign $record inst port root gate figures
   set target [dict get $figures mean]
   lappend targets $target
   lassign [[$inst findITerm clk$port] getAvgXY] ok pin_x pin_y
   set best [best_leaf $root $pin_x $pin_y $target]
   set feed [leaf_feed $best]
   set feeds([$inst getName],$port) $feed
-  set buffer [macro_tap $inst $port $feed]
+  set buffer [macro_tap $inst $port $feed $gate]
   puts "cts: [$inst getName]/clk$port on [$buffer getName] from [$feed getName], capture mean [format %.3f $target] ns, leaf [$best getName] [format %.3f [leaf_arrival $best]] ns"
 }
 
@@ -311,7 +322,7 @@ foreach record $placed_first {
 # other macros' registers, through a buffer of its own.
 set typical [expr {[tcl::mathop::+ {*}$targets] / double([llength $targets])}]
 foreach record $placed_last {
-  lassign $record inst port root
+  lassign $record inst port root gate
   set other "[$inst getName],[expr {1 - $port}]"
   if {[info exists feeds($other)]} {
     set feed $feeds($other)
@@ -320,7 +331,7 @@ foreach record $placed_last {
     set feed [leaf_feed [best_leaf $root $pin_x $pin_y $typical]]
   }
   set feeds([$inst getName],$port) $feed
-  set buffer [macro_tap $inst $port $feed]
+  set buffer [macro_tap $inst $port $feed $gate]
   puts "cts: [$inst getName]/clk$port talks to no register, on [$buffer getName] from [$feed getName]"
 }
 global_connect

@@ -19,7 +19,6 @@ export ROOT_GATE_PLACE    ?= kept
 export CTS_BUFFERS       ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW      ?= 0.15
 export CTS_MAX_SLEW      ?= 0.2
-export CTS_MACRO_BUFFER  ?= sky130_fd_sc_hd__clkbuf_8
 export CTS_MACRO_DRIVER  ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE  ?= 20
 export CTS_CLUSTER_SPAN  ?= 80
