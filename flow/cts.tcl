@@ -101,26 +101,89 @@ proc move_to_registers {gate registers} {
     [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $registers]]
 }
 
+# Bank gates split by place
+# A bank's registers can lie across a whole lane, and a tree below one gate
+# then spans the lane after the gate as well as before it. A gate whose
+# loads are all registers is copied for each group of at most
+# CLOCK_BANK_CLUSTER of them, halved along the longer side, and every copy
+# stands at its group, so that the span lies above the gates.
+proc split_registers {registers size} {
+  if {[llength $registers] <= $size} { return [list $registers] }
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap register $registers { list [lindex [$register getLocation] $axis] $register }]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_registers [lrange $sorted $half end] $size]
+}
+
+proc copy_gate {gate registers index} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
+  set name "[$gate getName]_$index"
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$copy findITerm $::env(CLOCK_GATE_OUTPUT)] connect $net
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm getNet] eq $output} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  return $copy
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[is_gate $inst] && [lsearch -exact $macro_gates [$inst getName]] < 0} { lappend gates $inst }
 }
+set bank_master [[ord::get_db] findMaster $::env(CLOCK_BANK_GATE)]
+set bank_nets {}
 set outer {}
+set copies 0
 foreach gate $gates {
+  set registers {}
   set inner 1
   foreach load [gate_loads $gate] {
-    if {[is_gate $load]} { set inner 0 }
-  }
-  if {$inner} {
-    set registers {}
-    foreach load [gate_loads $gate] {
-      if {[is_register $load]} { lappend registers $load }
+    if {[is_gate $load]} {
+      set inner 0
+    } elseif {[is_register $load]} {
+      lappend registers $load
     }
-    move_to_registers $gate $registers
-  } else {
+  }
+  if {!$inner} {
     lappend outer $gate
+    continue
+  }
+  $gate swapMaster $bank_master
+  set groups [split_registers $registers $::env(CLOCK_BANK_CLUSTER)]
+  move_to_registers $gate [lindex $groups 0]
+  lappend bank_nets [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set copy [copy_gate $gate [lindex $groups $index] $index]
+    move_to_registers $copy [lindex $groups $index]
+    lappend bank_nets [[$copy findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
+    incr copies
   }
 }
+puts "cts: [llength $bank_nets] bank gates, $copies of them copies"
+
 # Gates with gates below them go to the mean of all their registers, but for
 # the root gate, which stays beside its enable logic unless asked otherwise.
 foreach gate $outer {
@@ -133,10 +196,18 @@ detailed_placement
 # Trees of clk_core and clk_audio
 # Gated branches (root, engine, command, lanes) are balanced against the
 # free-running registers by the builder.
+# With CLOCK_BANK_TREES = 0 the bank gates drive their groups unbuffered
+# and only the nets above them get trees.
+set tree_nets {}
+if {!$::env(CLOCK_BANK_TREES)} {
+  foreach port $::env(CLOCK_PINS) { lappend tree_nets [[$block findNet $port] getName] }
+  foreach gate $outer { lappend tree_nets [[[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet] getName] }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO) \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
 estimate_parasitics -placement
 
 # Leaf nets below a clock net, through the tree's buffers but never through

@@ -15,6 +15,9 @@ export DECAP_CELLS       ?= sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sk
 # Clock tree
 export CLOCK_GATE_MASTERS ?= sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_GATE_OUTPUT  ?= GCLK
+export CLOCK_BANK_GATE    ?= sky130_fd_sc_hd__sdlclkp_2
+export CLOCK_BANK_CLUSTER ?= 20
+export CLOCK_BANK_TREES   ?= 1
 export ROOT_GATE_PLACE    ?= kept
 export CTS_BUFFERS       ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW      ?= 0.15
