@@ -207,7 +207,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO) \
-  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}] {*}$::env(CTS_EXTRA_ARGS)
 estimate_parasitics -placement
 
 # Leaf nets below a clock net, through the tree's buffers but never through

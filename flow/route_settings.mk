@@ -29,6 +29,7 @@ export CTS_CLUSTER_SPAN  ?= 80
 # levels below the lane gates (layout ec5 against ec2 at the tree: 0.65 ns
 # of flow setup slack after the ECO against 0.50)
 export CTS_LOAD_RATIO    ?= 0.8
+export CTS_EXTRA_ARGS    ?=
 export HOLD_MARGIN       ?= 0.1
 export CTS_SETUP_MARGIN  ?= 0.1
 
