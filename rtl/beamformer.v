@@ -32,6 +32,7 @@ module beamformer #(
     // Scan shift drives the macro enables from shifted state, so every macro
     // is deselected while scan_en is high.
     wire macro_hold = scan_en;
+    wire macro_clocks_on;
 
     // resets
     wire core_rst_n;
@@ -45,6 +46,8 @@ module beamformer #(
         .test_mode (test_mode),
         .rst_n_out (core_rst_n)
     );
+
+    assign macro_clocks_on = ~core_rst_n;
 
     reset_sync u_audio_reset (
         .clk       (clk_audio),
@@ -440,6 +443,7 @@ module beamformer #(
     sram_512x32 u_hist0 (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[0] | fb_hist0_p0_en),
         .p0_we    (command_write[0]),
         .p0_addr  (command_mem_en[0] ? command_mem_addr : fb_hist0_p0_addr),
@@ -453,6 +457,7 @@ module beamformer #(
     sram_512x32 u_hist1 (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[1] | fb_hist1_p0_en),
         .p0_we    (command_write[1]),
         .p0_addr  (command_mem_en[1] ? command_mem_addr : fb_hist1_p0_addr),
@@ -466,6 +471,7 @@ module beamformer #(
     sram_512x32 u_coef (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[2] | fb_coef_p0_en),
         .p0_we    (command_write[2]),
         .p0_addr  (command_mem_en[2] ? command_mem_addr : fb_coef_p0_addr),
@@ -479,6 +485,7 @@ module beamformer #(
     sram_512x32 u_spec (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[3] | fb_spec_p0_en),
         .p0_we    (command_write[3] | (fb_spec_p0_en & fb_spec_p0_we)),
         .p0_addr  (command_mem_en[3] ? command_mem_addr : fb_spec_p0_addr),
@@ -492,6 +499,7 @@ module beamformer #(
     sram_512x32 u_fbw (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[4] | dispatch_fbw_p0_en),
         .p0_we    (command_write[4]),
         .p0_addr  (command_mem_en[4] ? command_mem_addr : dispatch_fbw_p0_addr),
@@ -505,6 +513,7 @@ module beamformer #(
     sram_512x32 u_ola (
         .clk      (root_clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (command_mem_en[5] | fb_ola_p0_en),
         .p0_we    (command_write[5] | (fb_ola_p0_en & fb_ola_p0_we)),
         .p0_addr  (command_mem_en[5] ? command_mem_addr : fb_ola_p0_addr),
@@ -670,7 +679,8 @@ module beamformer #(
                 .host_wdata         (host_wdata),
                 .host_rdata         (host_rdata[32*lane_number +: 32]),
                 .host_sweep         (host_sweep),
-                .macro_hold         (macro_hold)
+                .macro_hold         (macro_hold),
+                .macro_clocks_on    (macro_clocks_on)
             );
         end
     endgenerate

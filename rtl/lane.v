@@ -39,7 +39,8 @@ module lane #(
     input  wire [31:0]  host_wdata,
     output wire [31:0]  host_rdata,
     input  wire         host_sweep,
-    input  wire         macro_hold
+    input  wire         macro_hold,
+    input  wire         macro_clocks_on
 );
 
     localparam PAIRS = (LANES == 2) ? 2 : 1;
@@ -742,6 +743,7 @@ module lane #(
     sram_512x32 u_bank_re (
         .clk      (clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (bank_re_en[0]),
         .p0_we    (port_we),
         .p0_addr  (port_addr),
@@ -755,6 +757,7 @@ module lane #(
     sram_512x32 u_bank_im (
         .clk      (clk),
         .hold     (macro_hold),
+        .clocks_on (macro_clocks_on),
         .p0_en    (bank_im_en[0]),
         .p0_we    (port_we),
         .p0_addr  (port_addr),
@@ -770,6 +773,7 @@ module lane #(
             sram_512x32 u_bank_re_1 (
                 .clk      (clk),
                 .hold     (macro_hold),
+                .clocks_on (macro_clocks_on),
                 .p0_en    (bank_re_en[PAIRS-1]),
                 .p0_we    (port_we),
                 .p0_addr  (port_addr),
@@ -783,6 +787,7 @@ module lane #(
             sram_512x32 u_bank_im_1 (
                 .clk      (clk),
                 .hold     (macro_hold),
+                .clocks_on (macro_clocks_on),
                 .p0_en    (bank_im_en[PAIRS-1]),
                 .p0_we    (port_we),
                 .p0_addr  (port_addr),

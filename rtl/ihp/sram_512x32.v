@@ -1,9 +1,11 @@
 // 512x32 memory on the IHP two-port macro, port A read/write, port B read.
 // hold deselects both ports whatever the enables, so that scan shift, whose
 // shifted state drives the enables, neither writes nor reads the macro.
+// The macro's clock is not gated here, so clocks_on is not read.
 module sram_512x32 (
     input  wire        clk,
     input  wire        hold,
+    input  wire        clocks_on,
     input  wire        p0_en,
     input  wire        p0_we,
     input  wire [8:0]  p0_addr,

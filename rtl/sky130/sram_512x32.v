@@ -2,11 +2,14 @@
 // hold deselects both ports whatever the enables, so that scan shift, whose
 // shifted state drives the enables, neither writes nor reads the macro.
 // Each port's clock runs only in a cycle that selects the port and in the
-// cycle after it. The edge after a read clears the macro's read data, so the
-// data stays valid for exactly one cycle, as on a free-running clock.
+// cycle after it, and throughout clocks_on (the core reset) and hold. The
+// edge after a read clears the macro's read data, so the data stays valid for
+// exactly one cycle, as on a free-running clock, and the idle edges in reset
+// arm the macro model's same-address check before the first access.
 module sram_512x32 (
     input  wire        clk,
     input  wire        hold,
+    input  wire        clocks_on,
     input  wire        p0_en,
     input  wire        p0_we,
     input  wire [8:0]  p0_addr,
@@ -21,6 +24,7 @@ module sram_512x32 (
     wire p1_select = p1_en & ~hold;
 
     // port clocks
+    wire clocks_forced = hold | clocks_on;
     reg  p0_selected;
     reg  p1_selected;
     wire p0_clk;
@@ -34,14 +38,14 @@ module sram_512x32 (
     clock_gate u_gate_p0 (
         .clk         (clk),
         .enable      (p0_select | p0_selected),
-        .test_enable (hold),
+        .test_enable (clocks_forced),
         .gated_clk   (p0_clk)
     );
 
     clock_gate u_gate_p1 (
         .clk         (clk),
         .enable      (p1_select | p1_selected),
-        .test_enable (hold),
+        .test_enable (clocks_forced),
         .gated_clk   (p1_clk)
     );
 
