@@ -8,7 +8,6 @@ import sys
 
 FLOP = re.compile(r"^  (sky130_fd_sc_hd__edfxtp_(\d+)) (\S+)\s+\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?:,|\s*$)", re.S)
-GATE_CELL = "sky130_fd_sc_hd__sdlclkp_1"
 
 
 def escaped(net):
@@ -40,7 +39,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--min-bits", type=int, required=True)
-    parser.add_argument("--test-enable", default="scan_en")
+    parser.add_argument("--gate-cell", default="sky130_fd_sc_hd__sdlclkp_1")
+    parser.add_argument("--test-enable", default="scan_en", help="net on the gate's SCE pin, or none")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -100,12 +100,12 @@ def main():
     body = body[:first_cell] + nets + body[first_cell:]
     added = []
     for gate, net, clock, enable, _ in gates:
+        test = "" if args.test_enable == "none" else f",\n    .SCE({args.test_enable})"
         added.append(
-            f"  {GATE_CELL} \\{gate}  (\n"
+            f"  {args.gate_cell} \\{gate}  (\n"
             f"    .CLK({clock}),\n"
             f"    .GATE({enable}),\n"
-            f"    .GCLK(\\{net} ),\n"
-            f"    .SCE({args.test_enable})\n"
+            f"    .GCLK(\\{net} ){test}\n"
             f"  );\n")
     position = body.rindex("endmodule")
     body = body[:position] + "".join(added) + body[position:]
