@@ -154,8 +154,8 @@ foreach inst [$block getInsts] {
   if {[is_gate $inst] && [lsearch -exact $macro_gates [$inst getName]] < 0} { lappend gates $inst }
 }
 set bank_master [[ord::get_db] findMaster $::env(CLOCK_BANK_GATE)]
-set bank_nets {}
 set outer {}
+set banks 0
 set copies 0
 foreach gate $gates {
   set registers {}
@@ -174,15 +174,14 @@ foreach gate $gates {
   $gate swapMaster $bank_master
   set groups [split_registers $registers $::env(CLOCK_BANK_CLUSTER)]
   move_to_registers $gate [lindex $groups 0]
-  lappend bank_nets [[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
+  set banks [expr {$banks + 1}]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set copy [copy_gate $gate [lindex $groups $index] $index]
     move_to_registers $copy [lindex $groups $index]
-    lappend bank_nets [[$copy findITerm $::env(CLOCK_GATE_OUTPUT)] getNet]
     incr copies
   }
 }
-puts "cts: [llength $bank_nets] bank gates, $copies of them copies"
+puts "cts: [expr {$banks + $copies}] bank gates, $copies of them copies"
 
 # Gates with gates below them go to the mean of all their registers, but for
 # the root gate, which stays beside its enable logic unless asked otherwise.
@@ -196,18 +195,10 @@ detailed_placement
 # Trees of clk_core and clk_audio
 # Gated branches (root, engine, command, lanes) are balanced against the
 # free-running registers by the builder.
-# With CLOCK_BANK_TREES = 0 the bank gates drive their groups unbuffered
-# and only the nets above them get trees.
-set tree_nets {}
-if {!$::env(CLOCK_BANK_TREES)} {
-  foreach port $::env(CLOCK_PINS) { lappend tree_nets [[$block findNet $port] getName] }
-  foreach gate $outer { lappend tree_nets [[[$gate findITerm $::env(CLOCK_GATE_OUTPUT)] getNet] getName] }
-}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO) \
-  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}] {*}$::env(CTS_EXTRA_ARGS)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO)
 estimate_parasitics -placement
 
 # Leaf nets below a clock net, through the tree's buffers but never through
@@ -406,6 +397,14 @@ foreach record $placed_last {
   puts "cts: [$inst getName]/clk$port talks to no register, on [$buffer getName] from [$feed getName]"
 }
 global_connect
+detailed_placement
+
+# Long clock wires
+# To balance the branches the builder strings some buffers far apart (a
+# 1 mm net from one buffer to two leaf buffers came to 0.83 ns of slew at ss
+# after routing, where the ECO stage cannot mend it). Such wires get buffers
+# here, ahead of the timing repair.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 detailed_placement
 estimate_parasitics -placement
 

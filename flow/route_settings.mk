@@ -15,9 +15,8 @@ export DECAP_CELLS       ?= sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sk
 # Clock tree
 export CLOCK_GATE_MASTERS ?= sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_GATE_OUTPUT  ?= GCLK
-export CLOCK_BANK_GATE    ?= sky130_fd_sc_hd__sdlclkp_2
-export CLOCK_BANK_CLUSTER ?= 20
-export CLOCK_BANK_TREES   ?= 1
+export CLOCK_BANK_GATE    ?= sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_BANK_CLUSTER ?= 10
 export ROOT_GATE_PLACE    ?= kept
 export CTS_BUFFERS       ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW      ?= 0.15
@@ -25,11 +24,11 @@ export CTS_MAX_SLEW      ?= 0.2
 export CTS_MACRO_DRIVER  ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE  ?= 20
 export CTS_CLUSTER_SPAN  ?= 80
+export CTS_MAX_WIRE      ?= 400
 # Slew aim of the tree's inner levels at 0.8/0.6 of the default: fewer
 # levels below the lane gates (layout ec5 against ec2 at the tree: 0.65 ns
 # of flow setup slack after the ECO against 0.50)
 export CTS_LOAD_RATIO    ?= 0.8
-export CTS_EXTRA_ARGS    ?=
 export HOLD_MARGIN       ?= 0.1
 export CTS_SETUP_MARGIN  ?= 0.1
 
