@@ -15,6 +15,7 @@ export NETLIST SDC_FILE LAYOUT_DIR FLOW_DIR
 include flow/settings.mk
 -include $(sort $(wildcard tools/*.mk))
 include ci.mk
+include mk/power.mk
 
 .PHONY: all layout floorplan scan pdn global stitch place picture check-floorplan check-floorplan-bad clean-layout
 
