@@ -7,7 +7,7 @@ POWER_JOBS    ?= 4
 POWER_LIBERTY := --liberty $(SLOW_LIB) --liberty $(MACRO_LIB_TT)
 POWER_REPORT  := python3 scripts/power_report.py $(POWER_LIBERTY)
 
-.PHONY: power-report power-report-bad
+.PHONY: power-report power-report-bad power-inuse power-idle power-window-bad
 
 power-report:
 	@mkdir -p $(POWER_DIR)
@@ -35,3 +35,22 @@ power-report-bad:
 	$(call expect_power_fault,--instances tests/cases/power_instances_no_total.tsv,has no column total_w)
 	$(call expect_power_fault,--report tests/cases/power_report_no_energy.json,has no figure workload_energy_nj)
 	$(call expect_power_fault,--instances $(POWER_DIR)/missing.tsv,missing.tsv cannot be read)
+
+# In-use and idle power of the real-rate run, each by its own configuration
+power-inuse power-idle: power-%:
+	signoff run signoff/beamformer_$*.toml --only power -j $(POWER_JOBS) --out $(BUILD)/signoff/power_$*
+	$(MAKE) power-report POWER_SIGNOFF=$(BUILD)/signoff/power_$*
+
+# Their windows against the hop and root gate times of the RTL run, one hop
+# period being 50,000 core cycles of 10 ns
+POWER_WINDOW_DIR ?= $(BUILD)/power_window
+POWER_WINDOW_CHECK := python3 scripts/power_window.py --inuse signoff/beamformer_inuse.toml \
+  --idle signoff/beamformer_idle.toml --period-ns 500000
+
+power-window-bad:
+	@mkdir -p $(POWER_WINDOW_DIR)
+	@if $(POWER_WINDOW_CHECK) tests/cases/power_window_root_open.log > $(POWER_WINDOW_DIR)/bad.log 2>&1; then \
+	  cat $(POWER_WINDOW_DIR)/bad.log; echo "power_window passed a root gate opened inside the idle window"; exit 1; fi
+	@grep -q '^POWER WINDOW FAIL idle .*root_enable turns 1 at 800,001.021 ns' $(POWER_WINDOW_DIR)/bad.log || \
+	  (cat $(POWER_WINDOW_DIR)/bad.log; echo "power_window failed without naming the opened gate"; exit 1)
+	@echo "power_window rejected tests/cases/power_window_root_open.log, as it must"
