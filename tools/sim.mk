@@ -138,3 +138,13 @@ index-check-bad:
 	  (grep -v warning $(INDEX_BAD_DIR)/run.log | head -20; echo "the bench failed without the lane index check"; exit 1)
 	@grep -m 1 'lane index check' $(INDEX_BAD_DIR)/run.log
 	@echo "the lane index check rejected the lane that writes past its history, as it must"
+
+# The real-rate run on the RTL with the hop and root gate monitor bound in.
+# Its times place the windows of the in-use and idle power runs.
+.PHONY: power-window
+
+power-window:
+	@mkdir -p $(POWER_WINDOW_DIR)
+	$(BENCH_SIM) $(BENCH_CELLS) $(RTL_FILES) $(BENCH_FILES) tests/power/power_window.sv --top $(BENCH_TOP) \
+	  +test=real_rate +period_ns=$(BENCH_PERIOD) > $(POWER_WINDOW_DIR)/real_rate.log 2>&1
+	$(POWER_WINDOW_CHECK) $(POWER_WINDOW_DIR)/real_rate.log
