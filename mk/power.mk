@@ -2,7 +2,8 @@
 
 POWER_DIR     ?= $(BUILD)/power
 POWER_SIGNOFF ?= $(BUILD)/signoff/beamformer
-POWER_RUN     ?= $(notdir $(POWER_SIGNOFF))
+POWER_NAME    ?= $(notdir $(POWER_SIGNOFF))
+POWER_RUN     ?= $(POWER_NAME)
 POWER_JOBS    ?= 4
 POWER_LIBERTY := --liberty $(SLOW_LIB) --liberty $(MACRO_LIB_TT)
 POWER_REPORT  := python3 scripts/power_report.py $(POWER_LIBERTY)
@@ -11,7 +12,7 @@ POWER_REPORT  := python3 scripts/power_report.py $(POWER_LIBERTY)
 
 power-report:
 	@mkdir -p $(POWER_DIR)
-	set -o pipefail; $(POWER_REPORT) $(POWER_SIGNOFF) --run "$(POWER_RUN)" | tee $(POWER_DIR)/$(POWER_RUN).rst
+	set -o pipefail; $(POWER_REPORT) $(POWER_SIGNOFF) --run "$(POWER_RUN)" | tee $(POWER_DIR)/$(POWER_NAME).rst
 
 # $(call expect_power_fault,OPTIONS,TEXT): the report must stop with TEXT.
 POWER_CASE := tests/cases/power_run

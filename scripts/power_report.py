@@ -50,7 +50,7 @@ def read_liberty(path, cells):
             name = argument.strip().strip('"')
             stack.append((group, name))
             if group == "cell" and len(stack) == 2:
-                cell = {"memory": False, "sequential": False, "gate": False, "pins": {}}
+                cell = {"memory": False, "sequential": False, "gate": False, "pins": {}, "clocks": set()}
                 cells[name] = cell
             elif cell is not None and len(stack) == 3 and group in ("memory", "ff", "latch", "statetable"):
                 cell["memory" if group == "memory" else "sequential"] = True
@@ -66,6 +66,8 @@ def read_liberty(path, cells):
                 cell["gate"] = True
             elif key == "direction" and len(stack) == 3 and stack[2][0] in ("pin", "bus"):
                 cell["pins"][stack[2][1]] = value
+            elif key == "clock" and value == "true" and len(stack) == 3 and stack[2][0] in ("pin", "bus"):
+                cell["clocks"].add(stack[2][1])
     if stack:
         raise ReportError(f"{path}: {len(stack)} groups are left open at the end")
 
@@ -168,7 +170,7 @@ def read_netlist(path, liberty):
             for net in NETLIST_NET.findall(expression):
                 if net[0].isdigit() or "'" in net:
                     continue
-                connections.append((directions[pin], plain(net)))
+                connections.append((pin, directions[pin], plain(net)))
         pins[plain(name)] = connections
     return pins
 
@@ -242,7 +244,7 @@ def attribute(pins, classes):
     drivers = defaultdict(list)
     sinks = defaultdict(list)
     for name, connections in pins.items():
-        for direction, net in connections:
+        for _, direction, net in connections:
             (drivers if direction == "output" else sinks)[net].append(name)
 
     fixed = {}
@@ -278,10 +280,10 @@ def attribute(pins, classes):
         return shares
 
     def fanout(name):
-        return [sink for direction, net in pins[name] if direction == "output" for sink in sinks[net]]
+        return [sink for _, direction, net in pins[name] if direction == "output" for sink in sinks[net]]
 
     def fanin(name):
-        return [driver for direction, net in pins[name] if direction != "output" for driver in drivers[net]]
+        return [driver for _, direction, net in pins[name] if direction != "output" for driver in drivers[net]]
 
     forward = {}
     backward = {}
@@ -299,6 +301,48 @@ def attribute(pins, classes):
             backward.update(spread(name, fanin))
         result[name] = backward[name] or {OTHER: 1.0}
     return result
+
+
+def clock_branches(pins, instances, liberty, classes, sources):
+    """Clock branch of every clocked cell: its source port, or the last gate above it."""
+    sinks = defaultdict(list)
+    for name, connections in pins.items():
+        for pin, direction, net in connections:
+            if direction != "output":
+                sinks[net].append((name, pin))
+
+    label = {source: source for source in sources}
+    pending = list(sources)
+    while pending:
+        net = pending.pop()
+        for name, pin in sinks[net]:
+            kind = classes[name]
+            if kind == "clock buffers":
+                branch = label[net]
+            elif kind == "clock gates" and pin in liberty[instances[name][0]]["clocks"]:
+                branch = f"{label[net].split()[0]} below {name.removesuffix('.u_cell')}"
+            else:
+                continue
+            for _, direction, out in pins[name]:
+                if direction == "output" and out not in label:
+                    label[out] = branch
+                    pending.append(out)
+
+    branches = {}
+    for name, connections in pins.items():
+        kind = classes[name]
+        if kind == "clock buffers":
+            # Antenna loads on a clock net have no output, so they take their input's branch.
+            nets = [net for _, direction, net in connections if direction == "output" and net in label]
+            nets = nets or [net for _, direction, net in connections if direction != "output"]
+        elif kind in ("clock gates", "registers", "SRAM macros"):
+            clocks = liberty[instances[name][0]]["clocks"]
+            nets = [net for pin, direction, net in connections if pin in clocks and direction != "output"]
+        else:
+            continue
+        found = [label.get(net, "clock not traced") for net in nets] or ["clock not traced"]
+        branches[name] = {branch: found.count(branch) / len(found) for branch in set(found)}
+    return branches
 
 
 # Tables
@@ -349,6 +393,7 @@ def main():
 
         classes = {name: classify(cell, name, liberty, groups, pins) for name, (cell, _) in instances.items()}
         shares = attribute(pins, classes)
+        branches = clock_branches(pins, instances, liberty, classes, [name for name, _, _ in clocks])
 
         windowed = run_end_ns - figures["workload_ns"] > 1.0
         hops, hop_source = printed_hops, "as the bench printed them"
@@ -444,6 +489,30 @@ def main():
     print("hierarchical name are shared out among the units that their outputs reach, or else that drive")
     print("them, and the rest are other. Cell counts are therefore shares. SRAM figures rest on the macro's")
     print("typical-only Liberty view and are estimates.")
+    print()
+
+    print("By clock branch")
+    print("---------------")
+    print()
+    by_branch = defaultdict(lambda: [0.0] * 6)
+    for name, split in branches.items():
+        kind = classes[name]
+        column = 0 if kind in ("clock buffers", "clock gates") else 2 if kind == "registers" else 4
+        for branch, share in split.items():
+            by_branch[branch][column] += share
+            by_branch[branch][column + 1] += share * instances[name][1][3] * 1e3
+    rows = []
+    for branch in sorted(by_branch, key=lambda branch: (branch.split()[0], " " in branch, branch)):
+        row = by_branch[branch]
+        rows.append([branch, f"{row[0]:.0f}", milliwatts(row[1]), f"{row[2]:.0f}", milliwatts(row[3]),
+                     f"{row[4]:.0f}", milliwatts(row[5]), milliwatts(row[1] + row[3] + row[5])])
+    print(rst_table(["branch", "tree cells", "tree mW", "registers", "registers mW", "SRAMs", "SRAM mW", "total mW"],
+                    rows))
+    print()
+    print("A branch is named by its clock port above every gate, and by the nearest gate above it")
+    print("otherwise. Its tree is the clock buffers that it drives and the gates that it clocks. The")
+    print("registers and SRAMs are those whose clock pins it reaches, with their whole power, and the")
+    print("SRAM figure leaves out the count that sign-off adds to each macro.")
     print()
 
     print("Energy")
