@@ -61,3 +61,5 @@ g2_no_and2_0,2026-12-24,6792cc2,"2 lanes, 81,361 cells (lane indexes bounded; an
 w1_whole_r1,2026-12-24,c21ef91,"2 lanes, 80,915 cells",final,0.628,0.00,0.107,,,,"whole sign-off run of r1 from a clean clone; stopped by the kernel for want of memory after 56 min, 23 checks passed before; runs/signoff.rst"
 w2_whole,2026-12-24,6792cc2,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"whole sign-off run with --record from a clean clone: SIGNOFF PASS, 29 passed, 117 min; runs/signoff.rst"
 rel_1_0,2026-12-24,434ddcc,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"make signoff from a clean clone at the release bars: SIGNOFF PASS, 30 passed, record equal to w2, own checks passed, 149 min; tag v1.0; runs/release.rst"
+rel_inuse,2026-12-25,434ddcc,"2 lanes, 81,665 cells",final,,,,,,,"sign-off power check alone on run rel's layout, test=real_rate from 355,000 to 855,000 ns (one hop period): 58.85 mW (estimate), 836 s; runs/power_1_0.rst"
+rel_idle,2026-12-25,434ddcc,"2 lanes, 81,665 cells",final,,,,,,,"sign-off power check alone on run rel's layout, test=real_rate from 660,000 to 1,060,000 ns (root gate closed): 44.38 mW (estimate), 867 s; runs/power_1_0.rst"

@@ -127,6 +127,8 @@ Everything is built under `build/` from a clean checkout.
 | `make handoff` | the hand-off views of the routed layout: GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC of each mode, pin order |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command at its release bars and the project's own checks; run it alone |
 | `make worst-paths` | the worst setup and hold paths of every mode by class, on a routed layout with a sign-off run's parasitics ([runs/worst_paths.rst](runs/worst_paths.rst)) |
+| `make power-report` | power by class, by unit, by clock branch and per hop from a sign-off run's power check (`POWER_SIGNOFF`, by default the whole run's), held to add up to `power_mw` ([runs/power_1_0.rst](runs/power_1_0.rst)) |
+| `make power-inuse`, `make power-idle` | sign-off's power check alone over one hop period of the real-rate run and between its hops, then the report of each |
 
 ## Contents
 
