@@ -58,6 +58,7 @@ ci-side:
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 	$(MAKE) bench-sim index-check-bad
 	$(MAKE) check-interface check-interface-bad
+	$(MAKE) power-window power-window-bad power-report-bad
 
 # Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
 # command at its release bars beside the project's own checks on the final
