@@ -7,6 +7,7 @@ module sram_gate_tb;
 
     logic clk = 0;
     logic hold = 0;
+    logic clocks_on = 1;
     logic p0_en = 0;
     logic p0_we = 0;
     logic [8:0] p0_addr = 0;
@@ -17,16 +18,17 @@ module sram_gate_tb;
     wire [31:0] p1_rdata;
 
     sram_512x32 dut (
-        .clk      (clk),
-        .hold     (hold),
-        .p0_en    (p0_en),
-        .p0_we    (p0_we),
-        .p0_addr  (p0_addr),
-        .p0_wdata (p0_wdata),
-        .p0_rdata (p0_rdata),
-        .p1_en    (p1_en),
-        .p1_addr  (p1_addr),
-        .p1_rdata (p1_rdata)
+        .clk       (clk),
+        .hold      (hold),
+        .clocks_on (clocks_on),
+        .p0_en     (p0_en),
+        .p0_we     (p0_we),
+        .p0_addr   (p0_addr),
+        .p0_wdata  (p0_wdata),
+        .p0_rdata  (p0_rdata),
+        .p1_en     (p1_en),
+        .p1_addr   (p1_addr),
+        .p1_rdata  (p1_rdata)
     );
 
     always #5 clk = ~clk;
@@ -170,6 +172,13 @@ module sram_gate_tb;
             idle_port_1();
             step();
         end
+    endtask
+
+    // core reset, released just after an edge as the reset synchronizer does
+    task automatic reset(int cycles);
+        clocks_on = 1;
+        idle(cycles);
+        clocks_on = 0;
     endtask
 
     // Port 1 stays off the address that port 0 writes in the same cycle.
@@ -447,7 +456,7 @@ module sram_gate_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         check_unknown = test == "ports";
-        idle(4);
+        reset(4);
         case (test)
             "ports": run_ports();
             "collision": run_collision();
