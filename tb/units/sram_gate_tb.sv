@@ -451,6 +451,18 @@ module sram_gate_tb;
         idle(4);
     endtask
 
+    // The reset cycles are the only idle edges before this collision, so the
+    // model's check is left as they armed it.
+    task automatic run_reset_collision();
+        collision_planned = 1;
+        write_0(200, $urandom);
+        read_1(200);
+        $display("collision planted at address 200 in cycle %0d, the first after reset", cycle);
+        step();
+        collision_planned = 0;
+        idle(4);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
@@ -461,6 +473,7 @@ module sram_gate_tb;
             "ports": run_ports();
             "collision": run_collision();
             "hold_clocks": run_hold_clocks();
+            "reset_collision": run_reset_collision();
             default: begin
                 fail($sformatf("unknown test %s", test));
             end
