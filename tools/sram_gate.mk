@@ -7,12 +7,17 @@ SRAM_GATE_SIM := poppy sim --threads 3 --build-threads 3 --cache $(SRAM_GATE_DIR
 SRAM_GATE_CELLS := rtl/sky130/clock_gate.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   -DFUNCTIONAL -DUNIT_DELAY= $(SRAM_GATE_KIT)/primitives.v $(SRAM_GATE_KIT)/sky130_fd_sc_hd.v
 
+# Every register starts at 0 in the run from power-up. From unknown enable
+# registers the first gated clock edge is unknown, and the macro model takes
+# it as an idle edge that arms its check whatever the wrapper does with clocks_on.
+SRAM_GATE_OPTIONS_reset_collision := --x-initial 0
+
 # $(call sram_gate_run,LOG,WRAPPER,TEST): the log ends with the simulator's
 # exit and run time, which the verdicts below read.
 define sram_gate_run
 	@mkdir -p $(dir $(1))
 	@start=$$EPOCHREALTIME; \
-	  $(SRAM_GATE_SIM) tb/units/sram_gate_tb.sv $(2) $(SRAM_GATE_CELLS) +test=$(3) > $(1) 2>&1; status=$$?; \
+	  $(SRAM_GATE_SIM) $(SRAM_GATE_OPTIONS_$(3)) tb/units/sram_gate_tb.sv $(2) $(SRAM_GATE_CELLS) +test=$(3) > $(1) 2>&1; status=$$?; \
 	  echo "SIM EXIT $$status" >> $(1); \
 	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "SIM SECONDS %.2f\n", end - start }' >> $(1)
 	@echo "$(1): $$(grep -h '^BENCH\|^SIM' $(1) | paste -sd ' ')"
@@ -64,6 +69,8 @@ sram-gate:
 	$(call sram_gate_fired,$(SRAM_GATE_DIR)/collision.log,collision,77 300)
 	$(call sram_gate_run,$(SRAM_GATE_DIR)/hold_clocks.log,$(SRAM_GATE_WRAPPER),hold_clocks)
 	$(call sram_gate_fired,$(SRAM_GATE_DIR)/hold_clocks.log,hold_clocks,450)
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/reset_collision.log,$(SRAM_GATE_WRAPPER),reset_collision)
+	$(call sram_gate_fired,$(SRAM_GATE_DIR)/reset_collision.log,reset_collision,200)
 	@echo "sram-gate: ports passed, and the model reported every planted collision"
 
 # Clocks on accesses only: read data outlasts its cycle, and no edge arms the
@@ -92,6 +99,14 @@ sram-gate-bad:
 	$(call sram_gate_bad_run,sram_clock_test_enable_tied_low,hold_clocks)
 	$(call sram_gate_hidden,$(SRAM_GATE_DIR)/sram_clock_test_enable_tied_low/hold_clocks.log,450)
 
+	$(call sram_gate_copy,sram_clocks_on_unread)
+	$(call sram_gate_bad_run,sram_clocks_on_unread,reset_collision)
+	@grep -q '^SIM EXIT 0$$' $(SRAM_GATE_DIR)/sram_clocks_on_unread/reset_collision.log || \
+	  (grep -A1 '^ERROR' $(SRAM_GATE_DIR)/sram_clocks_on_unread/reset_collision.log | head -20; \
+	   echo "the reset collision run on clocks_on unread did not pass silently"; exit 1)
+	$(call sram_gate_hidden,$(SRAM_GATE_DIR)/sram_clocks_on_unread/reset_collision.log,200)
+
 	@echo "sram-gate-bad: clocks on accesses only failed the unknown check and hid both collisions,"
-	@echo "clocks after reads only hid the collision after a write, and gates with their test enable"
-	@echo "tied low hid the collision after hold, so sram-gate rejects every copy"
+	@echo "clocks after reads only hid the collision after a write, gates with their test enable"
+	@echo "tied low hid the collision after hold, and clocks_on unread hid the collision after reset,"
+	@echo "so sram-gate rejects every copy"
