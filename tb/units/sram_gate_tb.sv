@@ -7,6 +7,7 @@ module sram_gate_tb;
 
     logic clk = 0;
     logic hold = 0;
+    logic clocks_on = 1;
     logic p0_en = 0;
     logic p0_we = 0;
     logic [8:0] p0_addr = 0;
@@ -17,16 +18,17 @@ module sram_gate_tb;
     wire [31:0] p1_rdata;
 
     sram_512x32 dut (
-        .clk      (clk),
-        .hold     (hold),
-        .p0_en    (p0_en),
-        .p0_we    (p0_we),
-        .p0_addr  (p0_addr),
-        .p0_wdata (p0_wdata),
-        .p0_rdata (p0_rdata),
-        .p1_en    (p1_en),
-        .p1_addr  (p1_addr),
-        .p1_rdata (p1_rdata)
+        .clk       (clk),
+        .hold      (hold),
+        .clocks_on (clocks_on),
+        .p0_en     (p0_en),
+        .p0_we     (p0_we),
+        .p0_addr   (p0_addr),
+        .p0_wdata  (p0_wdata),
+        .p0_rdata  (p0_rdata),
+        .p1_en     (p1_en),
+        .p1_addr   (p1_addr),
+        .p1_rdata  (p1_rdata)
     );
 
     always #5 clk = ~clk;
@@ -170,6 +172,13 @@ module sram_gate_tb;
             idle_port_1();
             step();
         end
+    endtask
+
+    // core reset, released just after an edge as the reset synchronizer does
+    task automatic reset(int cycles);
+        clocks_on = 1;
+        idle(cycles);
+        clocks_on = 0;
     endtask
 
     // Port 1 stays off the address that port 0 writes in the same cycle.
@@ -442,16 +451,29 @@ module sram_gate_tb;
         idle(4);
     endtask
 
+    // The reset cycles are the only idle edges before this collision, so the
+    // model's check is left as they armed it.
+    task automatic run_reset_collision();
+        collision_planned = 1;
+        write_0(200, $urandom);
+        read_1(200);
+        $display("collision planted at address 200 in cycle %0d, the first after reset", cycle);
+        step();
+        collision_planned = 0;
+        idle(4);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         check_unknown = test == "ports";
-        idle(4);
+        reset(4);
         case (test)
             "ports": run_ports();
             "collision": run_collision();
             "hold_clocks": run_hold_clocks();
+            "reset_collision": run_reset_collision();
             default: begin
                 fail($sformatf("unknown test %s", test));
             end
