@@ -30,10 +30,12 @@ Each port of a macro gets its own clock gate inside the sky130 SRAM wrapper
 is enabled in a cycle where port 0 is selected and in the cycle after it,
 and port 1 likewise. The cycle after is needed because the simulation model
 of the macro sets its read data unknown on the edge after a read, and a use
-of the data in the wrong cycle must still show as an unknown. The model's
-same-address check (port 1 reads an address that port 0 writes) is armed on
-an edge of ``clk0`` with both ports idle; with the rule above such an edge
-comes after the first access on port 0, while 1.0 armed it in reset.
+of the data in the wrong cycle must still show as an unknown. Both gates
+also run throughout the core reset (``clocks_on``, the inverted
+synchronized core reset) and scan shift. The model arms its same-address
+check (port 1 reads an address that port 0 writes) on an edge of ``clk0``
+with both ports idle, and the reset cycles give it such edges before the
+first access, as the free-running clock of 1.0 did (design review row F1).
 
 ============  ===========================================================
 Signal        Rule
@@ -41,7 +43,7 @@ Signal        Rule
 select        ``p0_en & ~hold`` (port 0), ``p1_en & ~hold`` (port 1)
 selected      register of select, on the wrapper's clock, no reset
 gate enable   ``select | selected``
-test enable   ``hold`` (``scan_en``): both ports' clocks run through shift
+test enable   ``hold | clocks_on`` (``scan_en``, core reset)
 ============  ===========================================================
 
 In shift, ``hold`` deselects both ports whatever the scan state, as in 1.0
@@ -67,11 +69,15 @@ their enable flip-flops.
 
 The threshold follows from area and clock energy. A gate is 18.8 um2 and
 each banked bit saves 10.0 um2 (``sedfxtp_1`` 36.3 um2 against ``sdfxtp_1``
-26.3 um2), so two bits pay for the area. A gate's clock pin costs about as
-much energy per edge as one register's, so a bank pays in power if its bits
-together are idle for more than one register's worth of edges. At 4 bits that
-holds up to an enable that is on in 75% of the cycles. On 1.0's netlist the
-threshold leaves 2 bits on enable flip-flops and adds 239 gates.
+26.3 um2), so two bits pay for the area. In energy per cycle at
+ss_100C_1v60, the gate's clock pin costs 21.5 fJ and its output about 16 fJ
+in each enabled cycle, while a banked bit's clock pin costs 30.5 fJ against
+35.9 fJ for the enable flip-flop. A bank of two bits then breaks even at an
+enable duty of about 69%, four bits at 90%, and seven bits or more pay at
+any duty. We keep 4 bits as the threshold, with that margin for banks whose
+enables are on most of the time. On the synthesized netlist of this release
+it adds 236 gates for 17,236 bits, and 2 bits stay on enable flip-flops
+(``build/synth/banks.txt`` lists every bank).
 
 The synthesized netlist that sign-off and the layout read is the banked one.
 Its proof against the RTL takes each library clock gate as an enable of its
