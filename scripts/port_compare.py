@@ -78,6 +78,8 @@ def main():
     parser.add_argument("port", help="stream of the sky130 netlist")
     parser.add_argument("--case", default="tests/cases/workload", help="case folder with tx.hex")
     parser.add_argument("--hops", type=int, default=16)
+    parser.add_argument("--reference-name", default="reference",
+                        help="name of the reference netlist in the messages")
     args = parser.parse_args()
 
     for path in (args.reference, args.port, os.path.join(args.case, "tx.hex")):
@@ -91,37 +93,38 @@ def main():
         print(f"PORT FAIL {args.case}/tx.hex holds {outputs} output packets, not {args.hops}")
         return 1
     expected = expected_all[:words]
+    name = args.reference_name
     reference, reference_finished = read_stream(args.reference)
     port, port_finished = read_stream(args.port)
     print(f"{args.hops} output packets, {words} words: "
-          f"reference {len(reference)} words, port {len(port)} words")
+          f"{name} {len(reference)} words, port {len(port)} words")
 
     status = 0
-    for name, finished in (("reference", reference_finished), ("port", port_finished)):
+    for run, finished in ((name, reference_finished), ("port", port_finished)):
         if not finished:
-            print(f"PORT FAIL {name} run did not end cleanly (no PORT END or simulator exit 0)")
+            print(f"PORT FAIL {run} run did not end cleanly (no PORT END or simulator exit 0)")
             status = 1
-    for name, stream in (("reference", reference), ("port", port)):
+    for run, stream in ((name, reference), ("port", port)):
         if len(stream) != words:
-            print(f"PORT FAIL {name} stream has {len(stream)} words, not {words}")
+            print(f"PORT FAIL {run} stream has {len(stream)} words, not {words}")
             status = 1
         unknown = sum(1 for word in stream if re.search(r"[xz]", word))
         if unknown:
-            print(f"PORT FAIL {name} stream has {unknown} words with unknown bits")
+            print(f"PORT FAIL {run} stream has {unknown} words with unknown bits")
             status = 1
 
-    differences = compare("reference", reference, "port", port, places, words)
+    differences = compare(name, reference, "port", port, places, words)
     if differences:
-        print(f"PORT FAIL reference and port differ in {differences} of {words} words")
+        print(f"PORT FAIL {name} and port differ in {differences} of {words} words")
         status = 1
-    for name, stream in (("reference", reference), ("port", port)):
-        differences = compare(name, stream, "expected", expected, places, words)
+    for run, stream in ((name, reference), ("port", port)):
+        differences = compare(run, stream, "expected", expected, places, words)
         if differences:
-            print(f"PORT FAIL {name} differs from the case in {differences} of {words} words")
+            print(f"PORT FAIL {run} differs from the case in {differences} of {words} words")
             status = 1
 
     if status == 0:
-        print("PORT PASS: both streams are bit-identical to each other and to the case")
+        print(f"PORT PASS: the {name} and port streams are bit-identical to each other and to the case")
     return status
 
 
