@@ -5,6 +5,7 @@
 SYNTH_LANES ?= 2
 SYNTH_DIR := build/synth
 SYNTH_IHP_DIR := build/synth_ihp
+SYNTH_IHP_1_0_DIR := build/synth_ihp_1_0
 SYNTH_LANES4_DIR := build/synth_lanes4
 SYNTH_UNITS_DIR := build/synth_units
 EQUIV_DIR := $(SYNTH_DIR)/equiv
@@ -19,11 +20,12 @@ endif
 SYNTH_RTL_IHP := $(subst rtl/sky130/,rtl/ihp/,$(SYNTH_RTL))
 SYNTH_COMMON := design.json tools/synth.tcl tools/synth.mk $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-ihp synth-lanes4 synth-units equiv equiv-final
+.PHONY: synth synth-ihp synth-ihp-1-0 synth-lanes4 synth-units equiv equiv-final
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/beamformer.v
 synth-ihp: $(SYNTH_IHP_DIR)/beamformer.v
+synth-ihp-1-0: $(SYNTH_IHP_1_0_DIR)/beamformer.v
 synth-lanes4: $(SYNTH_LANES4_DIR)/beamformer.v
 synth-units: $(SYNTH_UNITS_DIR)/beamformer.v
 equiv: $(EQUIV_DIR)/passed
@@ -84,6 +86,39 @@ $(SYNTH_IHP_DIR)/beamformer.v: $(SYNTH_IHP_DIR)/inputs.sha256
 	gatesyn tools/synth.tcl ihp $(SYNTH_IHP_DIR) $(SYNTH_LANES) beamformer flat $(SYNTH_RTL_IHP) > $(SYNTH_IHP_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_IHP_DIR)/synth.log; exit 1)
 	@grep -q sg13g2_ $@ && ! grep -q 'sky130_' $@
 	@cat $(SYNTH_IHP_DIR)/results.txt
+
+# IHP reference of release 1.0
+# The sky130 netlist is also compared with the IHP reference of 1.0's RTL,
+# because a fault that enters the shared RTL enters the current reference too
+# and cannot show between the two. The sources and constraints are taken from
+# the release commit in git, and synthesis runs in that copy with the current
+# script, so that the constraints read are the release's own. A clone without
+# the commit fails here rather than skipping the reference.
+RELEASE_1_0 ?= 434ddcc23dda94247e67587a04bbe2d424260934
+SYNTH_IHP_1_0_SOURCE = $(SYNTH_IHP_1_0_DIR)/source
+RELEASE_FILE_LIST := import json, sys; print(" ".join(name.replace("rtl/sky130/", "rtl/ihp/") for name in json.load(sys.stdin)["files"]))
+
+$(SYNTH_IHP_1_0_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@commit=$$(git rev-parse --verify --quiet '$(RELEASE_1_0)^{commit}') || \
+	  { echo "synth-ihp-1-0: release commit $(RELEASE_1_0) is not in this repository (a shallow clone?)"; exit 1; }; \
+	  sha256sum tools/synth.tcl tools/synth.mk > $@.$$$$; echo "release $$commit lanes $(SYNTH_LANES)" >> $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(SYNTH_IHP_1_0_DIR)/beamformer.v: $(SYNTH_IHP_1_0_DIR)/inputs.sha256
+	rm -rf $(SYNTH_IHP_1_0_SOURCE) && mkdir -p $(SYNTH_IHP_1_0_SOURCE)
+	@files=$$(git show '$(RELEASE_1_0):design.json' 2> /dev/null | python3 -c '$(RELEASE_FILE_LIST)' 2> /dev/null) || \
+	  { echo "synth-ihp-1-0: release commit $(RELEASE_1_0) has no readable design.json"; exit 1; }; \
+	  for file in $$files constraints/reference.sdc; do \
+	    git cat-file -e '$(RELEASE_1_0)':$$file 2> /dev/null || \
+	      { echo "synth-ihp-1-0: release commit $(RELEASE_1_0) has no $$file"; exit 1; }; \
+	  done; \
+	  git archive '$(RELEASE_1_0)' $$files constraints | tar -x -C $(SYNTH_IHP_1_0_SOURCE); \
+	  echo "$$files" > $(SYNTH_IHP_1_0_SOURCE)/files.txt
+	cd $(SYNTH_IHP_1_0_SOURCE) && gatesyn $(abspath tools/synth.tcl) ihp $(abspath $(SYNTH_IHP_1_0_DIR)) $(SYNTH_LANES) beamformer flat \
+	  $$(cat files.txt) > $(abspath $(SYNTH_IHP_1_0_DIR))/synth.log 2>&1 || (tail -20 $(SYNTH_IHP_1_0_DIR)/synth.log; exit 1)
+	@grep -q sg13g2_ $@ && ! grep -q 'sky130_' $@
+	@cat $(SYNTH_IHP_1_0_DIR)/results.txt
 
 # Equivalence with the RTL
 # The checker refuses paths through links and inputs in its working folder,
