@@ -3,6 +3,7 @@
 PORT_DIR ?= build/port
 PORT_NETLIST ?= build/synth/beamformer.v
 PORT_IHP_NETLIST ?= build/synth_ihp/beamformer.v
+PORT_IHP_1_0_NETLIST ?= build/synth_ihp_1_0/beamformer.v
 FOUR_STATE_NETLIST ?= $(PORT_NETLIST)
 PORT_CASE ?= tests/cases/workload
 PORT_HOPS ?= 16
@@ -27,7 +28,7 @@ define gate_run
 	  grep -v 'warning' $(1) | grep -v '^TX ' | tail -4
 endef
 
-.PHONY: port-kits port-kits-bad port-compare port-compare-bad four-state four-state-bad port-bad
+.PHONY: port-kits port-kits-bad port-compare port-compare-streams port-compare-bad port-reference-bad four-state four-state-bad port-bad
 
 # Kit separation
 port-kits:
@@ -51,13 +52,30 @@ port-kits-bad:
 	$(call expect_kits_fault,--wrapper ihp=tests/cases/sky130_macro_in_ihp_wrapper.v,ihp wrapper names sky130 cell)
 	$(call expect_kits_fault,--netlist sky130=$(PORT_DIR)/missing.v,missing.v: cannot read)
 
-# Port compare: the IHP reference and the sky130 netlist on one case
+# Port compare: both IHP references and the sky130 netlist on one case
+# The sky130 stream is held against the reference of the current RTL and the
+# reference of release 1.0's RTL, and both comparisons run before the verdict.
 PORT_PLUSARGS := +case=$(PORT_CASE) +hops=$(PORT_HOPS)
+PORT_COMPARE := python3 scripts/port_compare.py --case $(PORT_CASE) --hops $(PORT_HOPS)
+
+define compare_streams
+	@status=0; \
+	  $(PORT_COMPARE) $(PORT_DIR)/ihp/tx.log $(PORT_DIR)/sky130/tx.log --reference-name ihp || status=1; \
+	  $(PORT_COMPARE) $(PORT_DIR)/ihp_1_0/tx.log $(PORT_DIR)/sky130/tx.log --reference-name ihp_1_0 || status=1; \
+	  exit $$status
+endef
 
 port-compare:
+	@missing=0; for netlist in $(PORT_IHP_NETLIST) $(PORT_IHP_1_0_NETLIST) $(PORT_NETLIST); do \
+	  test -f $$netlist || { echo "port-compare: netlist $$netlist is missing"; missing=1; }; done; exit $$missing
 	$(call gate_run,$(PORT_DIR)/ihp/tx.log,$(PORT_IHP_NETLIST),--top port_tb tests/port/port_tb.sv $(PORT_IHP_NETLIST) $(IHP_CELLS) $(PORT_PLUSARGS))
+	$(call gate_run,$(PORT_DIR)/ihp_1_0/tx.log,$(PORT_IHP_1_0_NETLIST),--top port_tb tests/port/port_tb.sv $(PORT_IHP_1_0_NETLIST) $(IHP_CELLS) $(PORT_PLUSARGS))
 	$(call gate_run,$(PORT_DIR)/sky130/tx.log,$(PORT_NETLIST),--top port_tb tests/port/port_tb.sv $(PORT_NETLIST) $(SKY130_CELLS) $(PORT_PLUSARGS))
-	python3 scripts/port_compare.py $(PORT_DIR)/ihp/tx.log $(PORT_DIR)/sky130/tx.log --case $(PORT_CASE) --hops $(PORT_HOPS)
+	$(compare_streams)
+
+# the comparisons alone, on the streams already in PORT_DIR
+port-compare-streams:
+	$(compare_streams)
 
 define expect_compare_fault
 	@if python3 scripts/port_compare.py $(1) --case tests/cases/workload --hops 16 > $(PORT_DIR)/compare_bad.log 2>&1; then \
@@ -72,6 +90,37 @@ port-compare-bad:
 	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log tests/cases/port_stream_one_bit_flipped.log,port differs from the case in 1 of)
 	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log tests/cases/port_stream_last_packet_missing.log,port stream has 495 words)
 	$(call expect_compare_fault,tests/cases/port_stream_one_bit_flipped.log $(PORT_DIR)/missing.log,missing.log is missing)
+
+# The 1.0 reference must fail when it cannot be built: a commit missing from
+# the clone, and a commit whose design.json lists a file it lacks. The
+# compare must also stop without that netlist, and fail when the 1.0 stream
+# alone is wrong. The good streams there are the flipped case with its word
+# restored.
+PORT_REFERENCE_BAD_DIR := $(PORT_DIR)/reference_bad
+RELEASE_WITHOUT_PACKET_PORT := 67c06f8c21e01b89cb1ce1742ea29c5ae2fc676d
+
+define expect_reference_fault
+	@if $(MAKE) --no-print-directory $(1) > $(PORT_REFERENCE_BAD_DIR)/run.log 2>&1; then \
+	  cat $(PORT_REFERENCE_BAD_DIR)/run.log; echo "$(1) passed where it must fail"; exit 1; fi
+	@grep -q '^$(2)' $(PORT_REFERENCE_BAD_DIR)/run.log || \
+	  (cat $(PORT_REFERENCE_BAD_DIR)/run.log; echo "$(1) failed without: $(2)"; exit 1)
+	@echo "$(1) failed, as it must: $(2)"
+endef
+
+port-reference-bad:
+	@rm -rf $(PORT_REFERENCE_BAD_DIR) && mkdir -p $(PORT_REFERENCE_BAD_DIR)
+	$(call expect_reference_fault,synth-ihp-1-0 RELEASE_1_0=0000000 SYNTH_IHP_1_0_DIR=$(PORT_REFERENCE_BAD_DIR),synth-ihp-1-0: release commit 0000000 is not in this repository)
+	$(call expect_reference_fault,synth-ihp-1-0 RELEASE_1_0=$(RELEASE_WITHOUT_PACKET_PORT) SYNTH_IHP_1_0_DIR=$(PORT_REFERENCE_BAD_DIR),synth-ihp-1-0: release commit $(RELEASE_WITHOUT_PACKET_PORT) has no rtl/packet_port.v)
+	$(call expect_reference_fault,port-compare PORT_IHP_1_0_NETLIST=$(PORT_REFERENCE_BAD_DIR)/missing.v,port-compare: netlist $(PORT_REFERENCE_BAD_DIR)/missing.v is missing)
+	@mkdir -p $(PORT_REFERENCE_BAD_DIR)/streams/ihp $(PORT_REFERENCE_BAD_DIR)/streams/ihp_1_0 $(PORT_REFERENCE_BAD_DIR)/streams/sky130
+	sed 's/^TX 243 00011c9f$$/TX 243 00011c8f/' tests/cases/port_stream_one_bit_flipped.log > $(PORT_REFERENCE_BAD_DIR)/streams/ihp/tx.log
+	@! cmp -s tests/cases/port_stream_one_bit_flipped.log $(PORT_REFERENCE_BAD_DIR)/streams/ihp/tx.log || \
+	  (echo "the restored stream is still the flipped case"; exit 1)
+	cp $(PORT_REFERENCE_BAD_DIR)/streams/ihp/tx.log $(PORT_REFERENCE_BAD_DIR)/streams/sky130/tx.log
+	cp tests/cases/port_stream_one_bit_flipped.log $(PORT_REFERENCE_BAD_DIR)/streams/ihp_1_0/tx.log
+	$(call expect_reference_fault,port-compare-streams PORT_DIR=$(PORT_REFERENCE_BAD_DIR)/streams,PORT FAIL ihp_1_0 differs from the case in 1 of 528)
+	@grep -q '^PORT PASS: the ihp and port' $(PORT_REFERENCE_BAD_DIR)/run.log || \
+	  (cat $(PORT_REFERENCE_BAD_DIR)/run.log; echo "the good ihp stream did not pass beside the bad 1.0 stream"; exit 1)
 
 # Four-state run of the sky130 netlist from X
 four-state:
@@ -90,7 +139,7 @@ four-state-bad:
 	  (echo "four_state failed the cut netlist without an unknown"; exit 1)
 	@echo "four_state rejected the netlist with the rx cut toggle's reset cut, as it must"
 
-port-bad: port-kits-bad port-compare-bad four-state-bad
+port-bad: port-kits-bad port-compare-bad port-reference-bad four-state-bad
 
 # The whole testbench on the RTL in the simulator, one run for each plusargs
 # entry of design.json, each writing the activity of every net of the block.
