@@ -5,7 +5,7 @@
 # Three lanes run side by side within the 15 cores, each with its thread
 # count fixed: the function checks (6), the layout lane (synthesis, the flow
 # at 4 threads, then the checks on its results) and the side lane (the proof
-# of the synthesized netlist at 4 threads, the reference synthesis, the kit
+# of the synthesized netlist at 4 threads, the reference syntheses, the kit
 # checks and the bench on the RTL in the simulator with the lane index check
 # at 3 threads), which starts once synthesis is done.
 
@@ -53,8 +53,8 @@ ci-after-flow:
 # Side lane, beside the layout
 ci-side:
 	$(MAKE) equiv
-	$(MAKE) synth-ihp
-	$(MAKE) port-kits port-kits-bad
+	$(MAKE) synth-ihp synth-ihp-1-0
+	$(MAKE) port-kits port-kits-bad port-reference-bad
 	! python3 scripts/check_pending.py tests/cases/negative_slack_stage.log /dev/null
 	$(MAKE) bench-sim index-check-bad
 	$(MAKE) check-interface check-interface-bad
@@ -83,11 +83,11 @@ signoff-command:
 	signoff run signoff/beamformer.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)
 
 signoff-own:
-	$(MAKE) synth-ihp handoff handoff-pins-bad handoff-liberty-bad
+	$(MAKE) synth-ihp synth-ihp-1-0 handoff handoff-pins-bad handoff-liberty-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-interface check-interface-bad
 	$(MAKE) equiv equiv-final
 	$(MAKE) scan-shift scan-shift-bad SCAN_DB=$(LAYOUT_DIR)/final.odb
 	$(MAKE) four-state four-state-bad FOUR_STATE_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
-	$(MAKE) port-compare port-compare-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) port-compare port-compare-bad port-reference-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) bench-sim index-check-bad

@@ -121,7 +121,7 @@ Everything is built under `build/` from a clean checkout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks with coverage and mutants, synthesis, the flow at full size through the ECO stage and fill, the early constraint check, layout checks, the project's own checks and equivalence |
-| `make synth` | synthesis of the sky130 netlist (`make synth-ihp` for the IHP reference) |
+| `make synth` | synthesis of the sky130 netlist (`make synth-ihp` for the IHP reference, `make synth-ihp-1-0` for the IHP reference of release 1.0's RTL) |
 | `make layout` | floorplan, scan, power grid, placement and scan stitch to `build/layout/6_placed.odb` |
 | `make final` | clock tree, routing, the ECO stage, fill and GDS to `build/layout/final.def` and `final.gds` |
 | `make handoff` | the hand-off views of the routed layout: GDS, abstract LEF, Liberty and SPEF at three corners, netlist, SDC of each mode, pin order |
