@@ -172,3 +172,49 @@ unknowns after reset (66 rx words, 48 of 48 tx words, 7 s), and the copy with
 the rx cut toggle's reset cut failed with 4,604 unknown values (12 s). The
 release run rebuilds the layout from a clean clone, and its own ``final.v``
 gets the same checks there.
+
+The sky130 design now has clock gates that the IHP reference lacks: the port
+clock gates of the sky130 SRAM wrapper, and the enable flip-flops that
+``scripts/clock_banks.py`` banks behind clock gates after synthesis. A
+register gate that entered the shared RTL would enter the IHP reference too,
+where a fault common to both netlists cannot show. So ``make port-compare``
+also holds the sky130 stream against the IHP reference synthesized from the
+RTL of release 1.0 (commit 434ddcc, ``make synth-ihp-1-0``), and both
+comparisons must pass. That reference is taken out of git with the release's
+constraints and synthesized by the current script into
+``build/synth_ihp_1_0/``. It needs a full clone, and the target fails rather
+than skipping when the commit is missing. ``make port-reference-bad`` shows
+it failing for a commit that is not in the clone and for one that lacks a
+file its ``design.json`` lists, and the compare failing without the 1.0
+netlist and on a bad 1.0 stream beside good ones.
+
+The comparison with both references was run at commit b44baa7 on the
+synthesized sky130 netlist (``build/synth/beamformer.v``), with the simulator
+on three threads. The three netlists came from ``make synth synth-ihp
+synth-ihp-1-0`` in a fresh build folder on the same sources and scripts, which
+a second call at b44baa7 found up to date. Synthesis was held to three cores
+beside other runs. The IHP netlist of 1.0's RTL is the netlist of the current
+RTL bit for bit, and the one in the synthesis figures above. The only RTL
+change since 1.0 that reaches the IHP build is the wrappers' ``clocks_on``
+input, which the IHP wrapper leaves unread. The two IHP runs therefore
+simulate one netlist today, and they will part only when the shared RTL
+changes. The routed netlist was not compared with the 1.0 reference in this
+run.
+
+==========================  ===========================================================  ==============================
+Target                      Result                                                       Run time
+==========================  ===========================================================  ==============================
+``synth``                   81,638 cells before banking and 239 bank gates, 19,550       21.6 s
+                            registers (28 more than IHP, the SRAM port selects),
+                            sha256 ``e0b1a24b...``
+``synth-ihp``               140,513 cells, 19,522 registers, sha256 ``04e7c26e...``      20.9 s
+``synth-ihp-1-0``           the same netlist as ``synth-ihp``                            18.6 s
+``port-compare``            pass: 16 output packets, 528 tx words, bit-identical         46 s (IHP 18 s, IHP 1.0 16 s,
+                            between each IHP stream and the sky130 stream and with the   sky130 11 s of simulation)
+                            case's expected words
+``port-reference-bad``      every fault rejected with its own line (4)                   3 s
+==========================  ===========================================================  ==============================
+
+The full hash of the sky130 netlist is
+``e0b1a24bbe146adb18987ecdd399559ff97b221d70ccc7eeeb6d592937f00010``.
+``make port-bad`` passed as a whole in 25 s.
