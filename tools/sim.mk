@@ -32,7 +32,7 @@ endef
 
 # Kit separation
 port-kits:
-	python3 scripts/check_kits.py --netlist sky130=$(PORT_NETLIST) --netlist ihp=$(PORT_IHP_NETLIST)
+	python3 scripts/check_kits.py --netlist sky130=$(PORT_NETLIST) --netlist ihp=$(PORT_IHP_NETLIST) --netlist ihp=$(PORT_IHP_1_0_NETLIST)
 
 # Each bad input must fail with its own fault line.
 define expect_kits_fault
