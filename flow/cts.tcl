@@ -401,10 +401,34 @@ detailed_placement
 
 # Long clock wires
 # To balance the branches the builder strings some buffers far apart (a
-# 1 mm net from one buffer to two leaf buffers came to 0.83 ns of slew at ss
-# after routing, where the ECO stage cannot mend it). Such wires get buffers
-# here, ahead of the timing repair.
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+# 1 mm net from a clkbuf_8 to two leaf buffers came to 0.83 ns of slew at ss
+# after routing, where the ECO stage cannot mend it). The driver of each tree
+# net whose pins span more than CTS_MAX_WIRE goes up to the largest tree
+# buffer. Buffers inserted on such nets instead (layout p7) moved the
+# branches apart by 3 ns.
+set largest [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set dbu [$block getDbUnitsPerMicron]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength $xs] < 2} continue
+  if {[lsearch -exact $::env(CTS_BUFFERS) [[$driver getMaster] getName]] < 0 || [$driver getMaster] eq $largest} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $::env(CTS_MAX_WIRE)} {
+    $driver swapMaster $largest
+    incr upsized
+  }
+}
+puts "cts: $upsized drivers of clock nets over $::env(CTS_MAX_WIRE) um upsized"
 detailed_placement
 estimate_parasitics -placement
 
