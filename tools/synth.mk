@@ -133,27 +133,43 @@ define equiv_job
 	cd -P $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; test $$status -eq 0
 endef
 
-# synthesized netlist, with the test inputs free
-$(EQUIV_DIR)/passed: $(SYNTH_DIR)/beamformer.v tools/equiv.yaml
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(SYNTH_DIR)/beamformer.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+# Synthesized netlist, in two steps
+# The mapped netlist is proved against the RTL with the synthesis stages as
+# guide, with the test inputs free. The banked netlist is then proved against
+# the mapped one, each bank's gate standing for the enable of its registers.
+# Its gates pass the clock while scan_en is high, so that step holds scan_en
+# at 0. Proved in one step, the banked netlist came to no answer in 1,500 s.
+EQUIV_BANKS_DIR := $(SYNTH_DIR)/equiv_banks
+EQUIV_BANKS_KEYS := constants: {scan_en: 0}
+
+define netlists_job
+	sed -e 's|@CELL_LIB@|$(SKY130_CELL_LIB)|' -e 's|@MACRO_LIB@|in/$(SRAM_LIB_NAME)|' tools/equiv_netlists.yaml > $(1)/job.yaml
+	echo '$(2)' >> $(1)/job.yaml
+	cd -P $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; test $$status -eq 0
+endef
+
+$(EQUIV_DIR)/passed: $(SYNTH_DIR)/beamformer.v tools/equiv.yaml tools/equiv_netlists.yaml
+	rm -rf $(EQUIV_DIR) $(EQUIV_BANKS_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_BANKS_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	cp $(SYNTH_DIR)/mapped.v $(EQUIV_DIR)/in/beamformer.v
 	cp $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(EQUIV_DIR))
+	cp $(SYNTH_DIR)/mapped.v $(EQUIV_BANKS_DIR)/in/golden.v
+	cp $(SYNTH_DIR)/beamformer.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_BANKS_DIR)/in/
+	$(call netlists_job,$(EQUIV_BANKS_DIR),$(EQUIV_BANKS_KEYS))
 	touch $@
 
 # Final netlist of the layout, in the function mode
-# The stitched chains change the function under scan_en and test_mode, so
-# both are held at 0. The scan outputs are taken off the reference and off a
-# copy of the netlist, where they stay as nets. The stages of the synthesis
-# that the layout read still guide the search.
-$(EQUIV_FINAL_DIR)/passed: $(LAYOUT_DIR)/final.v $(SYNTH_DIR)/beamformer.v $(SYNTH_RTL) tools/equiv.yaml tools/equiv_netlist.py
+# The layout's netlist is proved against the synthesized one that it read,
+# which the proof above ties to the RTL. The stitched chains change the
+# function under scan_en and test_mode, so both are held at 0, and the scan
+# outputs are taken off copies of both netlists, where they stay as nets.
+# The tree stage copies bank gates to their register groups.
+$(EQUIV_FINAL_DIR)/passed: $(LAYOUT_DIR)/final.v $(EQUIV_DIR)/passed tools/equiv_netlists.yaml tools/equiv_netlist.py
 	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	gatesyn ref --top beamformer -G LANES=$(SYNTH_LANES) --lib $(SKY130_CELL_LIB) --lib $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) \
-	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/in/reference.findings -o $(EQUIV_FINAL_DIR)/in/reference.v \
-	  $(SYNTH_RTL) > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_FINAL_DIR)/reference.log; exit 1)
+	python3 tools/equiv_netlist.py $(SYNTH_DIR)/beamformer.v $(EQUIV_FINAL_DIR)/in/golden.v scan_out
 	python3 tools/equiv_netlist.py $(LAYOUT_DIR)/final.v $(EQUIV_FINAL_DIR)/in/beamformer.v scan_out
-	cp $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_FINAL_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_KEYS))
+	cp $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/kit/$(SRAM_LIB_NAME) $(EQUIV_FINAL_DIR)/in/
+	$(call netlists_job,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_KEYS))
 	touch $@
