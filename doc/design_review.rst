@@ -21,7 +21,11 @@ hop. With the stated signs the update converges, because a reference model of
 one canceller reaches a target gain of 0.6 - 0.3j within 300 hops.
 
 Rows D1 to D13 were found later by runs and measurements, and rows E1 to E10
-by the closure and release work that followed the first signed-off layout. They hold the faults
+by the closure and release work that followed the first signed-off layout.
+Rows F1 to F6 are the findings of a fourth review, of the power plan
+(Beamformer power and clock gating) for release 1.1, by one reader who had
+only the requirements and that plan. Rows F7 to F10 are faults of the same
+plan that were known before that review. They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -668,3 +672,120 @@ is confirmed on g1 by w2.
      - test=reset_core, test=reset_mixed
      - pass: the words taken after the fall are dropped with the cut packet
      - open, listed in the README; not changed for 1.0
+   * - F1
+     - With the SRAM port clocks gated to accesses, ``clk0`` has no edge in
+       reset, so the macro model's same-address check is not armed before the
+       first access. A port-1 read of the address that port 0 writes on the
+       first access after reset goes unreported, and a stream whose port-0
+       bursts always end while port 1 reads never arms it.
+     - high
+     - Both port gates run throughout the core reset (``clocks_on``, the
+       inverted synchronized core reset, on the gates' test enable).
+     - ``make sram-gate``, run ``reset_collision`` (collision on the first
+       access after a 4-cycle reset); its bad copy
+       ``sram_clocks_on_unread.sed``
+     - @F1@
+     - @F1S@
+   * - F2
+     - The SRAM select now also reaches the port gate, through an OR with the
+       registered select, against the gate's clock, which is one gate delay
+       (0.37 ns at ss) ahead of the macro pin. Against 1.0 such a path loses
+       0.73 ns (enable rising) to 1.24 ns (falling).
+     - medium
+     - None in the RTL. The select paths are timed with the gate in the clock
+       path at both corners, and the layout is repaired where they bind.
+     - sign-off slack at ss and ff on the release layout
+     - @F2@
+     - @F2S@
+   * - F3
+     - The plan's threshold of 4 bits did not follow from its own argument (2
+       bits pay in area), and its gate counts did not match the script's.
+     - low
+     - The threshold is derived from the clock-pin energies (Beamformer power
+       and clock gating, Register banks), kept at 4 bits as a margin, and the
+       counts are taken from the script's report.
+     - ``build/synth/banks.txt`` of the release synthesis
+     - 239 gates for 17,236 bits, 2 bits left on enable flip-flops
+     - closed
+   * - F4
+     - The free-running registers beside the root (synchronizers, the rx FIFO
+       read side) cannot stay balanced to the gated registers at both corners,
+       because a gate's delay scales from ss to ff by 0.38 and a buffer's by
+       0.45, so hold repair is still needed between the two groups.
+     - low
+     - Balance at ss by the tree builder, and hold repair at ff on the paths
+       between the groups.
+     - sign-off hold at ff and clocks check on the release layout
+     - @F4@
+     - @F4S@
+   * - F5
+     - With the shared RTL unchanged for the banks, the IHP references of the
+       new and the 1.0 RTL are one netlist, and neither sees the sky130-only
+       gates, the lost collision check or long stops of the root gate.
+     - low
+     - The sky130 netlists are proved against the RTL in steps, each clock gate
+       standing for its enable (``make equiv equiv-final``). Sign-off runs
+       every bench run on both sky130 netlists, ``real_rate`` with 50,000
+       cycles between hops among them. The comparison with 1.0's reference
+       stays, since the release asks for it and it catches a later change of
+       the shared RTL.
+     - ``make equiv equiv-final``; sign-off gatesim; ``make port-compare``
+       (both references)
+     - @F5@
+     - @F5S@
+   * - F6
+     - The plan's idle part named what toggles between hops and stopped
+       nothing, and no run measured idle power.
+     - low
+     - Idle and in-use power are measured by sign-off's power check on the
+       ``real_rate`` run, in windows between hops (``make power-idle
+       power-inuse``). The banks stop the rx FIFO's words, which were clocked
+       on every audio edge while empty.
+     - runs rel_idle and rel_inuse (1.0) and their repeat on the release
+     - @F6@
+     - @F6S@
+   * - F7
+     - A port clock that runs only on accesses hides the macro model's unknown
+       read data in the cycle after a read's data, and arms its collision
+       check only on idle edges that no longer come.
+     - high
+     - The port's clock also runs in the cycle after each access (and through
+       reset, row F1).
+     - ``make sram-gate``: runs ``ports`` (unknown after the read's cycle),
+       ``collision``, ``hold_clocks``; bad copies
+       ``sram_clock_on_access_only.sed``, ``sram_clock_after_reads_only.sed``
+     - pass: 6,868 unknown checks, every planted collision reported; each bad
+       copy caught
+     - closed
+   * - F8
+     - The free-running registers left early at the root, while the gated
+       branches sit behind gates, widen the skew that sign-off spans over
+       every ``clk_core`` sink, and an early sink costs hold repair at ff.
+     - medium
+     - The tree builder balances every branch, the free-running ones to the
+       depth of the gated registers.
+     - sign-off clocks check at ss and hold at ff
+     - @F8@
+     - @F8S@
+   * - F9
+     - The power goal of 186 mW could be met by gating the SRAM clocks alone,
+       since the SRAM view charges every edge whether selected or not, while
+       the standard cells' power stays as in 1.0.
+     - medium
+     - A second goal holds the standard cells alone (``cell_power_mw`` at most
+       98 mW).
+     - sign-off goals check
+     - @F9@
+     - @F9S@
+   * - F10
+     - Register gates written into the shared RTL would enter the IHP reference
+       too, where a fault common to both netlists cannot show in the port
+       comparison.
+     - medium
+     - The banks are made after synthesis of the sky130 netlist alone, and the
+       port comparison also holds the sky130 netlist against the IHP reference
+       synthesized from release 1.0's RTL (commit 434ddcc), which fails when
+       that reference cannot be built.
+     - ``make port-compare port-reference-bad``
+     - @F10@
+     - @F10S@

@@ -76,7 +76,7 @@ in each enabled cycle, while a banked bit's clock pin costs 30.5 fJ against
 enable duty of about 69%, four bits at 90%, and seven bits or more pay at
 any duty. We keep 4 bits as the threshold, with that margin for banks whose
 enables are on most of the time. On the synthesized netlist of this release
-it adds 236 gates for 17,236 bits, and 2 bits stay on enable flip-flops
+it adds 239 gates for 17,236 bits, and 2 bits stay on enable flip-flops
 (``build/synth/banks.txt`` lists every bank).
 
 The synthesized netlist that sign-off and the layout read is the banked one.

@@ -429,6 +429,11 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $upsized drivers of clock nets over $::env(CTS_MAX_WIRE) um upsized"
+
+# A tree net that fans out over more than CTS_SPLIT_WIRE (a 1.8 mm net of
+# clkbuf_16 loads and three macro tap drivers, layout p7) still reached the
+# slew limit after routing, so such nets alone are buffered.
+repair_clock_nets -max_wire_length $::env(CTS_SPLIT_WIRE)
 detailed_placement
 estimate_parasitics -placement
 
