@@ -79,6 +79,7 @@ signoff:
 	@date +%s > $(BUILD)/signoff.began
 	$(MAKE) synth layout final
 	$(MAKE) -j2 signoff-command signoff-own
+	$(MAKE) power-report
 	@echo "SIGNOFF SECONDS $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.began) ))"
 
 signoff-command:
@@ -94,3 +95,4 @@ signoff-own:
 	$(MAKE) port-compare port-compare-bad port-reference-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) bench-sim index-check-bad
 	$(MAKE) sram-gate sram-gate-bad
+	$(MAKE) power-inuse power-idle
