@@ -96,24 +96,37 @@ Enable timing
 -------------
 
 A bank's enable came to the ``DE`` pin of each flip-flop in 1.0 and now comes
-to the gate. The gate is placed at its registers before the tree is built,
-so its clock arrives one or two buffer levels (0.3 to 0.6 ns at ss) ahead
-of its registers, and the enable loses that much setup. The enables of 1.0
-had at least 0.7 ns of setup slack at ss after the ECO stage. Hold at the
-gate is checked at ff; the registers that launch the enables are clocked at
-about the same depth as the gate or later, so hold at the gates is not
-expected to bind.
+to the gate. The gate is clocked one gate delay (0.33 to 0.47 ns at ss)
+ahead of its registers, but its ``GATE`` setup is 0.30 to 0.44 ns less than
+``DE``'s and the enable no longer drives the bank's ``DE`` pins, so the net
+loss is 0 to 0.3 ns. Hold at the gates is checked at ff. The registers that
+launch the enables are clocked at the gates' depth or later, so hold at the
+gates does not bind.
+
+The enable that binds is the root gate's. The root gate is clocked near the
+pin and its enable comes from registers at the bottom of the tree, so every
+nanosecond of latency below the root is lost on that path (design review
+row E1). The clock tree is therefore built to keep the banks' depth close to
+that of 1.0.
 
 Clock tree
 ----------
 
-The gates split the core clock into about 270 branches. The tree is rebuilt
-from the floorplan: a trunk from the west pin to each region, each gate
-placed at its registers, the west macros on a branch of their own and
-``clk_audio``'s root buffer at its pin. The free-running registers beside
-the root (reset and link synchronizers, the rx FIFO's read side) stay
-balanced to the depth of the gated registers, since sign-off's skew spans
-every ``clk_core`` sink and an early sink costs hold repair at ff.
+The tree stage places every gate below the root at its registers and copies
+each bank gate (``sdlclkp_4``) once for each group of at most 10 of its
+registers, halved along the longer side of their spread, with each copy at
+its group. A copy then drives its group directly, where 1.0 had a leaf
+buffer, and the tree builder balances the copies against the free-running
+registers. Groups of 20 with a tree below each gate (layout p2) clocked the
+registers 7.3 ns after the pin at the tree stage, against 6.2 ns in 1.0, and
+the root gate's enable missed setup by 0.78 ns at global route. Groups of 10
+gave 6.75 ns. Trees built only above the bank gates (layout p3) left the
+branches unbalanced, with 1 to 10 ns of latency.
+
+The free-running registers beside the root (reset and link synchronizers,
+the rx FIFO's read side) stay balanced to the depth of the gated registers,
+since sign-off's skew spans every ``clk_core`` sink and an early one costs
+hold repair at ff.
 
 Idle
 ----

@@ -430,9 +430,9 @@ foreach net [$block getNets] {
 }
 puts "cts: $upsized drivers of clock nets over $::env(CTS_MAX_WIRE) um upsized"
 
-# A tree net that fans out over more than CTS_SPLIT_WIRE (a 1.8 mm net of
-# clkbuf_16 loads and three macro tap drivers, layout p7) still reached the
-# slew limit after routing, so such nets alone are buffered.
+# A tree net that fans out over more than CTS_SPLIT_WIRE is buffered as
+# well. At 1,000 um nine nets got a buffer and the tree came 0.75 ns later
+# (layout p7); at 1,500 um none did on the release netlist (p9).
 repair_clock_nets -max_wire_length $::env(CTS_SPLIT_WIRE)
 detailed_placement
 estimate_parasitics -placement

@@ -25,7 +25,7 @@ export CTS_MACRO_DRIVER  ?= sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE  ?= 20
 export CTS_CLUSTER_SPAN  ?= 80
 export CTS_MAX_WIRE      ?= 600
-export CTS_SPLIT_WIRE    ?= 1000
+export CTS_SPLIT_WIRE    ?= 1500
 # Slew aim of the tree's inner levels at 0.8/0.6 of the default: fewer
 # levels below the lane gates (layout ec5 against ec2 at the tree: 0.65 ns
 # of flow setup slack after the ECO against 0.50)
