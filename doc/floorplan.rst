@@ -346,11 +346,10 @@ leaf buffer and drives its group directly, so the floor of the slowest
 branch stays at about 4.4 ns: seven buffer stages over the 4.5 mm to the far
 lane end (3.2 ns), the copy in place of the leaf buffer (0.4 ns) and the two
 gates above it (0.8 ns). The tree of the release layout clocks the core
-registers at 6.25 to 7.56 ns at the final stage (runs/clock_gating.rst,
-layout p7), so it lies about 3 ns over that floor. The lane trees take about
-3 ns from the lane gates to the copies, because the builder balances each of
-the 565 copies in a lane against the slowest, and the nine buffers that
-split the longest clock nets (over 1,000 um) made their branches later. A
+registers at 6.28 to 7.10 ns at the final stage (runs/clock_gating.rst,
+layout p9), so it lies about 2.7 ns over that floor. The lane trees take
+about 3 ns from the lane gates to the copies, because the builder balances
+each of the 565 copies in a lane against the slowest. A
 tree of our own from the floorplan (a trunk from the west pin to each region,
 the west macros on a branch of their own, ``clk_audio``'s root buffer at its
 pin) was not built for 1.1.

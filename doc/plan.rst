@@ -268,7 +268,10 @@ only the core's link reset is asserted, the root and command-unit gates are
 open (the link reset clears ``link_ready``, which holds them), because the
 transmit FIFO's write pointer clears on that clock's edges. The engine and
 lane gates then follow their own work. Clock gates are the only cells
-instantiated by hand, through the ``clock_gate`` wrapper.
+instantiated by hand, through the ``clock_gate`` wrapper. On sky130 the
+memory wrapper also gates each macro port's clock, and the enable flip-flops
+of the synthesized netlist are banked behind gates of their own
+(Beamformer power and clock gating).
 
 Resets and the link
 -------------------
@@ -453,7 +456,9 @@ clock_gate      kit wrapper of the clock-gate cell                              
 Memory ports
 ~~~~~~~~~~~~
 
-``sram_512x32`` has one clock and two ports. Port 0 reads or writes
+``sram_512x32`` has one clock, the ``hold`` and ``clocks_on`` inputs and two
+ports. ``clocks_on`` (the inverted synchronized core reset) keeps the sky130
+wrapper's port clocks running, and the IHP wrapper does not read it. Port 0 reads or writes
 (``p0_en``, ``p0_we``, ``p0_addr[8:0]``, ``p0_wdata[31:0]``, ``p0_rdata[31:0]``),
 port 1 reads (``p1_en``, ``p1_addr[8:0]``, ``p1_rdata[31:0]``). Read data is
 valid exactly in the cycle after the request and must not be used in any
