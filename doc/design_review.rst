@@ -589,7 +589,9 @@ is confirmed on g1 by w2.
        check of run w2
      - g2: 11 clock pins left at up to 0.77 ns against 0.66 ns (clock buffers
        of ``u_hist0`` and ``u_coef``); g1 keeps ``and2_0`` and swaps it; drc
-       passed on g1 in w2
+       passed on g1 in w2. Tried again on the banked netlist of 1.1 (layout
+       p8, runs/clock_gating.rst): 14 pins left at up to 0.94 ns (clock gate
+       copies of lane 1), so 1.1 keeps the swap too
      - open, listed in the README. drc passed on g1 in w2 with the swap (3 of
        3)
    * - E5

@@ -157,6 +157,7 @@ set bank_master [[ord::get_db] findMaster $::env(CLOCK_BANK_GATE)]
 set outer {}
 set banks 0
 set copies 0
+set bank_gates {}
 foreach gate $gates {
   set registers {}
   set inner 1
@@ -174,9 +175,11 @@ foreach gate $gates {
   $gate swapMaster $bank_master
   set groups [split_registers $registers $::env(CLOCK_BANK_CLUSTER)]
   move_to_registers $gate [lindex $groups 0]
+  lappend bank_gates $gate
   set banks [expr {$banks + 1}]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set copy [copy_gate $gate [lindex $groups $index] $index]
+    lappend bank_gates $copy
     move_to_registers $copy [lindex $groups $index]
     incr copies
   }
@@ -199,6 +202,22 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) -load_ratio $::env(CTS_LOAD_RATIO)
+
+# Bank gates back to full size
+# The builder sizes cells by load and left 1,996 of the 2,494 bank gates as
+# sdlclkp_1, whose groups then reached 153 ps of clock slew at tt against
+# sign-off's 150 ps (layout p9). Every bank gate goes back to the bank cell
+# and is kept from later resizing.
+set resized 0
+foreach gate $bank_gates {
+  if {[$gate getMaster] ne $bank_master} {
+    $gate swapMaster $bank_master
+    incr resized
+  }
+  $gate setDoNotTouch 1
+}
+puts "cts: $resized bank gates back to [$bank_master getName]"
+detailed_placement
 estimate_parasitics -placement
 
 # Leaf nets below a clock net, through the tree's buffers but never through
