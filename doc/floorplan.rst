@@ -346,8 +346,8 @@ leaf buffer and drives its group directly, so the floor of the slowest
 branch stays at about 4.4 ns: seven buffer stages over the 4.5 mm to the far
 lane end (3.2 ns), the copy in place of the leaf buffer (0.4 ns) and the two
 gates above it (0.8 ns). The tree of the release layout clocks the core
-registers at 6.28 to 7.10 ns at the final stage (runs/clock_gating.rst,
-layout p9), so it lies about 2.7 ns over that floor. The lane trees take
+registers at 6.28 to 7.18 ns at the final stage (runs/clock_gating.rst,
+layout p10), so it lies about 2.8 ns over that floor. The lane trees take
 about 3 ns from the lane gates to the copies, because the builder balances
 each of the 565 copies in a lane against the slowest. A
 tree of our own from the floorplan (a trunk from the west pin to each region,

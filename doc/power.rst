@@ -116,9 +116,12 @@ The tree stage places every gate below the root at its registers and copies
 each bank gate (``sdlclkp_4``) once for each group of at most 10 of its
 registers, halved along the longer side of their spread, with each copy at
 its group. A copy then drives its group directly, where 1.0 had a leaf
-buffer, and the tree builder balances the copies against the free-running
-registers. Groups of 20 with a tree below each gate (layout p2) clocked the
-registers 7.3 ns after the pin at the tree stage, against 6.2 ns in 1.0, and
+buffer. The tree builder sizes cells by load and would leave most copies as
+``sdlclkp_1``, whose groups reach 153 ps of clock slew at tt against
+sign-off's 150 ps, so every copy goes back to ``sdlclkp_4`` after the
+builder, which has balanced the copies against the free-running registers.
+Groups of 20 with a tree below each gate (layout p2) clocked the registers
+7.45 ns after the pin at the tree stage, against 6.2 ns in 1.0, and
 the root gate's enable missed setup by 0.78 ns at global route. Groups of 10
 gave 6.75 ns. Trees built only above the bank gates (layout p3) left the
 branches unbalanced, with 1 to 10 ns of latency.

@@ -23,6 +23,7 @@ p6      as p2, with the builder's useful skew       7.5 ns       +0.11          
 p7      as p5, long clock nets upsized and split    7.5 ns       +0.33           +0.04           +0.35 / +0.09 after ECO
 p8      as p7, without ``and2_0`` in synthesis      7.3 ns       +0.34           +0.06           ECO limit check, 14 pins
 p9      as p7, split only over 1,500 um             6.75 ns      +0.47           +0.02           +0.36 / +0.08 after ECO
+p10     as p9, bank gates kept at ``sdlclkp_4``     6.77 ns      +0.39           -0.84           +0.36 / +0.09 after ECO
 ======  ==========================================  ===========  ==============  ==============  ===========================
 
 (1) Latest register clock arrival at ss at the tree stage. For p1 the
@@ -84,27 +85,38 @@ same, since its launch registers sit at the bottom of the tree.
 p9 raised the split threshold to 1,500 um, so that no net of this netlist is
 split, and the tree came back to 6.75 ns at the tree stage. Its ECO stage's
 first limit check found five pins over and its repair round cleared them.
-After the ECO stage setup is +0.36 ns, now on the core reset synchronizer's
-output into the root gate's enable (a free-running register, balanced to
-the depth of the banks), and hold is +0.08 ns. p9 is the release layout.
-Its tree clocks the core registers at 6.28 to 7.10 ns at ss (1.0: 5.97 to
-6.57 ns), summed up by unit in ``scripts/clock_summary.py``:
+After the ECO stage setup was +0.36 ns, on the core reset synchronizer's
+output into the root gate's enable (a free-running register, balanced to the
+depth of the banks), and hold +0.08 ns. Sign-off's slack, electrical and
+power checks passed on p9, but its clocks check found 9 register clock pins
+at 152.65 ps of slew at tt against 150 ps, all behind one copy of lane 1's
+cache gate. The builder sizes cells by load and had left 1,996 of the 2,494
+bank gates as ``sdlclkp_1`` and 278 as ``sdlclkp_2``; that copy was an
+``sdlclkp_2`` driving nine registers over 74 um of wire.
+
+p10 puts every bank gate back to ``sdlclkp_4`` after the builder (2,245 of
+them) and keeps it from resizing. Its global route read -0.84 ns on a
+filterbank path before repair, and the ECO stage ended with setup +0.36 ns
+(the root gate's enable from ``u_lane[0].u_core.phase[2]``) and hold
++0.09 ns, with no pin over the limits. p10 is the release layout. Its tree
+clocks the core registers at 6.28 to 7.18 ns at ss (1.0: 5.97 to 6.57 ns),
+summed up by unit in ``scripts/clock_summary.py``:
 
 ===================  ========  =========  ==================  ==============  ==============
 unit                 branches  registers  gates clocked (ss)  registers (ss)  registers (ff)
 ===================  ========  =========  ==================  ==============  ==============
-clk_audio (no gate)  1         111        -                   1.83-2.13       0.60-0.70
-clk_core (no gate)   1         40         -                   6.28-6.34       2.03-2.05
-u_dispatch           80        587        5.59-6.40           6.55-7.10       2.07-2.27
-u_fb                 1158      7,205      5.31-6.27           6.47-6.94       2.06-2.22
-u_gate_command       1         278        4.04-4.04           6.75-6.91       2.16-2.21
-u_gate_engine        1         661        2.86-2.86           6.40-6.70       2.06-2.14
-u_gate_root          1         624        0.43-0.43           6.44-7.00       2.07-2.25
-u_lane[0]            565       4,616      3.27-6.42           6.47-7.07       2.07-2.24
-u_lane[1]            565       4,615      3.34-6.49           6.56-7.04       2.10-2.25
-u_rx_fifo            64        528        1.34-1.53           1.95-2.20       0.62-0.70
-u_tx_fifo            64        528        5.87-6.22           6.65-6.82       2.12-2.19
-clk_core, all        2436      19,154     -                   6.28-7.10       2.03-2.27
+clk_audio (no gate)  1         111        -                   1.82-2.11       0.59-0.69
+clk_core (no gate)   1         40         -                   6.28-6.33       2.03-2.05
+u_dispatch           80        587        5.62-6.47           6.55-7.18       2.07-2.26
+u_fb                 1158      7,205      5.35-6.33           6.51-7.00       2.06-2.23
+u_gate_command       1         278        4.06-4.06           6.78-7.06       2.17-2.25
+u_gate_engine        1         661        2.88-2.88           6.45-6.75       2.07-2.15
+u_gate_root          1         624        0.43-0.43           6.48-7.02       2.08-2.25
+u_lane[0]            565       4,616      3.29-6.46           6.49-7.11       2.07-2.25
+u_lane[1]            565       4,615      3.33-6.48           6.55-7.08       2.08-2.24
+u_rx_fifo            64        528        1.32-1.51           1.93-2.18       0.61-0.69
+u_tx_fifo            64        528        5.89-6.25           6.66-6.88       2.12-2.20
+clk_core, all        2436      19,154     -                   6.28-7.18       2.03-2.26
 ===================  ========  =========  ==================  ==============  ==============
 
 Release 1.0 (layout g1, final stage) for comparison:
