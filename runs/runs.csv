@@ -63,3 +63,13 @@ w2_whole,2026-12-24,6792cc2,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,15
 rel_1_0,2026-12-24,434ddcc,"2 lanes, 81,665 cells",final,0.714,0.00,0.101,,0,1524293,"make signoff from a clean clone at the release bars: SIGNOFF PASS, 30 passed, record equal to w2, own checks passed, 149 min; tag v1.0; runs/release.rst"
 rel_inuse,2026-12-25,434ddcc,"2 lanes, 81,665 cells",final,,,,,,,"sign-off power check alone on run rel's layout, test=real_rate from 355,000 to 855,000 ns (one hop period): 58.85 mW (estimate), 836 s; runs/power_1_0.rst"
 rel_idle,2026-12-25,434ddcc,"2 lanes, 81,665 cells",final,,,,,,,"sign-off power check alone on run rel's layout, test=real_rate from 660,000 to 1,060,000 ns (root gate closed): 44.38 mW (estimate), 867 s; runs/power_1_0.rst"
+p1,2026-12-25,debf8c8,"2 lanes, 81,638 cells and 236 bank gates",global route,-2.37,-272.37,0.11,2972,,,"one gate per bank at its registers' mean, SRAM port gates; tree latency 7.8 ns; stopped at detailed route; runs/clock_gating.rst"
+p2,2026-12-25,03810a2,"2 lanes, 81,638 cells and 239 bank gates",global route,-0.78,-48.52,0.10,1,,,"bank gates copied per 20 registers, a tree below each copy; root gate enable missed; runs/clock_gating.rst"
+p3,2026-12-25,03810a2,"2 lanes, 81,638 cells and 239 bank gates",tree,-3.56,-524.68,0.10,,,,"trees built only above the bank gates; branches unbalanced, 1 to 10 ns; stopped; runs/clock_gating.rst"
+p4,2026-12-25,601cd19,"2 lanes, 81,638 cells and 239 bank gates",eco,-0.11,-0.17,0.11,1,,,"the tree builder's own gate copies; ECO limit check failed on 4 clock pins; runs/clock_gating.rst"
+p5,2026-12-25,601cd19,"2 lanes, 81,638 cells and 239 bank gates",eco,-0.05,-0.05,0.09,1,,,"copies per 10 registers of sdlclkp_4; ECO limit check failed on 3 pins of a 1,040 um clock net; 122.9 mW on its routed database (estimate); runs/clock_gating.rst"
+p6,2026-12-25,601cd19,"2 lanes, 81,638 cells and 239 bank gates",global route,-0.78,-48.52,0.10,1,,,"p2 with the builder's useful skew of 0.5 ns; no change; runs/clock_gating.rst"
+p7,2026-12-25,0d835ba,"2 lanes, 81,638 cells and 239 bank gates",final,0.35,0.00,0.09,1,0,,"p5 with clock net drivers over 600 um upsized and nets over 1,000 um split (9 buffers); tree 7.5 ns; runs/clock_gating.rst"
+p8,2026-12-25,0d835ba,"p7 without and2_0 in synthesis",eco,0.06,0.00,0.10,1,,,"ECO limit check failed on 14 pins at up to 0.94 ns; runs/clock_gating.rst"
+p9,2026-12-25,52b4e6f,"2 lanes, 81,638 cells and 239 bank gates",final,0.36,0.00,0.08,1,0,,"p7 with nets split only over 1,500 um (none); sign-off clocks check failed on 9 pins at 152.65 ps at tt; runs/clock_gating.rst"
+p10,2026-12-25,3676d43,"2 lanes, 81,638 cells and 239 bank gates",final,0.36,0.00,0.09,1,0,1379194,"p9 with bank gates kept at sdlclkp_4; sign-off setup +0.247 ns, hold +0.082 ns, 123.9 mW (estimate) in the record run; runs/clock_gating.rst"
