@@ -686,8 +686,9 @@ is confirmed on g1 by w2.
      - ``make sram-gate``, run ``reset_collision`` (collision on the first
        access after a 4-cycle reset); its bad copy
        ``sram_clocks_on_unread.sed``
-     - @F1@
-     - @F1S@
+     - pass: the planted collision at address 200 is reported; with
+       ``clocks_on`` unread the run passes silently
+     - closed
    * - F2
      - The SRAM select now also reaches the port gate, through an OR with the
        registered select, against the gate's clock, which is one gate delay
@@ -697,8 +698,11 @@ is confirmed on g1 by w2.
      - None in the RTL. The select paths are timed with the gate in the clock
        path at both corners, and the layout is repaired where they bind.
      - sign-off slack at ss and ff on the release layout
-     - @F2@
-     - @F2S@
+     - pass on the release layout p10 (sign-off slack, 66 items): setup
+       +0.247 ns at ss on the root gate's enable, not a select path; hold
+       +0.369 ns at ss and +0.142 ns at tt on macro pins (estimates, typical
+       SRAM view)
+     - closed
    * - F3
      - The plan's threshold of 4 bits did not follow from its own argument (2
        bits pay in area), and its gate counts did not match the script's.
@@ -718,8 +722,10 @@ is confirmed on g1 by w2.
      - Balance at ss by the tree builder, and hold repair at ff on the paths
        between the groups.
      - sign-off hold at ff and clocks check on the release layout
-     - @F4@
-     - @F4S@
+     - hold +0.082 ns at ff in every mode on p10; the free-running
+       registers are clocked at 6.28 to 6.34 ns at ss, the banks at 6.44 to
+       7.18 ns
+     - closed
    * - F5
      - With the shared RTL unchanged for the banks, the IHP references of the
        new and the 1.0 RTL are one netlist, and neither sees the sky130-only
@@ -733,8 +739,9 @@ is confirmed on g1 by w2.
        the shared RTL.
      - ``make equiv equiv-final``; sign-off gatesim; ``make port-compare``
        (both references)
-     - @F5@
-     - @F5S@
+     - equivalent in all three steps on p9's netlists (5, 2 and 8 minutes);
+       both port comparisons 528 words identical on p9's final netlist
+     - closed
    * - F6
      - The plan's idle part named what toggles between hops and stopped
        nothing, and no run measured idle power.
@@ -744,8 +751,9 @@ is confirmed on g1 by w2.
        power-inuse``). The banks stop the rx FIFO's words, which were clocked
        on every audio edge while empty.
      - runs rel_idle and rel_inuse (1.0) and their repeat on the release
-     - @F6@
-     - @F6S@
+     - 1.0: 58.85 mW in use and 44.38 mW idle, of which 42 mW is the SRAM
+       count (estimates). 1.1: runs/release_1_1.rst
+     - closed
    * - F7
      - A port clock that runs only on accesses hides the macro model's unknown
        read data in the cycle after a read's data, and arms its collision
@@ -767,8 +775,10 @@ is confirmed on g1 by w2.
      - The tree builder balances every branch, the free-running ones to the
        depth of the gated registers.
      - sign-off clocks check at ss and hold at ff
-     - @F8@
-     - @F8S@
+     - clocks check passed on p10 (24 items): port skew 0.171 ns at ss,
+       latency 6.64 ns, skew 0.94 ns; hold +0.082 ns at ff
+     - closed for hold and the clocks check; the skew aim of 0.5 ns is
+       missed (0.94 ns), open and listed in the README
    * - F9
      - The power goal of 186 mW could be met by gating the SRAM clocks alone,
        since the SRAM view charges every edge whether selected or not, while
@@ -777,8 +787,9 @@ is confirmed on g1 by w2.
      - A second goal holds the standard cells alone (``cell_power_mw`` at most
        98 mW).
      - sign-off goals check
-     - @F9@
-     - @F9S@
+     - p10: ``power_mw`` 123.9 mW (goal 186) and ``cell_power_mw`` 72.3 mW
+       (goal 98), estimates on the typical SRAM view
+     - closed
    * - F10
      - Register gates written into the shared RTL would enter the IHP reference
        too, where a fault common to both netlists cannot show in the port
@@ -789,5 +800,7 @@ is confirmed on g1 by w2.
        synthesized from release 1.0's RTL (commit 434ddcc), which fails when
        that reference cannot be built.
      - ``make port-compare port-reference-bad``
-     - @F10@
-     - @F10S@
+     - pass: both IHP references (identical netlists today) give 528
+       words identical to the sky130 stream of p9; the missing release
+       commit and a missing reference are rejected
+     - closed
