@@ -175,6 +175,13 @@ class Netlist:
             return f"cell {root}", inverted, gates
         return None, inverted, gates
 
+    # A gated branch is its gate's clock and enable. The tree stage copies
+    # bank gates to their register groups, and copies on one clock and one
+    # enable give one clock, whose spread the shift mode's hold check times.
+    def branch(self, gate):
+        return (self.source(self.pins[gate].get("CLK", ""))[0],
+                self.source(self.pins[gate].get("GATE", "")))
+
     # Chain sinks reached from a net through buffers and inverters
     def sinks(self, net, latch_pattern):
         found = []
@@ -261,7 +268,7 @@ def trace(arguments):
                 for gate in gates:
                     if netlist.source(netlist.pins[gate].get("SCE", "")) != (arguments.scan_enable, False):
                         closed_gates.add(gate)
-                here = gates[0] if gates else root
+                here = netlist.branch(gates[0]) if gates else root
                 if branch is not None and here != branch and not latched:
                     unlatched += 1
                 branch = here
