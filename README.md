@@ -8,21 +8,124 @@ three blocking-matrix references, and returns one output stream per ear. One
 32-bit packet port in each direction carries samples, configuration and read
 responses on the 12.288 MHz audio clock. The block is a port of the IHP SG13G2
 design, whose same RTL is kept as the synthesized reference. It is built with
-two lanes (LANES = 2), 81,665 synthesized cells and 14 SRAM macros, laid out
-flat.
+two lanes (LANES = 2), 81,863 synthesized cells and 14 SRAM macros, laid out
+flat. Since release 1.1 each SRAM port's clock runs only around its accesses,
+and 17,236 of the 19,793 registers sit behind 239 clock gates of their own,
+copied to 2,494 gates at their register groups in the layout.
 
 ![Routed layout](runs/routed.png)
 
+## Release 1.1
+
+Release 1.1 is commit 929e967. Its design is that of commit bfa577a, and the
+later commits change the scan shift check and documents only. Its release
+run (run rel_1_1, [runs/release_1_1.rst](runs/release_1_1.rst)) was `make
+signoff` from a clean clone of bfa577a with an empty build folder, alone.
+The sign-off command at its release bars had passed 25 checks and failed
+none when this release was cut. Still running were gatesim on the final
+netlist (40 of 48 runs passed), routing, mutants, goals and record, so
+**1.1 is not signed off**. The project's own checks stopped at the scan
+shift check, whose lockup rule counted each copy of a bank gate as a
+branch. With that rule fixed they ran complete at 929e967 on the same build
+and all passed. The final layout is bit for bit that of layout p10, whose
+record runs passed routing, clocks, slack and the power goals. The figures
+below are those of p10's record runs and the release build's power runs,
+beside those of release 1.0. Release 1.0 still builds from its own commit
+(434ddcc) with `make signoff`.
+
+| Target | Specification | Release 1.1 (929e967, layout p10) | Release 1.0 (434ddcc, run rel) |
+|---|---|---|---|
+| power at the workload, ss_100C_1v60 | at most 186 mW | 123.9 mW (estimate) | 232.9 mW (estimate) |
+| standard cells alone (`power_mw - macro_power_mw`) | at most 98 mW | 72.3 mW | 122.2 mW |
+| energy per hop (workload, 24 hops) | none set | 4,991 nJ (estimate) | 9,383 nJ |
+| power at one hop per 50,000 cycles, and idle between hops | none set | 49.90 mW and 43.91 mW, each with 42 mW of SRAM count (estimates) | 58.85 mW and 44.38 mW |
+| clock gating | none set | 17,236 registers behind 239 bank gates (2,494 in the layout) and 28 SRAM port gates, 2 enable flip-flops kept | 5 gates, 17,238 enable flip-flops |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.247 ns (tt +2.244, ff +2.986 ns) | +0.714 ns (tt +2.49, ff +3.15 ns) |
+| hold at ff_n40C_1v95 | no negative slack | +0.082 ns (ss +0.369, tt +0.142 ns), every mode | +0.101 ns |
+| scan shift and capture at 25 MHz, 16 chains | 40 ns | setup +2.647 ns, hold +0.082 ns; every chain shifts through, all 28 macro selects held high (`make scan-shift`) | setup +2.17 ns, hold +0.101 ns |
+| clock slew | 150 ps at tt | 146.2 ps | 106.9 ps |
+| clock latency and skew (clk_core, ss) | port skew at most 0.5 ns | latency 6.63 ns, skew 0.94 ns, port skew 0.20 ns | 6.22 ns, 0.70 ns, 0.21 ns |
+| hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | 3,012 cycles (hop 3,209) |
+| size | about 90,000 cells | 81,863 synthesized cells, 127,785 placed, cell area 1,379,194 um2 | 81,651; 138,040; 1,524,293 um2 |
+| outline | rectangle, 1:1 to 1.4:1; die at most 8,731,000 um2 | 3,393 x 2,573 um (8,730,493 um2), 63.2% routed | the same outline, 64.9% |
+| layers and wire | signals met1 to met4 | no signal wire above met4; 0 router violations; wire 8.43 m | 8.65 m |
+| static IR drop | 1.5% per rail | ir check passed (2 of 2) in rel_1_1, figures not read before the release was cut (estimate) | 0.89%, 0.81% |
+| DRC, LVS, antenna | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1 (LVS with the SRAMs as black boxes; density not checked) | clean |
+| equivalence | netlists equal to the RTL | RTL to mapped, mapped to banked and banked to final netlist proved in three steps (`make equiv equiv-final`); sign-off equiv 6 of 6 and rtl 7 of 7 | proved in one step each |
+| port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | 528 words identical; kits apart |
+| lines and branches covered | 90% | coverage check passed (3 of 3) in rel_1_1 | 99.41%, 99.19% |
+| mutants caught | 85% of all, 70% of control | not finished in rel_1_1; the CI run of this landing runs the mutants check | 26 of 30, 16 of 20 |
+| CI time | no longer than 1.0's 42 minutes, 30 aimed | not measured at this commit (the CI run of this landing measures it) | 2,547 s (42 min) |
+
+Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
+typical-only model and the 3 mW counted for each SRAM, and are estimates. The
+records are [runs/release_1_1.rst](runs/release_1_1.rst) (run rel_1_1, with
+the tables by class, unit and clock branch against 1.0),
+[runs/clock_gating.rst](runs/clock_gating.rst) (the layouts that led to the
+release layout), [runs/power_1_0.rst](runs/power_1_0.rst) and the power plan
+[doc/power.rst](doc/power.rst).
+
+## State
+
+Closed in release 1.1:
+
+* Power at the workload fell from 232.9 to 123.9 mW and the standard cells'
+  share from 122.2 to 72.3 mW, both within their goals. Each SRAM port's
+  clock runs in the cycles that select the port, the cycle after and through
+  the core reset, so that the macro model's unknown read data and its
+  collision check act as on a free-running clock (`make sram-gate`).
+* The enable flip-flops of the synthesized netlist are banked behind clock
+  gates (`scripts/clock_banks.py`, 4 bits a gate at least), and the tree
+  stage copies each bank gate to its register groups of up to 10. The
+  netlists are proved equal to the RTL in three steps (`make equiv
+  equiv-final`).
+* The power record gives power by class, unit and clock branch and per hop
+  (`make power-report`), and in-use and idle power from sign-off's own power
+  check over windows of the real-rate run (`make power-inuse power-idle`).
+* The port comparison holds the sky130 netlist against the IHP reference of
+  this RTL and against the one synthesized from release 1.0's RTL.
+* The plan for all this was reviewed (design review rows F1 to F10).
+
+Open, each in the design review table or the records:
+
+* 1.1 is not signed off: its release run's sign-off command was left
+  running when the release was cut (gatesim on the final netlist, routing,
+  mutants, goals and record unfinished; 25 checks passed, none failed), and
+  no `make signoff` of 929e967 itself has run ([runs/release_1_1.rst](runs/release_1_1.rst)).
+* Setup at ss fell from +0.714 to +0.247 ns. The path is the root gate's
+  enable, launched by a lane's phase register at the bottom of the tree
+  into a gate clocked near the pin, so every nanosecond of latency below the
+  root is lost there, and the banks put a gate copy at the bottom of every
+  branch (runs/release_1_1.rst).
+* The clock tree lies about 2.8 ns over the floor derived in the floorplan
+  document, and its skew (0.94 ns) misses the 0.5 ns aim. A tree of our
+  own from the floorplan (a trunk to each region, the west macros on a
+  branch of their own, `clk_audio`'s root buffer at its pin) was not built.
+* `and2_0` is still swapped for `and2_1` by the ECO stage (rows D12 and E4).
+  Left out of synthesis on the 1.1 netlist, the ECO stage's limit check
+  failed on 14 clock pins at up to 0.94 ns (layout p8).
+* After `rst_core_n` falls, `rx` takes up to three more words while the core
+  is in reset (row E10), as in 1.0.
+* The Liberty views carry the 5% derate on setup and hold but not on clock
+  to output and clock insertion, which the integration notes tell the chip
+  to add. The hand-off views and integration notes were not rebuilt for 1.1
+  beyond what `make signoff` runs (`make handoff`).
+* CI aims at 30 minutes; 1.0's took 42 (row E7).
+* Sign-off's crossings check lists `rst_core_n` with a reason and does not
+  verify it, and does not search the shift mode. drc does not check density,
+  and lvs treats the SRAMs as black boxes.
+
 ## Release 1.0
 
-Release 1.0 is commit 434ddcc, tagged `v1.0`. Its release run (run rel,
+Release 1.0 is commit 434ddcc (a clone may not carry the tag `v1.0`, so
+the commit names it). Its release run (run rel,
 [runs/release.rst](runs/release.rst)) was `make signoff` from a clean clone
 with an empty build folder, alone, in 149 minutes: it rebuilt the layout
 bit for bit as the whole sign-off run w2 had, and the sign-off command at its
 release bars (`--release`) ended **SIGNOFF PASS** with 30 checks passed, its
 figures equal to the record of w2. The project's own checks passed in the
-same run. The block is signed off. The figures below are the release run's.
-Later commits change only documents and records.
+same run. 1.0 was signed off with the figures below, and it still builds
+from its own commit.
 
 | Target | Specification | Release 1.0 (434ddcc, run rel) | Previous sign-off (d831b32) |
 |---|---|---|---|
@@ -54,63 +157,6 @@ typical-only model and are estimates. The records are
 [runs/closure_tree.rst](runs/closure_tree.rst). Chip integration takes the
 views that `make handoff` builds from the release layout, with the notes in
 [doc/integration.rst](doc/integration.rst).
-
-## State
-
-Closed since the sign-off of d831b32:
-
-* The worst paths are read by class on sign-off's parasitics (`make
-  worst-paths`, [runs/worst_paths.rst](runs/worst_paths.rst)). Each inner
-  clock gate is placed at its registers before the tree is built, which
-  took the worst class, a clock gate's enable, from +0.051 to +0.628 ns on
-  the same netlist (run r1).
-* The lane reads no array past its end (design review D13). Both proofs
-  take the reference's x as free values, and a check bound into the bench
-  stops any index that leaves its array (`make bench-sim`).
-* Soft placement blockages keep the column gaps between the SRAMs free, so
-  the changed netlist placed with less overflow than the old one and met
-  setup with +0.714 ns (Beamformer floorplan, Channels). The closure now
-  holds on two netlists (r1 and the release layout g1), and the flow's own
-  figure after its ECO stage (+0.72 ns) is within 0.01 ns of sign-off's.
-* The ECO stage ends on the timer's slew and capacitance report with the
-  limit tightened by 12%, repairs, and fails if a pin stays over.
-* The hand-off views give one SDC per mode, and each corner's Liberty view
-  is held to the timer's own figures within 0.02 ns (`make handoff`).
-* The specification and interface agree with the released RTL (`make
-  check-interface` holds the port and register tables to it).
-
-Open, each in the design review table:
-
-* `and2_0` is still swapped for `and2_1` by the ECO stage (rows D12 and E4).
-  Left out of synthesis and repair, the netlist placed with its clock nets
-  crowded and failed the ECO stage's limit check (run g2: 11 clock pins at
-  up to 0.77 ns against 0.66 ns). The swap holds npc.2: drc passed.
-* After `rst_core_n` falls, `rx` takes up to three more words while the core
-  is in reset, because the reset reaches the rx FIFO's write side through a
-  synchronizer (row E10). The words belong to the cut packet and are
-  dropped with it, and the interface says so. The requirement that no port
-  accepts a transfer while the logic behind it is in reset holds only if
-  the FIFO's write side counts as that logic. Not changed for 1.0.
-* The Liberty views carry the 5% derate on setup and hold but not on clock
-  to output and clock insertion (up to 0.50 ns at ss on `scan_out`), which
-  the integration notes tell the chip to add.
-* The clock latency (6.22 ns at ss) is about 1.8 ns over the floor derived
-  in the floorplan document, and the west macros have no branch of their
-  own.
-* CI takes 42 minutes against its 30-minute aim. Its long pole is sign-off's
-  routing check after the flow (row E7).
-* Of the mutant run's eight survivors, none changes the ports within the
-  specification; each is argued in [tb/README.rst](tb/README.rst).
-* Sign-off's crossings check lists `rst_core_n` with a reason and does not
-  verify it, and does not search the shift mode. drc does not check density,
-  and lvs treats the SRAMs as black boxes.
-
-RTL freeze is declared at commit 6cf027b (Beamformer block: specification,
-section Size): 80,724 synthesized cells of 1,003,085 um2, 14 macros of
-3,983,539 um2, a core of 3,372.72 x 2,551.36 um and a die of 3,392.96 x
-2,573.12 um at the 58% starting utilization. Two RTL changes followed in the
-same outline: at 96923aa for the scan shift check's finding (row D6), and
-the bounded lane indexes (row D13), which give 81,665 cells.
 
 ## Building and testing
 
