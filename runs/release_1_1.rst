@@ -6,7 +6,7 @@ folder, run alone (run rel_1_1), from 07:49 on 2026-12-25. It built
 synthesis with the clock banks, the layout and the final GDS (``make synth
 layout final``, 24 minutes), then ran the sign-off command at its release
 bars (``signoff run signoff/beamformer.toml -j 4 --release``) beside the
-project's own checks. At the time this record was written (10:52, 3 hours 3 minutes after the run began) the sign-off command had passed 25 checks and failed none. Still running was gatesim on the final netlist, where 40 of its 48 runs had passed and 8 were left, with all 48 runs on the synthesized netlist passed. routing and mutants were queued behind it, and goals and record come last. The run was then left unfinished, so release 1.1 has no SIGNOFF PASS of its own. Its final layout is bit for bit that of layout p10 (sha256 of final.def 3a47e70c and of final.v b6d1be38), whose two record runs passed routing (0 router violations, wire 8.43 m), clocks and the power goals (power_mw 123.9 mW, cell_power_mw 72.3 mW). The workload power and the timing figures below are those of p10's record runs on the same layout, and the in-use and idle figures are the release build's own runs.
+project's own checks. At 11:15, 3 hours 26 minutes after the run began, the sign-off command had passed 26 checks, routing among them, and failed none. Still running were gatesim on the final netlist, where 47 of its 48 runs had passed and one was under way, with all 48 runs on the synthesized netlist passed, and mutants, which had just started. goals and record come last. The run was then left unfinished, so release 1.1 has no SIGNOFF PASS of its own. Its final layout is bit for bit that of layout p10 (sha256 of final.def 3a47e70c and of final.v b6d1be38), whose two record runs passed routing (0 router violations, wire 8.43 m), clocks and the power goals (power_mw 123.9 mW, cell_power_mw 72.3 mW). The workload power and the timing figures below are those of p10's record runs on the same layout, and the in-use and idle figures are the release build's own runs.
 
 A first run of the same commit (rel_1_1_first) stopped 24 minutes in, when
 the disk filled with the scratch layouts of this work. Every sign-off check
@@ -262,8 +262,7 @@ Not done or not checked
 -----------------------
 
 * The release run's sign-off command was left unfinished (gatesim on the
-  final netlist with 8 of 48 runs to go, routing, mutants, goals and
-  record), so 1.1 has no SIGNOFF PASS of its own. A ``make signoff`` from a
+  final netlist with one of 48 runs under way, mutants, goals and record), so 1.1 has no SIGNOFF PASS of its own. A ``make signoff`` from a
   clean clone of 929e967 was not run. The own checks ran complete at
   929e967 on the build of bfa577a.
 * The CI time of this release was not measured before landing; the CI run of

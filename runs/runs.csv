@@ -74,5 +74,5 @@ p8,2026-12-25,0d835ba,"p7 without and2_0 in synthesis",eco,0.06,0.00,0.10,1,,,"E
 p9,2026-12-25,52b4e6f,"2 lanes, 81,638 cells and 239 bank gates",final,0.36,0.00,0.08,1,0,,"p7 with nets split only over 1,500 um (none); sign-off clocks check failed on 9 pins at 152.65 ps at tt; runs/clock_gating.rst"
 p10,2026-12-25,3676d43,"2 lanes, 81,638 cells and 239 bank gates",final,0.36,0.00,0.09,1,0,1379194,"p9 with bank gates kept at sdlclkp_4; sign-off setup +0.247 ns, hold +0.082 ns, 123.9 mW (estimate) in the record run; runs/clock_gating.rst"
 rel_1_1_first,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,,,,,,,"make signoff from a clean clone; stopped 24 min in when the disk filled (scratch layouts of this work beside it), every sign-off check then failed to write; run again as rel_1_1; runs/release_1_1.rst"
-rel_1_1,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone: layout bit for bit p10's; sign-off command at the release bars left running at 3 h 3 min with 25 checks passed and none failed (gatesim 40 of 48 final runs, routing, mutants, goals, record unfinished); own checks stopped at scan-shift's lockup rule; slack figures from p10's record; runs/release_1_1.rst"
+rel_1_1,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone: layout bit for bit p10's; sign-off command at the release bars left running at 3 h 26 min with 26 checks passed and none failed (gatesim 47 of 48 final runs, mutants, goals, record unfinished); own checks stopped at scan-shift's lockup rule; slack figures from p10's record; runs/release_1_1.rst"
 rel_1_1_own,2026-12-25,929e967,"2 lanes, 81,638 cells and 239 bank gates",final,,,,,,,"make signoff-own on rel_1_1's build after the scan check fix: every own check passed, in use 49.90 mW and idle 43.91 mW (estimates), 48 min; runs/release_1_1.rst"

@@ -21,9 +21,10 @@ Release 1.1 is commit 929e967. Its design is that of commit bfa577a, and the
 later commits change the scan shift check and documents only. Its release
 run (run rel_1_1, [runs/release_1_1.rst](runs/release_1_1.rst)) was `make
 signoff` from a clean clone of bfa577a with an empty build folder, alone.
-The sign-off command at its release bars had passed 25 checks and failed
-none when this release was cut. Still running were gatesim on the final
-netlist (40 of 48 runs passed), routing, mutants, goals and record, so
+The sign-off command at its release bars had passed 26 checks, routing
+among them, and failed none when this release was cut. Still running were
+gatesim on the final netlist (47 of 48 runs passed), mutants, goals and
+record, so
 **1.1 is not signed off**. The project's own checks stopped at the scan
 shift check, whose lockup rule counted each copy of a bank gate as a
 branch. With that rule fixed they ran complete at 929e967 on the same build
@@ -89,8 +90,8 @@ Closed in release 1.1:
 Open, each in the design review table or the records:
 
 * 1.1 is not signed off: its release run's sign-off command was left
-  running when the release was cut (gatesim on the final netlist, routing,
-  mutants, goals and record unfinished; 25 checks passed, none failed), and
+  running when the release was cut (gatesim on the final netlist, mutants,
+  goals and record unfinished; 26 checks passed, none failed), and
   no `make signoff` of 929e967 itself has run ([runs/release_1_1.rst](runs/release_1_1.rst)).
 * Setup at ss fell from +0.714 to +0.247 ns. The path is the root gate's
   enable, launched by a lane's phase register at the bottom of the tree
