@@ -7,7 +7,9 @@
 # at 4 threads, then the checks on its results) and the side lane (the proof
 # of the synthesized netlist at 4 threads, the reference syntheses, the kit
 # checks and the bench on the RTL in the simulator with the lane index check
-# at 3 threads), which starts once synthesis is done.
+# at 3 threads), which starts once synthesis is done. The layout lane sets
+# the run's length, so the other lanes, and the layout lane's own side jobs,
+# run at a lower priority (nice), which leaves their results unchanged.
 
 CI_DIR := $(BUILD)/ci
 CI_PLACED ?= 6_placed
@@ -15,7 +17,10 @@ CI_FINAL ?= 10_final
 CI_FUNCTION_JOBS ?= 6
 CI_CHECK_JOBS ?= 4
 
-.PHONY: ci ci-build ci-function ci-flow ci-early ci-layout ci-own ci-equiv ci-side ci-after-flow
+# seconds since the run began, for the log
+ci_mark = @echo "CI $(1) at $$(( $$(date +%s) - $$(cat $(CI_DIR)/began) )) s"
+
+.PHONY: ci ci-build ci-function ci-flow ci-final ci-early ci-layout ci-own ci-equiv ci-side ci-side-low ci-after-flow
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -24,31 +29,46 @@ ci:
 	@echo "CI SECONDS $$(( $$(date +%s) - $$(cat $(CI_DIR)/began) ))"
 
 ci-function:
-	signoff run signoff/beamformer.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/function
+	nice -n 10 signoff run signoff/beamformer.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_DIR)/function
+	$(call ci_mark,function checks)
 
 ci-build:
 	$(MAKE) synth
-	$(MAKE) -j2 ci-flow ci-side
+	$(call ci_mark,synthesis)
+	$(MAKE) -j2 ci-flow ci-side-low
+
+ci-side-low:
+	nice -n 10 $(MAKE) ci-side
+	$(call ci_mark,side lane)
 
 # Layout lane
+# The early check reads the placed layout, so it runs beside the rest of the
+# flow. The routing check takes its tiles one after another and is the last
+# to end, so the proof of the final netlist runs beside it at low priority.
 ci-flow:
 	$(MAKE) layout
+	$(call ci_mark,placed)
+	$(MAKE) -j2 ci-final ci-early
+	$(call ci_mark,final)
+	$(MAKE) -j2 ci-layout ci-after-flow
+	$(call ci_mark,layout checks)
+
+ci-final:
 	$(MAKE) final
 	python3 scripts/check_pending.py $(LAYOUT_DIR)/$(CI_FINAL).log signoff/pending
 	@mkdir -p $(CI_DIR)
 	python3 scripts/power_sources.py $(LAYOUT_DIR)/final.def $(CI_DIR)/power_sources.toml
 	cmp $(CI_DIR)/power_sources.toml signoff/power_sources.toml
-	$(MAKE) -j3 ci-early ci-layout ci-after-flow
 
 ci-early:
-	signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_PLACED).def -j $(CI_CHECK_JOBS) --out $(CI_DIR)/early
+	nice -n 10 signoff run signoff/beamformer.toml --early $(LAYOUT_DIR)/$(CI_PLACED).def -j $(CI_CHECK_JOBS) --out $(CI_DIR)/early
 
 ci-layout:
 	signoff run signoff/beamformer.toml --only placement,macros,grid,routing,antenna -j $(CI_CHECK_JOBS) --out $(CI_DIR)/layout
 
 ci-after-flow:
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) equiv-final
+	nice -n 10 $(MAKE) check-floorplan check-floorplan-bad
+	nice -n 10 $(MAKE) equiv-final
 
 # Side lane, beside the layout
 ci-side:
