@@ -197,3 +197,56 @@ power-window:
 	$(BENCH_SIM) $(BENCH_CELLS) $(RTL_FILES) $(BENCH_FILES) tests/power/power_window.sv --top $(BENCH_TOP) \
 	  +test=real_rate +period_ns=$(BENCH_PERIOD) > $(POWER_WINDOW_DIR)/real_rate.log 2>&1
 	$(POWER_WINDOW_CHECK) $(POWER_WINDOW_DIR)/real_rate.log
+
+# Gated clock monitor on the real-rate run of the RTL. The whole run takes a
+# few seconds, so the bad copies use it too.
+CLOCK_IDLE_DIR ?= $(BUILD)/clock_idle
+CLOCK_IDLE_SIM := poppy sim --threads 3 --build-threads 3 --cache $(CLOCK_IDLE_DIR)/cache
+
+# $(call clock_idle_run,LOG,RTL FILES): the log ends with the simulator's exit
+# and run time.
+define clock_idle_run
+	@mkdir -p $(dir $(1))
+	@start=$$EPOCHREALTIME; \
+	  $(CLOCK_IDLE_SIM) $(BENCH_CELLS) $(2) $(BENCH_FILES) tests/power/clock_idle.sv --top $(BENCH_TOP) \
+	    +test=real_rate +period_ns=$(BENCH_PERIOD) > $(1) 2>&1; \
+	  echo "SIM EXIT $$?" >> $(1); \
+	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "SIM SECONDS %.2f\n", end - start }' >> $(1)
+	@grep -h '^CLOCK IDLE\|^BENCH\|^SIM' $(1)
+endef
+
+# $(call clock_idle_mutant,NAME,RTL FILE,FAULT): the run on a copy of the file
+# edited by tests/cases/clock_idle_NAME.sed must stop on the monitor's FAULT.
+define clock_idle_mutant
+	@mkdir -p $(CLOCK_IDLE_DIR)/$(1)
+	sed -f tests/cases/clock_idle_$(1).sed $(2) > $(CLOCK_IDLE_DIR)/$(1)/$(notdir $(2))
+	@! cmp -s $(2) $(CLOCK_IDLE_DIR)/$(1)/$(notdir $(2)) || \
+	  (echo "clock_idle_$(1).sed changed nothing in $(2)"; exit 1)
+	$(call clock_idle_run,$(CLOCK_IDLE_DIR)/$(1)/real_rate.log,$(filter-out $(2),$(RTL_FILES)) $(CLOCK_IDLE_DIR)/$(1)/$(notdir $(2)))
+	@! grep -q '^CLOCK IDLE PASS' $(CLOCK_IDLE_DIR)/$(1)/real_rate.log || \
+	  (echo "the clock idle monitor passed the copy edited by clock_idle_$(1).sed"; exit 1)
+	@grep -q '^CLOCK IDLE FAIL $(3)' $(CLOCK_IDLE_DIR)/$(1)/real_rate.log || \
+	  (echo "the clock idle monitor failed clock_idle_$(1).sed without: CLOCK IDLE FAIL $(3)"; exit 1)
+endef
+
+.PHONY: clock-idle clock-idle-bad
+
+clock-idle:
+	$(call clock_idle_run,$(CLOCK_IDLE_DIR)/real_rate.log,$(RTL_FILES))
+	@grep -q '^BENCH PASS$$' $(CLOCK_IDLE_DIR)/real_rate.log || (echo "clock-idle: the bench did not pass"; exit 1)
+	@! grep -q '^CLOCK IDLE FAIL' $(CLOCK_IDLE_DIR)/real_rate.log || (echo "clock-idle: the monitor found faults"; exit 1)
+	@grep -q '^CLOCK IDLE SUMMARY 14 of 14 macros' $(CLOCK_IDLE_DIR)/real_rate.log && \
+	  grep -q '^CLOCK IDLE PASS$$' $(CLOCK_IDLE_DIR)/real_rate.log || \
+	  (echo "clock-idle: no passing summary from the monitor"; exit 1)
+
+# The four mutants that the locked bench lets through, then an engine gate
+# moved above the root for the closed rule, which none of them breaks. The two
+# mutants on one instance reach it through the instance path, which the
+# simulator gives at run time, so the copies serve simulation only.
+clock-idle-bad:
+	$(call clock_idle_mutant,macro_clocks_on_inverted,rtl/beamformer.v,u_hist0 port 0 reset: )
+	$(call clock_idle_mutant,port_gate_test_enable_inverted,rtl/sky130/clock_gate.v,u_lane\[0\]\.u_core\.second_pair\.u_bank_re_1 port 1 )
+	$(call clock_idle_mutant,port_hold_stuck,rtl/sky130/sram_512x32.v,u_lane\[0\]\.u_core\.second_pair\.u_bank_im_1 port [01] select: )
+	$(call clock_idle_mutant,lane_enable_stuck,rtl/hop_control.v,u_lane\[0\]\.u_gate idle: )
+	$(call clock_idle_mutant,engine_clock_above_root,rtl/beamformer.v,u_gate_engine closed: )
+	@echo "clock-idle-bad: the monitor stopped every copy on its own fault"
