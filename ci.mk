@@ -80,6 +80,7 @@ ci-side:
 	$(MAKE) check-interface check-interface-bad
 	$(MAKE) power-window power-window-bad power-report-bad
 	$(MAKE) sram-gate sram-gate-bad
+	$(MAKE) clock-idle clock-idle-bad
 
 # Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
 # command at its release bars beside the project's own checks on the final
@@ -114,5 +115,5 @@ signoff-own:
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-compare port-compare-bad port-reference-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) bench-sim index-check-bad
-	$(MAKE) sram-gate sram-gate-bad
+	$(MAKE) sram-gate sram-gate-bad clock-idle clock-idle-bad
 	$(MAKE) power-inuse power-idle
