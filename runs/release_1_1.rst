@@ -1,12 +1,100 @@
 Release run of 1.1
 ==================
 
+``make signoff`` in a clean clone of commit 5c27c0f with an empty build
+folder, run alone (run rel_1_1b), from 12:18 to 15:52 on 2026-12-25
+(3 hours 34 minutes). Its design is that of bfa577a, and the later commits
+change the scan shift check, the CI, the pending list and documents. The
+run rebuilt synthesis with the clock banks, the layout and the final GDS
+(``make synth layout final``, 16 minutes), bit for bit as layout p10 and the
+first release run (sha256 of final.def 3a47e70c, of final.v b6d1be38). The
+sign-off command then ran at its release bars (``signoff run
+signoff/beamformer.toml -j 4 --release``) beside the project's own checks.
+
+The sign-off command ended **SIGNOFF FAIL** with 29 checks passed, mutants
+failed and four not applicable, so release 1.1 is not signed off. Every
+figure that the record holds equalled runs/signoff.csv (record 18 of 18).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 141 s
+   PASS  bench        16 of 16 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 398 s
+   PASS  antenna      1 of 1 items passed, 635 s
+   PASS  equiv        6 of 6 items passed, 747 s
+   PASS  grid         7 of 7 items passed, 1634 s
+   PASS  placement    4 of 4 items passed, 1855 s
+   PASS  crossings    11 of 11 items passed, 2675 s
+   PASS  lvs          10 of 10 items passed, 3445 s
+   PASS  rtl          7 of 7 items passed, 3793 s
+   PASS  drc          3 of 3 items passed, 6161 s
+   PASS  power        4 of 4 items passed, 6368 s
+   PASS  macros       7 of 7 items passed, 6661 s
+   PASS  ir           2 of 2 items passed, 6983 s
+   PASS  electrical   28 of 28 items passed, 7340 s
+   PASS  parasitics   3 of 3 items passed, 7343 s
+   PASS  slack        66 of 66 items passed, 7353 s
+   PASS  corners      15 of 15 items passed, 7360 s
+   PASS  exceptions   3 of 3 items passed, 9214 s
+   PASS  constrained  26 of 26 items passed, 9216 s
+   PASS  clocks       24 of 24 items passed, 9216 s
+   PASS  sdc          30 of 30 items passed, 9217 s
+   PASS  routing      6 of 6 items passed, 10043 s
+   PASS  gatesim      24 of 24 items passed, 11290 s
+   FAIL  mutants      1 of 2 items passed, 11875 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL beamformer (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+gatesim passed all 48 runs on the final netlist and all 48 on the
+synthesized one (the longest, ``+test=queued`` on the final netlist, takes
+over an hour a run beside the other checks). The mutants check caught 24 of
+the 30 mutants drawn over all modules (bar 26) and 16 of 20 in control
+logic (bar 14). The draw is the one that the last landing's CI met. Its six
+survivors over all modules are 3, 6, 7, 10, 16 and 17. Survivors 10 and 16
+came with the SRAM port gates and, like 7, only let a gated clock run in
+cycles with no access, which changes no output. The check would replace such
+a mutant once its proof decides, but the proof gets 20 s of CPU, whatever
+the configuration's patience, and ends without a verdict on this block.
+The project's clock idle monitor (``make clock-idle-bad``, after this run)
+stops 7, 10 and 16, and the control draw's 97, on their own faults.
+Survivors 3, 6 and 17 were survivors in 1.0 too, where 26 of 30 were caught
+(Top-level testbench, section Surviving mutants). The row
+``beamformer:mutants:all`` in signoff/pending carries the miss, and a
+release run fails on it whatever the row says.
+
+The project's own checks (``make signoff-own``) passed in the same run: the
+hand-off views and their Liberty comparison, the floorplan and interface
+checks, the three equivalence steps, the scan shift through 16 chains with
+every macro select held and each copy of a bank gate counted with its gate,
+the four-state run, the kit separation on both IHP references, the port
+comparison against both references (528 words identical), the bench on the
+RTL with the lane index check, the SRAM wrapper's unit bench, and the
+in-use and idle power runs (49.90 mW and 43.91 mW, estimates), with each
+bad input rejected. ``make power-report``, which ``make signoff`` runs last,
+was skipped once the sign-off command failed, and was run by hand on the
+same build afterwards, with the figures below.
+
+First release run
+-----------------
+
 ``make signoff`` in a clean clone of commit bfa577a with an empty build
 folder, run alone (run rel_1_1), from 07:49 on 2026-12-25. It built
 synthesis with the clock banks, the layout and the final GDS (``make synth
 layout final``, 24 minutes), then ran the sign-off command at its release
 bars (``signoff run signoff/beamformer.toml -j 4 --release``) beside the
-project's own checks. At 11:15, 3 hours 26 minutes after the run began, the sign-off command had passed 26 checks, routing among them, and failed none. Still running were gatesim on the final netlist, where 47 of its 48 runs had passed and one was under way, with all 48 runs on the synthesized netlist passed, and mutants, which had just started. goals and record come last. The run was then left unfinished, so release 1.1 has no SIGNOFF PASS of its own. Its final layout is bit for bit that of layout p10 (sha256 of final.def 3a47e70c and of final.v b6d1be38), whose two record runs passed routing (0 router violations, wire 8.43 m), clocks and the power goals (power_mw 123.9 mW, cell_power_mw 72.3 mW). The workload power and the timing figures below are those of p10's record runs on the same layout, and the in-use and idle figures are the release build's own runs.
+project's own checks. At 11:15, 3 hours 26 minutes in, the sign-off
+command had passed 26 checks and failed none, with gatesim on the final
+netlist (47 of 48 runs), mutants, goals and record still to come. The run
+was then left unfinished. Its layout is that of rel_1_1b above.
 
 A first run of the same commit (rel_1_1_first) stopped 24 minutes in, when
 the disk filled with the scratch layouts of this work. Every sign-off check
@@ -67,9 +155,8 @@ the port comparison against both references (528 words identical), the
 bench on the RTL with the lane index check, the SRAM wrapper's unit bench,
 the in-use and idle power runs, and each bad input rejected.
 
-So release 1.1 is commit 929e967, whose design is that of bfa577a. A run of
-``make signoff`` from a clean clone of 929e967 was not made within this
-work.
+That cut was named release 1.1 at commit 929e967. Release 1.1 is now
+5c27c0f, whose run rel_1_1b above ran complete on the same design.
 
 Power
 -----
@@ -152,52 +239,45 @@ utilization                           64.9%                          63.2%
 wire length                           8.65 m                         8.43 m
 ====================================  =============================  =============================
 
-Sign-off figures of the release layout (the record runs of p10, the same
-layout bit for bit) against release 1.0 (run rel):
+Sign-off figures of the release run against release 1.0 (run rel), from
+each run's report (``scripts/compare_runs.py``):
 
-============================  =========  ================
-Figure (sign-off)             1.0 (rel)  1.1 (p10 record)
-============================  =========  ================
-setup, func, ss_100C_1v60     +0.714 ns  +0.247 ns
-setup, func, tt_025C_1v80     +2.489 ns  +2.244 ns
-setup, func, ff_n40C_1v95     +3.150 ns  +2.986 ns
-setup, shift, ss_100C_1v60    +2.170 ns  +2.647 ns
-setup, shift, tt_025C_1v80    +6.006 ns  +6.293 ns
-setup, shift, ff_n40C_1v95    +7.598 ns  +7.804 ns
-setup, capture, ss_100C_1v60  +2.170 ns  +2.647 ns
-setup, capture, tt_025C_1v80  +6.006 ns  +6.293 ns
-setup, capture, ff_n40C_1v95  +7.598 ns  +7.804 ns
-hold, func, ss_100C_1v60      +0.384 ns  +0.369 ns
-hold, func, tt_025C_1v80      +0.189 ns  +0.142 ns
-hold, func, ff_n40C_1v95      +0.101 ns  +0.082 ns
-hold, shift, ss_100C_1v60     +0.384 ns  +0.369 ns
-hold, shift, tt_025C_1v80     +0.189 ns  +0.142 ns
-hold, shift, ff_n40C_1v95     +0.101 ns  +0.082 ns
-hold, capture, ss_100C_1v60   +0.384 ns  +0.369 ns
-hold, capture, tt_025C_1v80   +0.189 ns  +0.142 ns
-hold, capture, ff_n40C_1v95   +0.101 ns  +0.082 ns
-clock latency                 6.221 ns   6.635 ns
-clock skew                    0.702 ns   0.942 ns
-port skew                     0.212 ns   0.200 ns
-clock slew (tt)               106.9 ps   146.2 ps
-utilization                   64.9 %     63.2 %
-power (workload)              232.9 mW   123.9 mW
-placed cells                  138,040    127,785
-synthesized cells             81,651     81,863
-============================  =========  ================
-  File "/work/main/scripts/compare_runs.py", line 157, in <module>
-    main()
-  File "/work/main/scripts/compare_runs.py", line 146, in main
-    reports = [(path, load_report(path)) for label, path in arguments.report]
-              ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-  File "/work/main/scripts/compare_runs.py", line 146, in <listcomp>
-    reports = [(path, load_report(path)) for label, path in arguments.report]
-                      ^^^^^^^^^^^^^^^^^
-  File "/work/main/scripts/compare_runs.py", line 18, in load_report
-    with open(path) as stream:
-         ^^^^^^^^^^
-FileNotFoundError: [Errno 2] No such file or directory: '/var/cache/beamformer/rel11/build/signoff/beamformer/report.json'
-
+============================  ============  ==============
+Figure (sign-off)             1.0 (rel)     1.1 (rel_1_1b)
+============================  ============  ==============
+setup, func, ss_100C_1v60     +0.714 ns     +0.247 ns
+setup, func, tt_025C_1v80     +2.489 ns     +2.244 ns
+setup, func, ff_n40C_1v95     +3.150 ns     +2.986 ns
+setup, shift, ss_100C_1v60    +2.170 ns     +2.647 ns
+setup, shift, tt_025C_1v80    +6.006 ns     +6.293 ns
+setup, shift, ff_n40C_1v95    +7.598 ns     +7.804 ns
+setup, capture, ss_100C_1v60  +2.170 ns     +2.647 ns
+setup, capture, tt_025C_1v80  +6.006 ns     +6.293 ns
+setup, capture, ff_n40C_1v95  +7.598 ns     +7.804 ns
+hold, func, ss_100C_1v60      +0.384 ns     +0.369 ns
+hold, func, tt_025C_1v80      +0.189 ns     +0.142 ns
+hold, func, ff_n40C_1v95      +0.101 ns     +0.082 ns
+hold, shift, ss_100C_1v60     +0.384 ns     +0.369 ns
+hold, shift, tt_025C_1v80     +0.189 ns     +0.142 ns
+hold, shift, ff_n40C_1v95     +0.101 ns     +0.082 ns
+hold, capture, ss_100C_1v60   +0.384 ns     +0.369 ns
+hold, capture, tt_025C_1v80   +0.189 ns     +0.142 ns
+hold, capture, ff_n40C_1v95   +0.101 ns     +0.082 ns
+clock latency                 6.221 ns      6.635 ns
+clock skew                    0.702 ns      0.942 ns
+port skew                     0.212 ns      0.200 ns
+clock slew (tt)               106.911 ps    146.157 ps
+worst slew, ss_100C_1v60      0.513 ns      0.443 ns
+static IR drop, vccd1         0.89 %        0.53 %
+static IR drop, vssd1         0.81 %        0.50 %
+utilization                   64.9 %        63.2 %
+wire length                   8,645,202 um  8,431,861 um
+power (workload)              232.9 mW      123.9 mW
+placed cells                  138,040       127,785
+synthesized cells             81,651        81,863
+DRC violations                0             0
+router violations             0             0
+============================  ============  ==============
 
 The project's clock report of the release layout, summed up by the unit of
 each gate (``scripts/clock_summary.py`` on ``reports/10_clocks.rpt``, ss and
@@ -261,12 +341,13 @@ without giving away margin: no constraint, uncertainty or limit changed.
 Not done or not checked
 -----------------------
 
-* The release run's sign-off command was left unfinished (gatesim on the
-  final netlist with one of 48 runs under way, mutants, goals and record), so 1.1 has no SIGNOFF PASS of its own. A ``make signoff`` from a
-  clean clone of 929e967 was not run. The own checks ran complete at
-  929e967 on the build of bfa577a.
-* The CI time of this release was not measured before landing; the CI run of
-  the landing measures it against 1.0's 42 minutes.
+* The mutants check fails at the release bars (24 of 30 over all
+  modules, bar 26), so 1.1 is not signed off. The gate-enable survivors are
+  stopped by the project's clock idle monitor, which the check does not
+  count.
+* CI: the last landing's CI run took 2,581 s and failed on the mutants
+  check, against 1.0's 42 minutes. The lanes were rearranged after it
+  (``ci.mk``), and the CI run of this landing measures them.
 * The clock latency lies about 2.8 ns over the floor derived in the
   floorplan document, and the skew (0.94 ns) misses the 0.5 ns aim. A tree
   of our own from the floorplan was not built.

@@ -76,3 +76,5 @@ p10,2026-12-25,3676d43,"2 lanes, 81,638 cells and 239 bank gates",final,0.36,0.0
 rel_1_1_first,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,,,,,,,"make signoff from a clean clone; stopped 24 min in when the disk filled (scratch layouts of this work beside it), every sign-off check then failed to write; run again as rel_1_1; runs/release_1_1.rst"
 rel_1_1,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone: layout bit for bit p10's; sign-off command at the release bars left running at 3 h 26 min with 26 checks passed and none failed (gatesim 47 of 48 final runs, mutants, goals, record unfinished); own checks stopped at scan-shift's lockup rule; slack figures from p10's record; runs/release_1_1.rst"
 rel_1_1_own,2026-12-25,929e967,"2 lanes, 81,638 cells and 239 bank gates",final,,,,,,,"make signoff-own on rel_1_1's build after the scan check fix: every own check passed, in use 49.90 mW and idle 43.91 mW (estimates), 48 min; runs/release_1_1.rst"
+ci_8d6bdee,2026-12-25,8d6bdee,"2 lanes, 81,863 cells and 239 bank gates",final,,,,,0,,"landing CI on a clean checkout, 2,581 s: mutants failed (24 of 30 over all modules, bar 26), every other CI check passed; runs/release_1_1.rst"
+rel_1_1b,2026-12-25,5c27c0f,"2 lanes, 81,863 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone, alone, 3 h 34 min: layout bit for bit p10's; SIGNOFF FAIL with 29 passed, mutants failed (24 of 30, bar 26), 4 N/A; own checks passed; runs/release_1_1.rst"

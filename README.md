@@ -17,24 +17,20 @@ copied to 2,494 gates at their register groups in the layout.
 
 ## Release 1.1
 
-Release 1.1 is commit 929e967. Its design is that of commit bfa577a, and the
-later commits change the scan shift check and documents only. Its release
-run (run rel_1_1, [runs/release_1_1.rst](runs/release_1_1.rst)) was `make
-signoff` from a clean clone of bfa577a with an empty build folder, alone.
-The sign-off command at its release bars had passed 26 checks, routing
-among them, and failed none when this release was cut. Still running were
-gatesim on the final netlist (47 of 48 runs passed), mutants, goals and
-record, so
-**1.1 is not signed off**. The project's own checks stopped at the scan
-shift check, whose lockup rule counted each copy of a bank gate as a
-branch. With that rule fixed they ran complete at 929e967 on the same build
-and all passed. The final layout is bit for bit that of layout p10, whose
-record runs passed routing, clocks, slack and the power goals. The figures
-below are those of p10's record runs and the release build's power runs,
-beside those of release 1.0. Release 1.0 still builds from its own commit
-(434ddcc) with `make signoff`.
+Release 1.1 is commit 5c27c0f, whose design is that of commit bfa577a.
+Its release run (run rel_1_1b, [runs/release_1_1.rst](runs/release_1_1.rst))
+was `make signoff` from a clean clone with an empty build folder, alone, in
+3 hours 34 minutes. It rebuilt the layout bit for bit as layout p10, and the
+sign-off command at its release bars passed 29 checks and failed one,
+mutants, which caught 24 of the 30 mutants drawn over all modules against a
+bar of 26. So **1.1 is not signed off**. Three of the six survivors only let
+a gated clock run in cycles with no access, which no output shows, and the
+project's clock idle monitor stops them (`make clock-idle-bad`). The
+project's own checks passed in the same run. The figures below are those
+of run rel_1_1b, beside those of release 1.0. Release 1.0 still builds from
+its own commit (434ddcc) with `make signoff`.
 
-| Target | Specification | Release 1.1 (929e967, layout p10) | Release 1.0 (434ddcc, run rel) |
+| Target | Specification | Release 1.1 (5c27c0f, run rel_1_1b) | Release 1.0 (434ddcc, run rel) |
 |---|---|---|---|
 | power at the workload, ss_100C_1v60 | at most 186 mW | 123.9 mW (estimate) | 232.9 mW (estimate) |
 | standard cells alone (`power_mw - macro_power_mw`) | at most 98 mW | 72.3 mW | 122.2 mW |
@@ -50,13 +46,13 @@ beside those of release 1.0. Release 1.0 still builds from its own commit
 | size | about 90,000 cells | 81,863 synthesized cells, 127,785 placed, cell area 1,379,194 um2 | 81,651; 138,040; 1,524,293 um2 |
 | outline | rectangle, 1:1 to 1.4:1; die at most 8,731,000 um2 | 3,393 x 2,573 um (8,730,493 um2), 63.2% routed | the same outline, 64.9% |
 | layers and wire | signals met1 to met4 | no signal wire above met4; 0 router violations; wire 8.43 m | 8.65 m |
-| static IR drop | 1.5% per rail | ir check passed (2 of 2) in rel_1_1, figures not read before the release was cut (estimate) | 0.89%, 0.81% |
+| static IR drop | 1.5% per rail | 0.53% on vccd1, 0.50% on vssd1 (estimate) | 0.89%, 0.81% |
 | DRC, LVS, antenna | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1 (LVS with the SRAMs as black boxes; density not checked) | clean |
 | equivalence | netlists equal to the RTL | RTL to mapped, mapped to banked and banked to final netlist proved in three steps (`make equiv equiv-final`); sign-off equiv 6 of 6 and rtl 7 of 7 | proved in one step each |
 | port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | 528 words identical; kits apart |
-| lines and branches covered | 90% | coverage check passed (3 of 3) in rel_1_1 | 99.41%, 99.19% |
-| mutants caught | 85% of all, 70% of control | not finished in rel_1_1; the CI run of this landing runs the mutants check | 26 of 30, 16 of 20 |
-| CI time | no longer than 1.0's 42 minutes, 30 aimed | not measured at this commit (the CI run of this landing measures it) | 2,547 s (42 min) |
+| lines and branches covered | 90% | 99.42% of lines, 99.19% of branches | 99.41%, 99.19% |
+| mutants caught | 85% of all, 70% of control | **80% of all (24 of 30)**, 80% of control (16 of 20); survivors 7, 10 and 16 stopped by the clock idle monitor | 26 of 30, 16 of 20 |
+| CI time | no longer than 1.0's 42 minutes, 30 aimed | 2,581 s in the last landing's CI run, which failed on mutants; the lanes were rearranged since, and this landing's CI run measures them | 2,547 s (42 min) |
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and the 3 mW counted for each SRAM, and are estimates. The
@@ -89,10 +85,15 @@ Closed in release 1.1:
 
 Open, each in the design review table or the records:
 
-* 1.1 is not signed off: its release run's sign-off command was left
-  running when the release was cut (gatesim on the final netlist, mutants,
-  goals and record unfinished; 26 checks passed, none failed), and
-  no `make signoff` of 929e967 itself has run ([runs/release_1_1.rst](runs/release_1_1.rst)).
+* 1.1 is not signed off: its release run's mutants check caught 24 of 30
+  mutants over all modules, against a bar of 26 (row
+  `beamformer:mutants:all` in signoff/pending). Survivors 10 and 16 came
+  with the SRAM port gates and, like 7, change only when a gated clock runs.
+  Sign-off's proof, which would replace them, gets 20 s of CPU and decides
+  none of them on this block, so the row's reason starts with 'tool:', and
+  the project's clock idle monitor (`make clock-idle clock-idle-bad`) stands
+  in for them. Survivors 3, 6 and 17 were survivors in 1.0 too (Top-level
+  testbench, section Surviving mutants).
 * Setup at ss fell from +0.714 to +0.247 ns. The path is the root gate's
   enable, launched by a lane's phase register at the bottom of the tree
   into a gate clocked near the pin, so every nanosecond of latency below the
@@ -111,7 +112,8 @@ Open, each in the design review table or the records:
   to output and clock insertion, which the integration notes tell the chip
   to add. The hand-off views and integration notes were not rebuilt for 1.1
   beyond what `make signoff` runs (`make handoff`).
-* CI aims at 30 minutes; 1.0's took 42 (row E7).
+* CI aims at 30 minutes; 1.0's took 42 (row E7), and the last landing's
+  2,581 s (43 minutes) before its lanes were rearranged.
 * Sign-off's crossings check lists `rst_core_n` with a reason and does not
   verify it, and does not search the shift mode. drc does not check density,
   and lvs treats the SRAMs as black boxes.
@@ -175,6 +177,7 @@ Everything is built under `build/` from a clean checkout.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command at its release bars and the project's own checks; run it alone |
 | `make worst-paths` | the worst setup and hold paths of every mode by class, on a routed layout with a sign-off run's parasitics ([runs/worst_paths.rst](runs/worst_paths.rst)) |
 | `make power-report` | power by class, by unit, by clock branch and per hop from a sign-off run's power check (`POWER_SIGNOFF`, by default the whole run's), held to add up to `power_mw` ([runs/power_1_0.rst](runs/power_1_0.rst)) |
+| `make clock-idle` | the real-rate run on the RTL with a monitor of every gated clock: SRAM port clocks in reset and around accesses, nothing below a closed root gate, every gate closed between hops (`make clock-idle-bad` for its five bad copies) |
 | `make power-inuse`, `make power-idle` | sign-off's power check alone over one hop period of the real-rate run and between its hops, then the report of each |
 
 ## Contents
