@@ -25,7 +25,8 @@ by the closure and release work that followed the first signed-off layout.
 Rows F1 to F6 are the findings of a fourth review, of the power plan
 (Beamformer power and clock gating) for release 1.1, by one reader who had
 only the requirements and that plan. Rows F7 to F10 are faults of the same
-plan that were known before that review. They hold the faults
+plan that were known before that review, and row F11 was found by the CI
+run of the first landing of 1.1. They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -804,3 +805,19 @@ is confirmed on g1 by w2.
        words identical to the sky130 stream of p9; the missing release
        commit and a missing reference are rejected
      - closed
+   * - F11
+     - A gate-enable fault that only lets a gated clock run in cycles with no
+       access changes no output, so the locked testbench cannot catch it, and
+       sign-off's proof, which would set such a mutant aside, gets 20 s of
+       CPU and decides nothing on this block. The port gates brought two
+       such mutants into the draw (10 and 16), which took the draw over all
+       modules from 26 to 24 of 30, under its bar of 26.
+     - medium
+     - A monitor of every gated clock on the real-rate run of the RTL: SRAM
+       port clocks on every edge of the core reset and otherwise only around
+       their port's selects, nothing below a closed root gate, and every gate
+       closed between hops. The miss stays in the pending list.
+     - ``make clock-idle clock-idle-bad``; sign-off mutants of run rel_1_1b
+     - monitor: 14 of 14 macros, 0 faults on the RTL, and mutants 7, 10, 16
+       and 97 each stopped on its own fault; sign-off: 24 of 30 and 16 of 20
+     - open
