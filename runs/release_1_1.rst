@@ -346,8 +346,12 @@ Not done or not checked
   stopped by the project's clock idle monitor, which the check does not
   count.
 * CI: the last landing's CI run took 2,581 s and failed on the mutants
-  check, against 1.0's 42 minutes. The lanes were rearranged after it
-  (``ci.mk``), and the CI run of this landing measures them.
+  check, against 1.0's 42 minutes. With the lanes rearranged (``ci.mk``),
+  ``.ci/run`` on a clean clone of 0882311 with an empty HOME took 2,138 s
+  here, alone (run ci_0882311), with mutants open. Synthesis ended at 27 s,
+  placement at 153 s and the flow at 1,041 s, and sign-off's routing check,
+  whose nine tiles run one after another, took the remaining 1,097 s. The
+  30-minute aim stays open.
 * The clock latency lies about 2.8 ns over the floor derived in the
   floorplan document, and the skew (0.94 ns) misses the 0.5 ns aim. A tree
   of our own from the floorplan was not built.

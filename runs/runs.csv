@@ -78,3 +78,4 @@ rel_1_1,2026-12-25,bfa577a,"2 lanes, 81,638 cells and 239 bank gates",final,0.24
 rel_1_1_own,2026-12-25,929e967,"2 lanes, 81,638 cells and 239 bank gates",final,,,,,,,"make signoff-own on rel_1_1's build after the scan check fix: every own check passed, in use 49.90 mW and idle 43.91 mW (estimates), 48 min; runs/release_1_1.rst"
 ci_8d6bdee,2026-12-25,8d6bdee,"2 lanes, 81,863 cells and 239 bank gates",final,,,,,0,,"landing CI on a clean checkout, 2,581 s: mutants failed (24 of 30 over all modules, bar 26), every other CI check passed; runs/release_1_1.rst"
 rel_1_1b,2026-12-25,5c27c0f,"2 lanes, 81,863 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone, alone, 3 h 34 min: layout bit for bit p10's; SIGNOFF FAIL with 29 passed, mutants failed (24 of 30, bar 26), 4 N/A; own checks passed; runs/release_1_1.rst"
+ci_0882311,2026-12-25,0882311,"2 lanes, 81,863 cells and 239 bank gates",final,,,,,0,,".ci/run on a clean clone with an empty HOME, alone: 2,138 s, function checks with mutants open (exit 0), every other CI check passed; synthesis 27 s, placed 153 s, flow 1,041 s, routing check 1,090 s"

@@ -52,7 +52,7 @@ its own commit (434ddcc) with `make signoff`.
 | port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | 528 words identical; kits apart |
 | lines and branches covered | 90% | 99.42% of lines, 99.19% of branches | 99.41%, 99.19% |
 | mutants caught | 85% of all, 70% of control | **80% of all (24 of 30)**, 80% of control (16 of 20); survivors 7, 10 and 16 stopped by the clock idle monitor | 26 of 30, 16 of 20 |
-| CI time | no longer than 1.0's 42 minutes, 30 aimed | 2,581 s in the last landing's CI run, which failed on mutants; the lanes were rearranged since, and this landing's CI run measures them | 2,547 s (42 min) |
+| CI time | no longer than 1.0's 42 minutes, 30 aimed | 2,138 s (36 min) for `.ci/run` on a clean clone of 0882311 with an empty HOME, alone (run ci_0882311, mutants open); the last landing's CI run took 2,581 s and failed on mutants | 2,547 s (42 min) |
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and the 3 mW counted for each SRAM, and are estimates. The
@@ -112,8 +112,9 @@ Open, each in the design review table or the records:
   to output and clock insertion, which the integration notes tell the chip
   to add. The hand-off views and integration notes were not rebuilt for 1.1
   beyond what `make signoff` runs (`make handoff`).
-* CI aims at 30 minutes; 1.0's took 42 (row E7), and the last landing's
-  2,581 s (43 minutes) before its lanes were rearranged.
+* CI aims at 30 minutes. 1.0's took 42 (row E7), and with its lanes
+  rearranged 1.1's takes 36 (2,138 s), of which the flow is 17 minutes and
+  sign-off's routing check, whose tiles run one after another, 18.
 * Sign-off's crossings check lists `rst_core_n` with a reason and does not
   verify it, and does not search the shift mode. drc does not check density,
   and lvs treats the SRAMs as black boxes.
