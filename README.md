@@ -56,7 +56,7 @@ its own commit (434ddcc) with `make signoff`.
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and the 3 mW counted for each SRAM, and are estimates. The
-records are [runs/release_1_1.rst](runs/release_1_1.rst) (run rel_1_1, with
+records are [runs/release_1_1.rst](runs/release_1_1.rst) (run rel_1_1b, with
 the tables by class, unit and clock branch against 1.0),
 [runs/clock_gating.rst](runs/clock_gating.rst) (the layouts that led to the
 release layout), [runs/power_1_0.rst](runs/power_1_0.rst) and the power plan
