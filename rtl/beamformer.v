@@ -40,9 +40,19 @@ module beamformer #(
     wire core_link_rst_n;
     wire audio_link_rst_n;
 
+    // The core's own and link resets assert only once the audio side has
+    // stopped taking rx words. rst_core_n reaches the audio side through the
+    // audio link's synchronizer, whose link reset clears rx_ready just after
+    // a clk_audio edge; only then, with the pin still low, does the core's
+    // reset request assert. Until that edge the core runs on, so rx takes no
+    // word at an edge at which the logic behind it is in reset. With both
+    // pins low the audio link reset is already asserted and the core resets
+    // at once. In the test modes the pin alone resets the core.
+    wire core_reset_request_n = test_mode ? rst_core_n : (rst_core_n | audio_link_rst_n);
+
     reset_sync u_core_reset (
         .clk       (clk_core),
-        .rst_n     (rst_core_n),
+        .rst_n     (core_reset_request_n),
         .test_mode (test_mode),
         .rst_n_out (core_rst_n)
     );
@@ -60,14 +70,14 @@ module beamformer #(
         .clk         (clk_audio),
         .pin_rst_n   (rst_audio_n),
         .own_rst_n   (audio_rst_n),
-        .other_rst_n (core_rst_n),
+        .other_rst_n (rst_core_n),
         .test_mode   (test_mode),
         .link_rst_n  (audio_link_rst_n)
     );
 
     link_reset u_core_link (
         .clk         (clk_core),
-        .pin_rst_n   (rst_core_n),
+        .pin_rst_n   (core_reset_request_n),
         .own_rst_n   (core_rst_n),
         .other_rst_n (audio_link_rst_n),
         .test_mode   (test_mode),

@@ -70,8 +70,8 @@ reason = "test_mode bypasses the reset synchronizers and the tester holds both r
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_core_link.u_link_sync.stage_1", "u_core_link.u_link_sync.stage_2", "u_core_reset.stage_1", "u_core_reset.stage_2"]
-reason = "the core reset pin asserts the core's own and link reset synchronizers asynchronously and is released through two flip-flops"
+to = ["u_audio_link.u_other_sync.stage_1", "u_core_link.u_link_sync.stage_1", "u_core_link.u_link_sync.stage_2", "u_core_reset.stage_1", "u_core_reset.stage_2"]
+reason = "the audio side takes the core reset pin through a two-stage synchronizer; with the audio link reset asserted, the pin asserts the core's own and link reset synchronizers asynchronously, and their release takes two flip-flops"
 
 [[crossing]]
 scheme = "reset"
@@ -84,7 +84,7 @@ reason = "the audio reset pin asserts the audio side's own and link reset synchr
 scheme = "reset"
 modes = ["func"]
 from = ["u_audio_link.u_link_sync.stage_2", "u_core_link.u_link_sync.stage_2", "u_core_reset.stage_2"]
-reason = "each domain takes the other's reset through a two-stage synchronizer on its own clock, in assertion and release, and each FIFO side sees the other side's link reset the same way"
+reason = "the audio link reset asserts the core's reset synchronizers asynchronously while rst_core_n is low and is released through their two flip-flops; the core side takes the audio link reset through a two-stage synchronizer on its own clock, in assertion and release, and each FIFO side sees the other side's link reset the same way"
 
 [[crossing]]
 scheme = "synchroniser"
