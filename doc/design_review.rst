@@ -271,13 +271,13 @@ is confirmed on g1 by w2.
        core is already in reset and are then lost. The interface does not
        say so.
      - medium
-     - After ``rst_core_n`` falls, ``rx`` can take up to three more words,
-       which belong to the cut packet and are dropped with it (interface,
-       Resets).
-     - test=reset_core, test=reset_mixed
+     - The interface states when ``rx_ready`` falls after ``rst_core_n``
+       and what becomes of the words taken at the fall (interface, Resets).
+       Since row E10 the core's reset begins only once ``rx_ready`` has
+       fallen.
+     - test=reset_core, test=reset_mixed, make rx-reset
      - pass
-     - closed for the interface; whether the requirement allows those words is
-       row E10
+     - closed
    * - C5
      - An audio reset during a hop clears both sides of the rx FIFO. A write
        to ``CONTROL`` and a read queued there behind the hop are never
@@ -662,19 +662,24 @@ is confirmed on g1 by w2.
      - closed: the routing (6 of 6) and drc (3 of 3) checks passed on g1 in
        w2
    * - E10
-     - After ``rst_core_n`` falls, ``rx`` takes up to three more words while
-       the core is in reset, because the rx FIFO's write side stays out of
-       reset until the synchronized reset reaches it. The requirement that no
-       port accepts a transfer while the logic behind it is in reset allows
-       this only if the rx FIFO's write side counts as the logic behind the
-       port.
-     - low
-     - None for 1.0. The words belong to the cut packet and are dropped with
-       it, as the interface states (row C4). Dropping ``rx_ready`` straight
-       from the pin would be an unsynchronized crossing (row A3).
-     - test=reset_core, test=reset_mixed
-     - pass: the words taken after the fall are dropped with the cut packet
-     - open, listed in the README; not changed for 1.0
+     - After ``rst_core_n`` fell, ``rx`` took a word at each of the next two
+       ``clk_audio`` edges while the core's own and link resets were already
+       asserted, because the pin reset the core at once and reached the
+       audio side only through a synchronizer. The requirements allow no
+       transfer while the logic behind a port is in reset.
+     - medium
+     - The core's reset waits for the audio side: the audio link takes the
+       pin through its synchronizer, and the core's reset request is the pin
+       ORed with the audio link reset, so the core enters reset just after
+       the edge at which ``rx_ready`` falls. ``rx_ready`` still falls only on
+       a ``clk_audio`` edge, so host and port count the same words
+       (specification, Resets and the link).
+     - make rx-reset (twelve phases of the fall across a ``clk_audio``
+       cycle), make rx-reset-bad (the wiring before the repair), locked bench
+       test=reset_core, test=reset_mixed
+     - rx-reset passes; on the wiring before the repair it fails with words
+       taken while the core is in reset
+     - closed
    * - F1
      - With the SRAM port clocks gated to accesses, ``clk0`` has no edge in
        reset, so the macro model's same-address check is not armed before the

@@ -205,6 +205,13 @@ release, and it is taken once ``rx_ready`` rises, at most 20 ``clk_audio``
 cycles after an audio reset and 660 ``clk_core`` cycles plus 20 ``clk_audio``
 cycles after a core reset.
 
+A core reset takes effect once the audio side has seen it. After
+``rst_core_n`` falls, ``rx`` can take a word at each of the next two or three
+``clk_audio`` edges, and the core's reset begins just after the edge at which
+``rx_ready`` falls, so the core is never in reset while ``rx`` takes a word.
+A host that counts the words of a cut packet counts these as taken (Beamformer
+interface, Resets). With ``rst_audio_n`` low, the core resets at once.
+
 Both pins reach only the reset synchronizers, which retime their release on
 each domain's own clock, so the chip times them as asynchronous inputs. The
 views carry a setup arc from each reset pin to its clock (the inverse of the

@@ -30,10 +30,13 @@ Port             Direction  Width  Clock          Reset       Function
 ===============  =========  =====  =============  ==========  ==================================================
 
 The reset column gives the value of an output while its reset is asserted.
-``rx_ready`` is low while either reset is asserted. It falls at once with
-``rst_audio_n`` and within three ``clk_audio`` edges of ``rst_core_n``
-(see Resets). ``tx_valid`` and ``tx_data`` are cleared by ``rst_audio_n``
-only. A core reset alone leaves a word that is already on offer until the
+``rx_ready`` falls at once with ``rst_audio_n``. After ``rst_core_n`` falls,
+``rx_ready`` stays high through the second or third ``clk_audio`` edge, and a
+word may be taken at each of these edges. The core's reset begins just after
+the edge at which ``rx_ready`` falls, so no word is taken while the logic
+behind ``rx`` is in reset (see Resets). ``rx_ready`` stays low until both
+resets have been released. ``tx_valid`` and ``tx_data`` are cleared by
+``rst_audio_n`` only. A core reset alone leaves a word that is already on offer until the
 host takes it.
 
 A word moves on a rising edge of ``clk_audio`` at which both ``valid`` and
@@ -84,7 +87,8 @@ The reject checks come first. A packet is rejected when its kind is not 1,
 an unused space or runs past the end of its space (``address + length``
 above the space's size). A rejected packet's payload, ``length`` words, is
 read and dropped (a read request has none), a rejected read gets no
-response, and ``PACKET_ERRORS`` counts one. A write of length 0 that passes
+response, and ``PACKET_ERRORS`` counts one. ``PACKET_ERRORS`` counts a
+rejected packet when the core takes its header. A write of length 0 that passes
 these checks does nothing, and such a read of length 0 gets a response
 header of length 0. Neither is an error.
 
@@ -178,7 +182,8 @@ Address  Name                    Bits    Access        Reset         Function
 =======  ======================  ======  ============  ============  ==============================================
 
 The ``ID`` reset value is that of the release (LANES = 2). Unused bits read 0
-and writes to them are ignored. Writes to read-only registers are ignored. A
+and writes to them are ignored. A register whose 0 acts as 1 reads back the 0
+that was written. Writes to read-only registers are ignored. A
 write of any value clears a counter. The counters stop at 0xFFFF. A write to a
 counter in the cycle in which it counts leaves 0, and that count is lost. Two
 cut packets that reach the core in one cycle add 2 to ``FRAMING_ERRORS``. All
@@ -266,9 +271,12 @@ is in slot (h - t) mod 4.
 Resets
 ------
 
-``rst_core_n`` and ``rst_audio_n`` are asserted asynchronously and may be
-released at any time and in either order. Each must stay low for at least 8
-``clk_audio`` cycles (651 ns) while both clocks run. The specification
+``rst_core_n`` and ``rst_audio_n`` are asynchronous and may be released at
+any time and in either order. ``rst_audio_n`` resets the audio side at once.
+``rst_core_n`` resets the core once the audio side has seen it, just after
+the second or third ``clk_audio`` edge that follows the fall, or at once while
+``rst_audio_n`` is low. Each must stay low for at least 8 ``clk_audio``
+cycles (651 ns) while both clocks run. The specification
 (Resets and the link) gives the reason. Each reset alone has this effect:
 
 ================================  ==================================================  ==================================================
@@ -277,8 +285,8 @@ released at any time and in either order. Each must stay low for at least 8
 registers and counters            reset values                                        kept
 memories                          cleared by a 512-cycle sweep after the release       kept
 weights, history, ``HOP_COUNT``   cleared                                             kept
-hop in progress                   abandoned, no output packet                         finished, its output packet dropped from the
-                                                                                      first word lost on
+hop in progress                   abandoned, its output packet lost, or padded if     finished, its output packet dropped from the
+                                  it has started on tx                                first word lost on
 hop packet being received         rest of the packet dropped                          samples already written stay, the hop does not
                                                                                       run, and the next hop packet overwrites them
 write packet being received       rest of the packet dropped                          words already written stay, the rest is lost
@@ -289,24 +297,33 @@ tx framing                        the cut packet is padded to its length with ze
                                   words
 both FIFOs                        emptied                                             emptied
 ``FRAMING_ERRORS``                cleared, then counts the cut rx and tx packets      kept, counts nothing
-``rx_ready``                      falls within three ``clk_audio`` edges, rises       falls at once, rises about 10 ``clk_audio``
-                                  about 518 ``clk_core`` cycles and 4 ``clk_audio``   cycles after the release
-                                  cycles after the release
+``rx_ready``                      falls after the second or third ``clk_audio``       falls at once, rises about 10 ``clk_audio``
+                                  edge after the fall, when the core's reset          cycles after the release
+                                  begins, rises about 518 ``clk_core`` cycles and 4
+                                  ``clk_audio`` cycles after the release
 ``tx_valid``                      no new word until the audio side is released; a     falls at once, no word until the release
                                   word already on offer stays until taken
 ================================  ==================================================  ==================================================
 
 Both resets together act as a core reset, except that framing restarts at
-both ends and ``FRAMING_ERRORS`` counts nothing. Packets that were wholly in
-a FIFO are neither executed nor counted. After a core reset the host must
+both ends and ``FRAMING_ERRORS`` counts nothing. Two resets act together when
+both pins are low at one time, in either order. An audio reset that begins
+less than 11 ``clk_audio`` cycles after the release of ``rst_core_n`` may also
+clear that reset's count. Packets that were wholly in a FIFO when the core's
+reset began are neither executed nor counted. After a core reset the host must
 load windows, twiddles, fixed-beam weights and steering vectors again. Every
 memory word then reads 0, except the noise-power words of the lane banks,
 which the sweep sets to the reset value of ``NOISE_FLOOR`` (1).
 
 A core reset reaches the audio side through a two-stage synchronizer, so
-``rx`` can take up to three more words after ``rst_core_n`` falls. They
-belong to the cut packet and are dropped with it. A packet that these words
-complete is lost and not counted. A tx word already on offer when the reset
+``rx`` can take a word at each of the first two or three ``clk_audio`` edges
+after ``rst_core_n`` falls. The core's reset begins just after the edge at
+which ``rx_ready`` falls, and until then the core runs on and may read these
+words. Its reset then undoes whatever they did, except a response or output
+packet that has started on ``tx``, which is padded like any cut tx packet.
+These words count as taken in the framing of the packet that the reset cuts,
+whose remaining words are taken and dropped after the release. A packet that
+they complete is not cut and not counted. A tx word already on offer when the reset
 reaches the port stays on ``tx`` until it is taken, and the padding follows
 it once the audio side's link reset is released. A tx packet counts as cut if
 any of its words, its header included, was not yet taken when the reset
@@ -314,7 +331,8 @@ reached the port.
 
 An audio reset clears the port at once and reaches the core through a
 synchronizer. The core finishes a hop in progress and drops each word it would
-write to the transmit FIFO while its link reset is asserted. An output or
+write to the transmit FIFO while its link reset is asserted. The output header
+is written with the hop's first output sample. An output or
 response packet that lost a word this way is dropped from that word to its
 end, and a packet is never resumed after a reset: the next header starts a
 new packet.

@@ -30,7 +30,7 @@ Method                    Use
 ``hop(samples)``          one hop from ``samples[s][m]``, returns the output packet
 ``read_word(space, a)``   a word as a read request returns it
 ``write_word(space, a, v)`` a word as a write packet writes it
-``settings()``            the registers' effective values (0 read as 1 where the table says so)
+``settings()``            the registers' effective values (0 used as 1 where the table says so)
 ``band_location(b)``      real and imaginary bank spaces and r of band b
 ``load_lane_state(b)``    band b's weights, history, N, p and P from the lane banks
 ``trace``                 after a hop, its spectra, ear spectra, outputs and per-band intermediates

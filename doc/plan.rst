@@ -103,7 +103,7 @@ Cancellers, with 24-bit weights H_e[j][t] from the lane banks:
     E_e = sat24(D_e - rnd(sum over j, t of H_e[j][t] u_j[t], 12))
 
 Speech presence, from the band power of microphone 0 and the noise power N
-of the band, with the registers' effective values (0 read as 1 where the
+of the band, with the registers' effective values (0 used as 1 where the
 register table says so):
 
     S = X_0.re^2 + X_0.im^2
@@ -278,13 +278,30 @@ Resets and the link
 
 Each domain has two reset synchronizers (asynchronous assertion, release on
 the domain's own clock after two flip-flops). The own reset follows the
-domain's pin and resets its datapath. The link reset of a domain is asserted
+domain's pin, the core's only once the audio side has seen it (below), and
+resets the domain's datapath. The link reset of a domain is asserted
 while its own reset is asserted or while the other domain's reset, brought
 through a two-stage synchronizer on this domain's clock, is asserted. So the
 other domain's reset reaches this domain only on this domain's clock edges,
-in assertion as well as release. The audio side takes the core's own reset;
-the core side takes the audio side's link reset, so the core side is always
-released last.
+in assertion as well as release. The audio side takes the ``rst_core_n``
+pin, and the core side takes the audio side's link reset, so the core side
+is always released last.
+
+The core's reset waits for the audio side. Its request, which drives the
+core's own and link reset synchronizers, is asserted only while
+``rst_core_n`` and the audio link reset are both low. After ``rst_core_n``
+falls, the audio link reset asserts just after the second or third
+``clk_audio`` edge and clears ``rx_ready``, and the core's reset begins at
+that moment. Until then the core runs on, so ``rx`` takes no word at an edge
+at which the logic behind it is in reset. Had ``rx_ready`` fallen straight
+from the pin, the host and the port could disagree on whether a word was
+taken at an edge near the fall, and the port would lose the framing. The
+words taken at the fall count in the port's framing like any others. The
+core may read them before its reset begins, and the reset undoes what they
+did, except a response or output packet that has started on ``tx``, which is
+padded. A packet that they complete is not cut and not counted. With both
+pins low, the audio link reset is already asserted and the core resets at
+once. In the test modes the pin alone resets the core.
 
 The link reset clears the port qualifiers and, in the core, the command
 unit's parser and ``link_ready``. The read pipeline, the packet builder and
@@ -307,7 +324,9 @@ words to its stated length. A tx word already offered when the reset arrives
 stays on ``tx`` until it is taken, and the padding starts after it. Each cut
 packet counts once in ``FRAMING_ERRORS``: an rx packet whose remaining words
 are dropped, and a tx packet of which some word was not yet taken when the
-reset reached the port. The rest of a cut rx packet is taken and dropped once
+reset reached the port. A packet cut by an earlier core reset is not counted
+again by a later one, unless the later reset comes before the earlier count
+has been passed. The rest of a cut rx packet is taken and dropped once
 ``rx_ready`` rises again. The count is passed at the link's
 release, through a synchronizer on the free core clock, while the sweep keeps
 the core clocked, so a read of ``FRAMING_ERRORS`` after the reset sees it.
@@ -320,15 +339,17 @@ end.
 The minimum reset length is 8 ``clk_audio`` cycles (651 ns) for either
 pin, with both clocks running. A core reset must last until the audio side
 has seen it, which takes up to three ``clk_audio`` cycles (two synchronizer
-stages and one of asynchrony). A shorter one could end unseen, and the port
-would then keep the framing of a packet that the core's parser has lost. An
+stages and one of asynchrony), since the core's own reset begins only then.
+A shorter one could end unseen, or be seen by the audio side only after the
+pin has risen, and the core would then be reset in its link alone or not at
+all. An
 audio reset clears the port at once, and its link reset holds for at least
 six ``clk_audio`` edges after the release (two for the own synchronizer, two
 to read the core's reset again, two for the link synchronizer), which the
 core sees however short the pulse was. Once both link resets are asserted,
 the core's holds until the audio side's has been released, and the audio
-side's holds at least four ``clk_audio`` edges past the release of the
-core's own reset. So both FIFO clears complete whatever the pin's length.
+side's holds at least four ``clk_audio`` edges past the release of
+``rst_core_n``. So both FIFO clears complete whatever the pin's length.
 Eight cycles are more than twice what a core reset needs, and the testbench
 applies resets of exactly that length.
 

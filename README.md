@@ -106,8 +106,6 @@ Open, each in the design review table or the records:
 * `and2_0` is still swapped for `and2_1` by the ECO stage (rows D12 and E4).
   Left out of synthesis on the 1.1 netlist, the ECO stage's limit check
   failed on 14 clock pins at up to 0.94 ns (layout p8).
-* After `rst_core_n` falls, `rx` takes up to three more words while the core
-  is in reset (row E10), as in 1.0.
 * The Liberty views carry the 5% derate on setup and hold but not on clock
   to output and clock insertion, which the integration notes tell the chip
   to add. The hand-off views and integration notes were not rebuilt for 1.1
