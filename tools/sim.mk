@@ -250,3 +250,54 @@ clock-idle-bad:
 	$(call clock_idle_mutant,lane_enable_stuck,rtl/hop_control.v,u_lane\[0\]\.u_gate idle: )
 	$(call clock_idle_mutant,engine_clock_above_root,rtl/beamformer.v,u_gate_engine closed: )
 	@echo "clock-idle-bad: the monitor stopped every copy on its own fault"
+
+# Core reset in the middle of an rx packet, at 12 phases of clk_audio, with
+# rx held to the core's reset nets. It runs at both values of LANES.
+RX_RESET_DIR ?= $(BUILD)/rx_reset
+RX_RESET_SIM := poppy sim --threads 3 --build-threads 3 --cache $(RX_RESET_DIR)/cache
+
+# $(call rx_reset_run,LOG,RTL FILES,OPTIONS): the log ends with the
+# simulator's exit and run time.
+define rx_reset_run
+	@mkdir -p $(dir $(1))
+	@start=$$EPOCHREALTIME; \
+	  $(RX_RESET_SIM) $(BENCH_CELLS) $(2) tests/reset/rx_core_reset.sv --top rx_core_reset_tb $(3) \
+	    +period_ns=$(BENCH_PERIOD) > $(1) 2>&1; \
+	  echo "SIM EXIT $$?" >> $(1); \
+	  awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "SIM SECONDS %.2f\n", end - start }' >> $(1)
+	@grep -h '^RX RESET\|^SIM' $(1)
+endef
+
+# $(call rx_reset_verdict,LOG): every phase summarized, no fault, a pass line
+# and a clean exit
+define rx_reset_verdict
+	@grep -q '^SIM EXIT 0$$' $(1) || (echo "rx-reset: the simulator failed on $(1)"; exit 1)
+	@! grep -q '^RX RESET FAIL\|^RX RESET ERROR' $(1) || (echo "rx-reset: faults in $(1)"; exit 1)
+	@test $$(grep -c '^RX RESET phase ' $(1)) -eq 12 || (echo "rx-reset: not every phase ran in $(1)"; exit 1)
+	@grep -q '^RX RESET PASS$$' $(1) || (echo "rx-reset: no pass line in $(1)"; exit 1)
+endef
+
+.PHONY: rx-reset rx-reset-bad
+
+rx-reset:
+	$(call rx_reset_run,$(RX_RESET_DIR)/lanes2.log,$(RTL_FILES),)
+	$(call rx_reset_verdict,$(RX_RESET_DIR)/lanes2.log)
+	$(call rx_reset_run,$(RX_RESET_DIR)/lanes4.log,$(RTL_FILES),-G LANES=4)
+	$(call rx_reset_verdict,$(RX_RESET_DIR)/lanes4.log)
+
+# The wiring before the repair: the core's reset synchronizers on the pin and
+# the audio link on the core's own reset. Only the monitor may fail it.
+RX_RESET_BAD_DIR := $(RX_RESET_DIR)/core_first
+
+rx-reset-bad:
+	@mkdir -p $(RX_RESET_BAD_DIR)
+	sed -f tests/cases/rx_reset_core_first.sed rtl/beamformer.v > $(RX_RESET_BAD_DIR)/beamformer.v
+	@test $$(diff rtl/beamformer.v $(RX_RESET_BAD_DIR)/beamformer.v | grep -c '^>') -eq 3 || \
+	  (echo "rx_reset_core_first.sed must change exactly three lines of rtl/beamformer.v"; exit 1)
+	$(call rx_reset_run,$(RX_RESET_BAD_DIR)/run.log,$(filter-out rtl/beamformer.v,$(RTL_FILES)) $(RX_RESET_BAD_DIR)/beamformer.v,)
+	@! grep -q '^SIM EXIT 0$$\|^RX RESET PASS' $(RX_RESET_BAD_DIR)/run.log || \
+	  (echo "rx-reset-bad: the bench passed the copy edited by rx_reset_core_first.sed"; exit 1)
+	@grep -q '^RX RESET FAIL phase [0-9]*: word [0-9a-f]* taken at clk_audio edge [0-9]* after rst_core_n fell' $(RX_RESET_BAD_DIR)/run.log && \
+	  grep -q '^RX RESET FAIL: [1-9][0-9]* words taken in core reset, 0 other errors$$' $(RX_RESET_BAD_DIR)/run.log || \
+	  (echo "rx-reset-bad: the bench failed the copy without the monitor's fault alone"; exit 1)
+	@echo "rx-reset-bad: the monitor stopped the copy on words taken in core reset"
