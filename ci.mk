@@ -81,6 +81,7 @@ ci-side:
 	$(MAKE) power-window power-window-bad power-report-bad
 	$(MAKE) sram-gate sram-gate-bad
 	$(MAKE) clock-idle clock-idle-bad
+	$(MAKE) rx-reset rx-reset-bad
 
 # Whole sign-off: every stage from a clean checkout to GDS, then the sign-off
 # command at its release bars beside the project's own checks on the final
@@ -115,5 +116,5 @@ signoff-own:
 	$(MAKE) port-kits port-kits-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) port-compare port-compare-bad port-reference-bad PORT_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) bench-sim index-check-bad
-	$(MAKE) sram-gate sram-gate-bad clock-idle clock-idle-bad
+	$(MAKE) sram-gate sram-gate-bad clock-idle clock-idle-bad rx-reset rx-reset-bad
 	$(MAKE) power-inuse power-idle
