@@ -38,17 +38,24 @@ set_max_delay $word_bound -ignore_clock_latency -from $tx_words -to [get_clocks 
 set_false_path -hold -from $tx_words -to [get_clocks clk_audio]
 
 # Reset of the other domain
-# Each link reset takes the other domain's reset through a two-stage
-# synchronizer on its own clock, in assertion and in release. The audio side
-# takes the core's own reset, and the core side the audio link reset.
-set core_reset_out [get_cells u_core_reset?stage_2*]
+# The audio link takes the rst_core_n pin through a two-stage synchronizer,
+# bounded with the reset pins below. The core link takes the audio link reset
+# the same way on clk_core.
 set audio_link_out [get_cells u_audio_link?u_link_sync?stage_2*]
-set audio_other_stage [get_pins u_audio_link?u_other_sync?stage_1*/D]
 set core_other_stage [get_pins u_core_link?u_other_sync?stage_1*/D]
-set_max_delay $flag_bound -ignore_clock_latency -from $core_reset_out -to $audio_other_stage
-set_false_path -hold -from $core_reset_out -to $audio_other_stage
 set_max_delay $flag_bound -ignore_clock_latency -from $audio_link_out -to $core_other_stage
 set_false_path -hold -from $audio_link_out -to $core_other_stage
+
+# Core reset request
+# The audio link reset also asserts the core's own and link reset
+# synchronizers while rst_core_n is low, so the core enters reset just after
+# the clk_audio edge at which rx_ready falls. Only its assertion acts there:
+# the audio link is released only after it has seen rst_core_n high, by which
+# time the pin has already released the request. The path is therefore
+# asynchronous and gets the flag bound, with no removal check.
+set core_reset_stages [get_cells {u_core_reset?stage_* u_core_link?u_link_sync?stage_*}]
+set_max_delay $flag_bound -ignore_clock_latency -from $audio_link_out -to $core_reset_stages
+set_false_path -hold -from $audio_link_out -to $core_reset_stages
 
 # Link resets seen by the other side
 # Each FIFO side clears its pointers only while it also sees the other side's
