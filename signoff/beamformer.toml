@@ -83,7 +83,7 @@ reason = "the audio reset pin asserts the audio side's own and link reset synchr
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_audio_link.u_link_sync.stage_2", "u_core_link.u_link_sync.stage_2", "u_core_reset.stage_2"]
+from = ["u_audio_link.u_link_sync.stage_2", "u_core_link.u_link_sync.stage_2"]
 reason = "the audio link reset asserts the core's reset synchronizers asynchronously while rst_core_n is low and is released through their two flip-flops; the core side takes the audio link reset through a two-stage synchronizer on its own clock, in assertion and release, and each FIFO side sees the other side's link reset the same way"
 
 [[crossing]]
