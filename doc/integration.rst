@@ -214,9 +214,11 @@ interface, Resets). With ``rst_audio_n`` low, the core resets at once.
 
 Both pins reach only the reset synchronizers, which retime their release on
 each domain's own clock, so the chip times them as asynchronous inputs. The
-views carry a setup arc from each reset pin to its clock (the inverse of the
-path to the synchronizer's clear), which the chip should not hold the reset
-source to. In the test modes (``test_mode`` high) the pins clear every
+views carry a setup arc from each reset pin to the clock of each synchronizer
+that it reaches: ``rst_audio_n`` to ``clk_audio``, and ``rst_core_n`` to
+``clk_core`` (the inverse of the path to the synchronizers' clears) and to
+``clk_audio`` (the audio side's synchronizer of the pin). The chip should not
+hold the reset sources to these arcs. In the test modes (``test_mode`` high) the pins clear every
 register directly through the synchronizers' bypass, and the tester holds
 them static during shift.
 
