@@ -87,6 +87,46 @@ if {[dict size $wide_clocks]} {
   detailed_route {*}$route_args -output_drc $reports/9e_clocks_drc.rpt -verbose 1
 }
 
+# Clock gates at their load
+# A bank gate copy is the largest gate cell there is, and one whose register
+# group lies spread out can still drive a slew that breaks sign-off's clock
+# slew limit at tt (150.7 ps on 6 registers, about 50 fF). Such a gate's
+# registers get a clock buffer of their own. Nets into macros are left alone,
+# since their gates sit at the macro and a buffer would move its clock.
+set gate_loads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![string match $::env(ECO_GATE_CELLS) [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[[[$term getInst] getMaster] isBlock]} { set loads {}; break }
+    lappend loads [$term getName]
+  }
+  if {![llength $loads]} continue
+  set worst [worst_pin_slew $net]
+  if {$worst > $::env(ECO_GATE_SLEW)} {
+    dict set gate_loads [$net getName] [list $worst $loads]
+  }
+}
+if {[dict size $gate_loads]} {
+  global_route -start_incremental
+  dict for {name load} $gate_loads {
+    lassign $load worst loads
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set buffer [insert_buffer -buffer_cell $::env(ECO_GATE_BUFFER) -load_pins [get_pins $loads] \
+      -buffer_name eco_gate_buffer -net_name eco_gate_net]
+    puts "eco: clock gate net $name, slew [format %.3f $worst] ns, gets [get_full_name $buffer]"
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $reports/9e_gates_drc.rpt -verbose 1
+}
+
 # Rounds of setup, hold and limit repair
 # Each round extracts the changed wires with the slow corner's rules, repairs,
 # routes the touched nets again and is undone if it lost. Hold at the fast
