@@ -51,6 +51,11 @@ export ECO_SETUP_MARGIN   ?= 0.15
 export ECO_SLEW_MARGIN    ?= 10
 export ECO_CAP_MARGIN     ?= 10
 export ECO_HOLD_MARGIN    ?= 0.08
+# Clock gates whose slew at ss, read here, comes near sign-off's 150 ps at tt
+# (sinks read 1.58 to 1.77 times their tt slew at ss) get a clock buffer
+export ECO_GATE_CELLS     ?= sky130_fd_sc_hd__sdlclkp_*
+export ECO_GATE_SLEW      ?= 0.252
+export ECO_GATE_BUFFER    ?= sky130_fd_sc_hd__clkbuf_8
 export ECO_ANTENNA_ROUNDS ?= 3
 # Final limit check: the 0.75 ns slew limit of the constraints, tightened by
 # the 12% more slew that sign-off's extraction read on the same wires
