@@ -127,6 +127,108 @@ if {[dict size $gate_loads]} {
   detailed_route {*}$route_args -output_drc $reports/9e_gates_drc.rpt -verbose 1
 }
 
+# Useful skew at the root clock gate
+# The root gate's enable is launched by registers at the bottom of the gated
+# tree and captured at the gate beside the pin, so each launch loses the whole
+# latency below the root, and sizing leaves little to gain. The nets above
+# those registers' leaves carry slews over the sinks' limit, so the registers
+# cannot simply move up. A register whose path to the gate has less than
+# ECO_SKEW_SLACK gets a clock buffer of its own, fed from the net that feeds
+# its leaf buffer's driver, two levels up, and shared with the registers that
+# meet there. A buffer left with no load is removed. The rounds below then see
+# the new latency and mend hold and setup on the registers' other paths.
+proc buffer_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set buffer [$driver getInst]
+  if {![string match $::env(ECO_SKEW_BUFFERS) [[$buffer getMaster] getName]]} { return NULL }
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { return [$term getNet] }
+  }
+  return NULL
+}
+
+set skew_taps [dict create]
+set skew_count 0
+foreach path [find_timing_paths -path_delay max -to [get_pins $::env(ECO_SKEW_GATE)] -group_path_count 200 \
+    -endpoint_path_count 200 -unique_paths_to_endpoint -slack_max $::env(ECO_SKEW_SLACK)] {
+  set register [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $::env(ECO_SKEW_CLOCK_PIN)]
+  if {$iterm eq "NULL"} continue
+  set leaf_net [$iterm getNet]
+  set upper_net [buffer_input_net $leaf_net]
+  if {$upper_net eq "NULL"} continue
+  set tap_net [buffer_input_net $upper_net]
+  if {$tap_net eq "NULL"} continue
+  set tap [$tap_net getName]
+  if {[dict exists $skew_taps $tap] && [lsearch -exact [dict get $skew_taps $tap] $iterm] >= 0} continue
+  dict lappend skew_taps $tap $iterm
+  incr skew_count
+  puts "eco: skew $register from [$leaf_net getName] to a buffer on $tap, slack [format %.3f [get_property $path slack]] ns"
+}
+if {$skew_count} {
+  global_route -start_incremental
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
+  set touched [dict create]
+  set index 0
+  dict for {tap iterms} $skew_taps {
+    set tap_net [$block findNet $tap]
+    set buffer [odb::dbInst_create $block $buffer_master eco_skew_buffer_$index]
+    set net [odb::dbNet_create $block eco_skew_net_$index]
+    $net setSigType CLOCK
+    incr index
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $net
+    dict set touched $tap 1
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      dict set touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $net
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+  }
+  set removed 0
+  set queue [dict keys $touched]
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set terms [$net getITerms]
+    if {[llength $terms] != 1 || [llength [$net getBTerms]] || ![[lindex $terms 0] isOutputSignal]} continue
+    set buffer [[lindex $terms 0] getInst]
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        set input_name [[$term getNet] getName]
+        dict set touched $input_name 1
+        lappend queue $input_name
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr removed
+  }
+  detailed_placement
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  puts "eco: $skew_count registers on [dict size $skew_taps] new clock buffers, $removed leaf buffers removed"
+  detailed_route {*}$route_args -output_drc $reports/9e_skew_drc.rpt -verbose 1
+}
+
 # Rounds of setup, hold and limit repair
 # Each round extracts the changed wires with the slow corner's rules, repairs,
 # routes the touched nets again and is undone if it lost. Hold at the fast
