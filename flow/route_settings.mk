@@ -56,6 +56,15 @@ export ECO_HOLD_MARGIN    ?= 0.08
 export ECO_GATE_CELLS     ?= sky130_fd_sc_hd__sdlclkp_*
 export ECO_GATE_SLEW      ?= 0.252
 export ECO_GATE_BUFFER    ?= sky130_fd_sc_hd__clkbuf_8
+# Registers that launch into the root gate's enable with less slack than
+# this, read by the ECO before its repair, get a clock buffer two levels
+# above their leaf (0.3 ns covers the 0.22 ns by which sign-off read the
+# ECO's slack lower on this path)
+export ECO_SKEW_GATE      ?= u_gate_root.u_cell/GATE
+export ECO_SKEW_SLACK     ?= 0.30
+export ECO_SKEW_BUFFERS   ?= sky130_fd_sc_hd__clkbuf_*
+export ECO_SKEW_BUFFER    ?= sky130_fd_sc_hd__clkbuf_16
+export ECO_SKEW_CLOCK_PIN ?= CLK
 export ECO_ANTENNA_ROUNDS ?= 3
 # Final limit check: the 0.75 ns slew limit of the constraints, tightened by
 # the 12% more slew that sign-off's extraction read on the same wires
