@@ -269,7 +269,21 @@ checks (``10_final``).
   0.60 ns get wires of twice the width and spacing and are routed again.
   The tree builder places a trunk's buffers on straight-line estimates, so a
   trunk whose buffers stand on either side of a macro is routed round it.
-  It then repairs setup (to 0.15 ns in hand), hold (0.08 ns)
+  A clock gate copy (already the largest gate cell) whose registers lie
+  spread out can drive a slew near sign-off's 150 ps limit at tt, so a gate
+  net into registers alone with a slew at ss over 0.252 ns gets a
+  ``clkbuf_8`` before its registers. Clock pins read 1.58 to 1.77 times
+  their tt slew at ss.
+* The root gate's enable is launched at the bottom of the gated tree and
+  captured at the gate beside the pin, so it loses the whole latency below
+  the root (see Clock insertion delay). Each register whose path into the
+  enable has less than 0.30 ns of slack before repair gets a ``clkbuf_16``
+  fed from the net two levels above its leaf buffer, shared with the
+  registers that meet there, and a leaf buffer left without load is
+  removed. A register cannot simply move up its tree, because the nets
+  above the leaves carry 0.3 to 0.47 ns of slew at ss. Sign-off read this
+  path 0.22 ns below the stage's own timing, which the 0.30 ns covers.
+* The stage then repairs setup (to 0.15 ns in hand), hold (0.08 ns)
   and the limits on extracted wires in rounds that reroute the touched nets.
   Long nets (over 200 um) whose slew at ss is still over 0.64 ns, 85% of the
   cells' limit, are moved to met3 and met4, whose resistance per micron is a
