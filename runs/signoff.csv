@@ -7,11 +7,11 @@ beamformer,core_area_um2,8.60502e+06
 beamformer,die_area_um2,8.73049e+06
 beamformer,excepted_endpoints,5430
 beamformer,exceptions,26
-beamformer,hold_slack_ns,0.073157
+beamformer,hold_slack_ns,0.073673
 beamformer,max_delays_ns,30
 beamformer,period_ns,10
 beamformer,power_mw,127.445
-beamformer,setup_slack_ns,-0.1845
+beamformer,setup_slack_ns,0.120939
 beamformer,synth_cells,76698
 beamformer,timed_endpoints,130523
 beamformer,wire_length_um,8.53792e+06

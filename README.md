@@ -177,6 +177,7 @@ Everything is built under `build/` from a clean checkout.
 | `make worst-paths` | the worst setup and hold paths of every mode by class, on a routed layout with a sign-off run's parasitics ([runs/worst_paths.rst](runs/worst_paths.rst)) |
 | `make power-report` | power by class, by unit, by clock branch and per hop from a sign-off run's power check (`POWER_SIGNOFF`, by default the whole run's), held to add up to `power_mw` ([runs/power_1_0.rst](runs/power_1_0.rst)) |
 | `make clock-idle` | the real-rate run on the RTL with a monitor of every gated clock: SRAM port clocks in reset and around accesses, nothing below a closed root gate, every gate closed between hops (`make clock-idle-bad` for its five bad copies) |
+| `make rx-reset` | the core reset bench: `rst_core_n` falls at twelve phases of a `clk_audio` cycle in the middle of an rx packet, and no word may be taken while the core is in reset (`make rx-reset-bad` for the wiring before the repair) |
 | `make power-inuse`, `make power-idle` | sign-off's power check alone over one hop period of the real-rate run and between its hops, then the report of each |
 
 ## Contents
