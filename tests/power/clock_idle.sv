@@ -97,7 +97,9 @@ module clock_idle #(
 ) (
   input logic        clk_core,
   input logic        clk_audio,
-  input logic        rst_core_n,
+  // the core's own reset, which begins only once the audio side has seen the
+  // pin and which clocks_on follows
+  input logic        core_rst_n,
   input logic        rst_audio_n,
   input logic        rx_valid,
   input logic        rx_ready,
@@ -114,11 +116,6 @@ module clock_idle #(
 
   localparam int MACROS = 14;
   localparam int FAULT_LIMIT = 5;
-
-  // The reset synchronizer asserts with the pin but releases two clk_core
-  // edges after it, and clocks_on follows its output, so those two edges
-  // still belong to the core reset.
-  localparam int RELEASE_EDGES = 2;
 
   // Longest the core may run between hops after the last word at either
   // port or the end of the core reset, which covers the 512-cycle sweep.
@@ -205,7 +202,6 @@ module clock_idle #(
 
   // state at each clk_core edge
   bit  armed = 1'b0;
-  int  release_edges = 0;
   bit  reset_edge = 1'b0;
   bit  between_hops = 1'b0;
   int  quiet_cycles = 0;
@@ -213,14 +209,10 @@ module clock_idle #(
 
   always @(posedge clk_core) begin
     edge_time = $realtime;
-    if ($sampled(rst_core_n) === 1'b0) begin
+    if ($sampled(core_rst_n) === 1'b0) begin
       armed = 1'b1;
-      release_edges = 0;
       reset_edge = 1'b1;
       hops_finished = hops_started;
-    end else if (armed && release_edges < RELEASE_EDGES) begin
-      release_edges++;
-      reset_edge = 1'b1;
     end else begin
       reset_edge = 1'b0;
     end
@@ -352,7 +344,7 @@ bind beamformer clock_idle #(
 ) u_clock_idle (
   .clk_core    (clk_core),
   .clk_audio   (clk_audio),
-  .rst_core_n  (rst_core_n),
+  .core_rst_n  (core_rst_n),
   .rst_audio_n (rst_audio_n),
   .rx_valid    (rx_valid),
   .rx_ready    (rx_ready),
