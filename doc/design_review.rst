@@ -26,7 +26,8 @@ Rows F1 to F6 are the findings of a fourth review, of the power plan
 (Beamformer power and clock gating) for release 1.1, by one reader who had
 only the requirements and that plan. Rows F7 to F10 are faults of the same
 plan that were known before that review, and row F11 was found by the CI
-run of the first landing of 1.1. They hold the faults
+run of the first landing of 1.1. Rows G1 to G4 were found by the layout and
+release run of the repaired core reset (row E10). They hold the faults
 that the reviews missed and the changes of the plan that the work forced, and
 each was taken through the same form with the case that showed it.
 
@@ -826,3 +827,55 @@ is confirmed on g1 by w2.
      - monitor: 14 of 14 macros, 0 faults on the RTL, and mutants 7, 10, 16
        and 97 each stopped on its own fault; sign-off: 24 of 30 and 16 of 20
      - open
+   * - G1
+     - With the core's reset request made of the pin and the audio link
+       reset, the audio link synchronizer's output drives the clears of the
+       core's reset synchronizers. Without a bound that path was timed as
+       synchronous against the 0.02 ns gap between the two clocks' edges, and
+       the first layout read -5.10 ns of recovery there and put hold cells on
+       it for removal.
+     - high
+     - The path gets the crossings' one-core-period bound with no removal
+       check, because only its assertion acts: the audio link is released
+       only after it has seen the pin high, when the pin has already released
+       the request. The sign-off crossing entries follow the new paths.
+     - first layout of 0083c80; early check and crossings on the next
+     - early check passed (constrained, exceptions, sdc); crossings 11 of 11
+     - closed
+   * - G2
+     - On the repaired RTL's layout the root gate's enable missed setup by
+       0.1845 ns at ss (``u_lane[1].u_core.out_valid`` to
+       ``u_gate_root.u_cell/GATE``), and the ECO stage's repair reached only
+       +0.04 ns of its own slack, which sign-off reads about 0.22 ns lower.
+       Moving the launching registers one level up their tree met setup but
+       put their clock pins on nets of 0.3 to 0.47 ns slew at ss (295.9 ps
+       at tt).
+     - high
+     - The ECO stage gives every register under 0.30 ns of slack into the
+       enable a ``clkbuf_16`` fed from the net two levels above its leaf,
+       shared by the registers that meet there (Beamformer floorplan, Clock
+       tree, routing and ECO).
+     - sign-off slack and clocks on the layout, then run rel_1_2
+     - 20 registers on 6 buffers: setup +0.121 ns at ss, hold +0.074 ns at
+       ff, clocks 24 of 24
+     - closed
+   * - G3
+     - A bank gate copy on six spread registers drove 150.7 ps of clock
+       slew at tt, over the 150 ps limit, although it is the largest gate
+       cell.
+     - medium
+     - The ECO stage puts a ``clkbuf_8`` before the registers of a gate net
+       whose slew at ss is over 0.252 ns, into registers alone.
+     - sign-off clocks on the layout, then run rel_1_2
+     - three gate nets buffered; clocks 24 of 24
+     - closed
+   * - G4
+     - The clock idle monitor took the ``rst_core_n`` pin as the core reset.
+       With the core's reset now waiting for the audio side, it found every
+       SRAM port clock low on the first ``clk_core`` edges after the pin fell
+       (28 faults in the own checks of the release run).
+     - medium
+     - The monitor reads the core's own reset, which the port clocks follow.
+     - ``make clock-idle clock-idle-bad``
+     - 14 of 14 macros, 0 faults; every bad copy stopped on its own fault
+     - closed
