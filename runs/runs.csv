@@ -79,3 +79,8 @@ rel_1_1_own,2026-12-25,929e967,"2 lanes, 81,638 cells and 239 bank gates",final,
 ci_8d6bdee,2026-12-25,8d6bdee,"2 lanes, 81,863 cells and 239 bank gates",final,,,,,0,,"landing CI on a clean checkout, 2,581 s: mutants failed (24 of 30 over all modules, bar 26), every other CI check passed; runs/release_1_1.rst"
 rel_1_1b,2026-12-25,5c27c0f,"2 lanes, 81,863 cells and 239 bank gates",final,0.247,0.00,0.082,,0,1379194,"make signoff from a clean clone, alone, 3 h 34 min: layout bit for bit p10's; SIGNOFF FAIL with 29 passed, mutants failed (24 of 30, bar 26), 4 N/A; own checks passed; runs/release_1_1.rst"
 ci_0882311,2026-12-25,0882311,"2 lanes, 81,863 cells and 239 bank gates",final,,,,,0,,".ci/run on a clean clone with an empty HOME, alone: 2,138 s, function checks with mutants open (exit 0), every other CI check passed; synthesis 27 s, placed 153 s, flow 1,041 s, routing check 1,090 s"
+lay_e10a,2026-12-26,0083c80,"2 lanes, 76,698 cells and 239 bank gates, core reset waiting for the audio side",routed,-5.10,-21.89,0.08,,0,,"flow only: the audio link synchronizer's path into the core's reset synchronizers timed as synchronous, recovery -5.10 ns with hold cells on it; run stopped in the ECO stage; runs/release_1_2.rst"
+lay_e10b,2026-12-26,364ef7f,"2 lanes, 76,698 cells and 239 bank gates",final,-0.1845,-0.18,0.073,,0,1429480,"sign-off partial with --record: setup -0.1845 ns at ss on the root gate enable, clock slew 150.72 ps at tt on 6 pins, crossings failed on a stale name; clock latency 8.01 ns, skew 1.48 ns; runs/release_1_2.rst"
+eco_e10c,2026-12-26,364ef7f,"2 lanes, 76,698 cells and 239 bank gates",final,0.0138,0.00,0.073,,0,,"ECO trial (not committed): 18 registers one level up their tree and 3 gate nets buffered; setup +0.0138 ns but clock slew 295.87 ps at tt on the moved registers; runs/release_1_2.rst"
+eco_e10d,2026-12-26,02ec204,"2 lanes, 76,698 cells and 239 bank gates",final,0.121,0.00,0.074,,0,,"ECO stage with own clock buffers two levels up (20 registers, 6 buffers) and 3 gate nets buffered: sign-off slack 66 of 66, clocks 24 of 24, clock slew 148.9 ps; the release layout; runs/release_1_2.rst"
+rel_1_2,2026-12-26,9d7face,"2 lanes, 76,698 cells and 239 bank gates",final,0.121,0.00,0.074,,0,1429629,"make signoff alone in a clone of 02ec204 (build begun empty with the same synthesis and placement), 2 h 8 min: SIGNOFF FAIL with 28 passed, mutants (24 of 30) and record (cell_power_mw 75.85 against 1.1's 72.25) failed; own checks passed after the clock idle monitor fix; runs/release_1_2.rst"

@@ -8,114 +8,134 @@ three blocking-matrix references, and returns one output stream per ear. One
 32-bit packet port in each direction carries samples, configuration and read
 responses on the 12.288 MHz audio clock. The block is a port of the IHP SG13G2
 design, whose same RTL is kept as the synthesized reference. It is built with
-two lanes (LANES = 2), 81,863 synthesized cells and 14 SRAM macros, laid out
-flat. Since release 1.1 each SRAM port's clock runs only around its accesses,
-and 17,236 of the 19,793 registers sit behind 239 clock gates of their own,
-copied to 2,494 gates at their register groups in the layout.
+two lanes (LANES = 2), 76,698 synthesized cells and 14 SRAM macros, laid out
+flat. Each SRAM port's clock runs only around its accesses, and 17,236 of the
+19,793 registers sit behind 239 clock gates of their own, copied to 2,493
+gates at their register groups in the layout. Since release 1.2 a core reset
+takes effect only once the packet port has stopped taking words, so `rx`
+never takes a word while the logic behind it is in reset.
 
 ![Routed layout](runs/routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5c27c0f, whose design is that of commit bfa577a.
-Its release run (run rel_1_1b, [runs/release_1_1.rst](runs/release_1_1.rst))
-was `make signoff` from a clean clone with an empty build folder, alone, in
-3 hours 34 minutes. It rebuilt the layout bit for bit as layout p10, and the
-sign-off command at its release bars passed 29 checks and failed one,
-mutants, which caught 24 of the 30 mutants drawn over all modules against a
-bar of 26. So **1.1 is not signed off**. Three of the six survivors only let
-a gated clock run in cycles with no access, which no output shows, and the
-project's clock idle monitor stops them (`make clock-idle-bad`). The
-project's own checks passed in the same run. The figures below are those
-of run rel_1_1b, beside those of release 1.0. Release 1.0 still builds from
-its own commit (434ddcc) with `make signoff`.
+Release 1.2 is commit 9d7face; its design (RTL, constraints and flow) is
+that of commit 02ec204, and the later commits change documents and records
+only. Its release run (run rel_1_2, [runs/release_1_2.rst](runs/release_1_2.rst))
+was `make signoff`, alone, in a clone whose build folder had begun empty
+with the flow of the same synthesis and placement (reused by content), in 2
+hours 8 minutes, with the project's own checks run again in full in the same
+clone after a fix of the clock idle monitor. The sign-off command at
+its release bars passed 28 checks and failed two: mutants, with 24 of 30
+caught over all modules against a bar of 26, as in 1.1, and record, whose
+`cell_power_mw` of 75.85 mW lay outside 2% of the 72.25 mW recorded for
+1.1, since the record had been renewed before the run for every figure but
+that one. The record now holds this run's figures. So **1.2 is not signed
+off**. The project's own checks passed.
 
-| Target | Specification | Release 1.1 (5c27c0f, run rel_1_1b) | Release 1.0 (434ddcc, run rel) |
+| Target | Specification | Release 1.2 (9d7face, run rel_1_2) | Release 1.1 (5c27c0f, run rel_1_1b) |
 |---|---|---|---|
-| power at the workload, ss_100C_1v60 | at most 186 mW | 123.9 mW (estimate) | 232.9 mW (estimate) |
-| standard cells alone (`power_mw - macro_power_mw`) | at most 98 mW | 72.3 mW | 122.2 mW |
-| energy per hop (workload, 24 hops) | none set | 4,991 nJ (estimate) | 9,383 nJ |
-| power at one hop per 50,000 cycles, and idle between hops | none set | 49.90 mW and 43.91 mW, each with 42 mW of SRAM count (estimates) | 58.85 mW and 44.38 mW |
-| clock gating | none set | 17,236 registers behind 239 bank gates (2,494 in the layout) and 28 SRAM port gates, 2 enable flip-flops kept | 5 gates, 17,238 enable flip-flops |
-| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.247 ns (tt +2.244, ff +2.986 ns) | +0.714 ns (tt +2.49, ff +3.15 ns) |
-| hold at ff_n40C_1v95 | no negative slack | +0.082 ns (ss +0.369, tt +0.142 ns), every mode | +0.101 ns |
-| scan shift and capture at 25 MHz, 16 chains | 40 ns | setup +2.647 ns, hold +0.082 ns; every chain shifts through, all 28 macro selects held high (`make scan-shift`) | setup +2.17 ns, hold +0.101 ns |
-| clock slew | 150 ps at tt | 146.2 ps | 106.9 ps |
-| clock latency and skew (clk_core, ss) | port skew at most 0.5 ns | latency 6.63 ns, skew 0.94 ns, port skew 0.20 ns | 6.22 ns, 0.70 ns, 0.21 ns |
+| no transfer while the logic behind the port is in reset | required | `rx` takes no word at an edge at which the core is in reset, at 12 phases of the fall, `LANES` 2 and 4 (`make rx-reset`; fails on the old wiring with 24 words) | up to 2 words taken in core reset (row E10) |
+| power at the workload, ss_100C_1v60 | at most 186 mW | 127.5 mW (estimate) | 123.9 mW (estimate) |
+| standard cells alone (`power_mw - macro_power_mw`) | at most 98 mW | 75.8 mW | 72.3 mW |
+| energy per hop (workload, 24 hops) | none set | 5,136 nJ (estimate) | 4,991 nJ (estimate) |
+| power at one hop per 50,000 cycles, and idle between hops | none set | 50.50 mW and 44.28 mW, each with 42 mW of SRAM count (estimates) | 49.90 mW and 43.91 mW |
+| clock gating | none set | 17,236 registers behind 239 bank gates (2,493 in the layout) and 28 SRAM port gates, 2 enable flip-flops kept | the same gates, 2,494 in the layout |
+| core clock, setup at ss_100C_1v60 | 10 ns, no negative slack | +0.121 ns (tt +1.979, ff +2.737 ns) | +0.247 ns (tt +2.244, ff +2.986 ns) |
+| hold at ff_n40C_1v95 | no negative slack | +0.074 ns (ss +0.382, tt +0.154 ns), every mode | +0.082 ns |
+| scan shift and capture at 25 MHz, 16 chains | 40 ns | setup +1.646 ns, hold +0.074 ns; every chain shifts through, all 28 macro selects held high (`make scan-shift`) | setup +2.647 ns, hold +0.082 ns |
+| clock slew | 150 ps at tt | 148.9 ps | 146.2 ps |
+| clock latency and skew (clk_core, ss) | port skew at most 0.5 ns | latency 8.01 ns, skew 1.48 ns, port skew 0.43 ns | 6.63 ns, 0.94 ns, 0.20 ns |
 | hop latency | 3,500 core cycles | 3,012 cycles (hop 3,209 cycles) | 3,012 cycles (hop 3,209) |
-| size | about 90,000 cells | 81,863 synthesized cells, 127,785 placed, cell area 1,379,194 um2 | 81,651; 138,040; 1,524,293 um2 |
-| outline | rectangle, 1:1 to 1.4:1; die at most 8,731,000 um2 | 3,393 x 2,573 um (8,730,493 um2), 63.2% routed | the same outline, 64.9% |
-| layers and wire | signals met1 to met4 | no signal wire above met4; 0 router violations; wire 8.43 m | 8.65 m |
-| static IR drop | 1.5% per rail | 0.53% on vccd1, 0.50% on vssd1 (estimate) | 0.89%, 0.81% |
+| size | about 90,000 cells | 76,698 synthesized cells, 132,400 placed, cell area 1,429,629 um2 | 81,863; 127,785; 1,379,194 um2 |
+| outline | rectangle, 1:1 to 1.4:1; die at most 8,731,000 um2 | 3,393 x 2,573 um (8,730,493 um2), 63.8% routed | the same outline, 63.2% |
+| layers and wire | signals met1 to met4 | no signal wire above met4; 0 router violations; wire 8.54 m | 8.43 m |
+| static IR drop | 1.5% per rail | 0.54% on vccd1, 0.49% on vssd1 (estimate) | 0.53%, 0.50% |
 | DRC, LVS, antenna | clean | clean: drc 3 of 3, lvs 10 of 10, antenna 1 of 1 (LVS with the SRAMs as black boxes; density not checked) | clean |
-| equivalence | netlists equal to the RTL | RTL to mapped, mapped to banked and banked to final netlist proved in three steps (`make equiv equiv-final`); sign-off equiv 6 of 6 and rtl 7 of 7 | proved in one step each |
-| port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | 528 words identical; kits apart |
-| lines and branches covered | 90% | 99.42% of lines, 99.19% of branches | 99.41%, 99.19% |
-| mutants caught | 85% of all, 70% of control | **80% of all (24 of 30)**, 80% of control (16 of 20); survivors 7, 10 and 16 stopped by the clock idle monitor | 26 of 30, 16 of 20 |
-| CI time | no longer than 1.0's 42 minutes, 30 aimed | 2,138 s (36 min) for `.ci/run` on a clean clone of 0882311 with an empty HOME, alone (run ci_0882311, mutants open); the last landing's CI run took 2,581 s and failed on mutants | 2,547 s (42 min) |
+| equivalence | netlists equal to the RTL | RTL to mapped, mapped to banked and banked to final netlist proved in three steps (`make equiv equiv-final`); sign-off equiv 6 of 6 and rtl 7 of 7 | the same |
+| port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | the same |
+| lines and branches covered | 90% | 99.42% of lines, 99.04% of branches | 99.42%, 99.19% |
+| mutants caught | 85% of all, 70% of control | **80% of all (24 of 30)**, 80% of control (16 of 20); survivors 7, 10 and 16 stopped by the clock idle monitor | 24 of 30, 16 of 20 |
+| CI time | no longer than 1.0's 42 minutes, 30 aimed | not measured at this commit; the landing CI of 1dd18b1 took 2,119 s (35 min) | 2,138 s (36 min, run ci_0882311) |
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and the 3 mW counted for each SRAM, and are estimates. The
-records are [runs/release_1_1.rst](runs/release_1_1.rst) (run rel_1_1b, with
-the tables by class, unit and clock branch against 1.0),
-[runs/clock_gating.rst](runs/clock_gating.rst) (the layouts that led to the
-release layout), [runs/power_1_0.rst](runs/power_1_0.rst) and the power plan
-[doc/power.rst](doc/power.rst).
+records are [runs/release_1_2.rst](runs/release_1_2.rst) (run rel_1_2, with
+the repair, the layout closure and the power table against 1.1),
+[runs/release_1_1.rst](runs/release_1_1.rst) (run rel_1_1b, with the tables
+by class, unit and clock branch against 1.0), [runs/power_1_0.rst](runs/power_1_0.rst)
+and the power plan [doc/power.rst](doc/power.rst). No ECO script or patch
+of an earlier layout went out of use with this one: the ECO stage of the
+flow runs on every layout, and the clock buffers it adds are part of it.
 
 ## State
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-* Power at the workload fell from 232.9 to 123.9 mW and the standard cells'
-  share from 122.2 to 72.3 mW, both within their goals. Each SRAM port's
-  clock runs in the cycles that select the port, the cycle after and through
-  the core reset, so that the macro model's unknown read data and its
-  collision check act as on a free-running clock (`make sram-gate`).
-* The enable flip-flops of the synthesized netlist are banked behind clock
-  gates (`scripts/clock_banks.py`, 4 bits a gate at least), and the tree
-  stage copies each bank gate to its register groups of up to 10. The
-  netlists are proved equal to the RTL in three steps (`make equiv
-  equiv-final`).
-* The power record gives power by class, unit and clock branch and per hop
-  (`make power-report`), and in-use and idle power from sign-off's own power
-  check over windows of the real-rate run (`make power-inuse power-idle`).
-* The port comparison holds the sky130 netlist against the IHP reference of
-  this RTL and against the one synthesized from release 1.0's RTL.
-* The plan for all this was reviewed (design review rows F1 to F10).
+* After `rst_core_n` falls, the core's own and link resets begin only once
+  the audio side has seen the fall and `rx_ready` has fallen on a
+  `clk_audio` edge, so no word is taken while the core is in reset (row
+  E10). The interface, the specification, the integration notes and the
+  testbench notes state the behaviour, the minimum reset length and the rule
+  for a packet that words taken at the fall complete. `make rx-reset` holds
+  every word taken to the core's reset nets, and fails on the wiring before
+  the repair. The locked bench is unchanged.
+* The documents state six outcomes of the interface that they had left open
+  (read-back of a register whose 0 acts as 1, a packet cut twice, when the
+  output header is written, when `PACKET_ERRORS` counts, when two resets
+  act together, and an audio reset soon after a core reset's release).
+* The layout of the repaired RTL missed setup on the root gate's enable
+  (-0.1845 ns) and the clock slew limit (150.7 ps). The ECO stage now gives
+  the registers that launch that enable a clock buffer of their own two
+  levels up their tree, and buffers a clock gate copy whose slew nears the
+  limit (rows G1 to G4).
+
+Closed in release 1.1: power at the workload from 232.9 to 123.9 mW, SRAM
+port clock gates, enable flip-flops banked behind clock gates, the power
+record by class, unit and clock branch, and the port comparison against the
+IHP reference of release 1.0's RTL ([runs/release_1_1.rst](runs/release_1_1.rst)).
 
 Open, each in the design review table or the records:
 
-* 1.1 is not signed off: its release run's mutants check caught 24 of 30
+* 1.2 is not signed off: its release run's mutants check caught 24 of 30
   mutants over all modules, against a bar of 26 (row
   `beamformer:mutants:all` in signoff/pending). Survivors 10 and 16 came
   with the SRAM port gates and, like 7, change only when a gated clock runs.
   Sign-off's proof, which would replace them, gets 20 s of CPU and decides
-  none of them on this block, so the row's reason starts with 'tool:', and
-  the project's clock idle monitor (`make clock-idle clock-idle-bad`) stands
-  in for them. Survivors 3, 6 and 17 were survivors in 1.0 too (Top-level
-  testbench, section Surviving mutants).
-* Setup at ss fell from +0.714 to +0.247 ns. The path is the root gate's
-  enable, launched by a lane's phase register at the bottom of the tree
-  into a gate clocked near the pin, so every nanosecond of latency below the
-  root is lost there, and the banks put a gate copy at the bottom of every
-  branch (runs/release_1_1.rst).
-* The clock tree lies about 2.8 ns over the floor derived in the floorplan
-  document, and its skew (0.94 ns) misses the 0.5 ns aim. A tree of our
-  own from the floorplan (a trunk to each region, the west macros on a
-  branch of their own, `clk_audio`'s root buffer at its pin) was not built.
+  none of them on this block (tried again with signoff 1.6d), so the row's
+  reason starts with 'tool:', and the project's clock idle monitor (`make
+  clock-idle clock-idle-bad`) stands in for them. Survivors 3, 6 and 17
+  were survivors in 1.0 too (Top-level testbench, section Surviving
+  mutants). The record check failed in the same run on `cell_power_mw`
+  alone, and the record now holds this run's figures.
+* The clock tree of this layout is longer than 1.1's: latency 8.01 ns, skew
+  1.48 ns and port skew 0.43 ns against the 0.5 ns limit (1.1: 6.63, 0.94
+  and 0.20 ns). It follows from the new synthesis (76,698 cells, 81,863 in
+  1.1) and the tree builder, and was the same before the ECO stage's
+  buffers. A tree of our own from the floorplan (a trunk to each region, the
+  west macros on a branch of their own, `clk_audio`'s root buffer at its
+  pin) was not built.
+* Setup at ss is +0.121 ns (1.1: +0.247 ns) on the root gate's enable,
+  which loses the whole latency below the root; the ECO stage's clock
+  buffers hold it there.
 * `and2_0` is still swapped for `and2_1` by the ECO stage (rows D12 and E4).
-  Left out of synthesis on the 1.1 netlist, the ECO stage's limit check
-  failed on 14 clock pins at up to 0.94 ns (layout p8).
 * The Liberty views carry the 5% derate on setup and hold but not on clock
   to output and clock insertion, which the integration notes tell the chip
-  to add. The hand-off views and integration notes were not rebuilt for 1.1
-  beyond what `make signoff` runs (`make handoff`).
-* CI aims at 30 minutes. 1.0's took 42 (row E7), and with its lanes
-  rearranged 1.1's takes 36 (2,138 s), of which the flow is 17 minutes and
-  sign-off's routing check, whose tiles run one after another, 18.
+  to add.
+* CI aims at 30 minutes. 1.0's took 42 (row E7), 1.1's 36 (2,138 s), and
+  the landing of 1dd18b1 35 (2,119 s). It was not measured at this commit.
 * Sign-off's crossings check lists `rst_core_n` with a reason and does not
-  verify it, and does not search the shift mode. drc does not check density,
-  and lvs treats the SRAMs as black boxes.
+  verify it in the test modes, and does not search the shift mode. drc does
+  not check density, and lvs treats the SRAMs as black boxes.
+
+## Release 1.1
+
+Release 1.1 is commit 5c27c0f, whose design is that of commit bfa577a. Its
+release run (run rel_1_1b, [runs/release_1_1.rst](runs/release_1_1.rst)) was
+`make signoff` from a clean clone with an empty build folder, alone, in 3
+hours 34 minutes. The sign-off command at its release bars passed 29 checks
+and failed one, mutants (24 of 30), so 1.1 is not signed off. Its figures
+stand beside 1.2's above. It still builds from its own commit.
 
 ## Release 1.0
 
