@@ -80,8 +80,10 @@ placement, power, slack, constraints, routing and clocks on layout
 lay_e10b, then slack on the release layout), but ``cell_power_mw`` is
 computed by the goals check, which none of those ran, so it kept 1.1's
 72.25 mW. The other 17 figures lay within 2%. After the run
-``signoff run --only power,goals --record`` on the same build renewed it
-(runs/signoff.csv).
+``signoff run --only power,goals --record`` on the same build renewed it and
+``power_mw`` (runs/signoff.csv). That partial run's goals check failed for
+want of the figures of the checks that it left out (the bench's hop figures
+and the areas), which is why it wrote only the two power figures.
 
 Repair
 ------
