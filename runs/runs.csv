@@ -84,3 +84,4 @@ lay_e10b,2026-12-26,364ef7f,"2 lanes, 76,698 cells and 239 bank gates",final,-0.
 eco_e10c,2026-12-26,364ef7f,"2 lanes, 76,698 cells and 239 bank gates",final,0.0138,0.00,0.073,,0,,"ECO trial (not committed): 18 registers one level up their tree and 3 gate nets buffered; setup +0.0138 ns but clock slew 295.87 ps at tt on the moved registers; runs/release_1_2.rst"
 eco_e10d,2026-12-26,02ec204,"2 lanes, 76,698 cells and 239 bank gates",final,0.121,0.00,0.074,,0,,"ECO stage with own clock buffers two levels up (20 registers, 6 buffers) and 3 gate nets buffered: sign-off slack 66 of 66, clocks 24 of 24, clock slew 148.9 ps; the release layout; runs/release_1_2.rst"
 rel_1_2,2026-12-26,9d7face,"2 lanes, 76,698 cells and 239 bank gates",final,0.121,0.00,0.074,,0,1429629,"make signoff alone in a clone of 02ec204 (build begun empty with the same synthesis and placement), 2 h 8 min: SIGNOFF FAIL with 28 passed, mutants (24 of 30) and record (cell_power_mw 75.85 against 1.1's 72.25) failed; own checks passed after the clock idle monitor fix; runs/release_1_2.rst"
+ci_0846ddd,2026-12-26,0846ddd,"2 lanes, 76,698 cells and 239 bank gates",final,,,,,0,,".ci/run on a clean clone with an empty HOME, alone: 1,827 s, function checks with mutants open (exit 0), every other CI check passed; synthesis 23 s, placed 97 s, side lane 502 s, function 576 s, flow 870 s, layout checks 1,827 s"

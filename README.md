@@ -56,7 +56,7 @@ off**. The project's own checks passed.
 | port checks | bit-identical, kits apart | 528 words identical against the IHP references of this RTL and of 1.0 (`make port-compare`), kits apart in all three netlists (`make port-kits`), `make four-state` 0 unknowns | the same |
 | lines and branches covered | 90% | 99.42% of lines, 99.04% of branches | 99.42%, 99.19% |
 | mutants caught | 85% of all, 70% of control | **80% of all (24 of 30)**, 80% of control (16 of 20); survivors 7, 10 and 16 stopped by the clock idle monitor | 24 of 30, 16 of 20 |
-| CI time | no longer than 1.0's 42 minutes, 30 aimed | not measured at this commit; the landing CI of 1dd18b1 took 2,119 s (35 min) | 2,138 s (36 min, run ci_0882311) |
+| CI time | no longer than 1.0's 42 minutes, 30 aimed | 1,827 s (30 min) for `.ci/run` on a clean clone of 0846ddd with an empty HOME, alone (run ci_0846ddd, mutants open); the landing CI of 1dd18b1 took 2,119 s | 2,138 s (36 min, run ci_0882311) |
 
 Figures of paths through the SRAMs, power and IR drop rest on the SRAMs'
 typical-only model and the 3 mW counted for each SRAM, and are estimates. The
@@ -123,7 +123,9 @@ Open, each in the design review table or the records:
   to output and clock insertion, which the integration notes tell the chip
   to add.
 * CI aims at 30 minutes. 1.0's took 42 (row E7), 1.1's 36 (2,138 s), and
-  the landing of 1dd18b1 35 (2,119 s). It was not measured at this commit.
+  `.ci/run` on a clean clone of 0846ddd 30.5 (1,827 s, run ci_0846ddd), of
+  which sign-off's routing check, whose tiles run one after another, is
+  the last 16.
 * Sign-off's crossings check lists `rst_core_n` with a reason and does not
   verify it in the test modes, and does not search the shift mode. drc does
   not check density, and lvs treats the SRAMs as black boxes.
